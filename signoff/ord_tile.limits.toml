@@ -1,0 +1,28 @@
+kind = "block"
+kit = "asap7"
+cells = 70000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.027]
