@@ -1,0 +1,93 @@
+{
+  "top": "paonia_ord",
+  "files": [
+    "rtl/ord_sync.v",
+    "rtl/ord_clock_gate.v",
+    "rtl/ord_head_add.v",
+    "rtl/ord_bank.v",
+    "rtl/ord_lane.v",
+    "rtl/ord_cpl_in.v",
+    "rtl/ord_desc_queue.v",
+    "rtl/ord_ring_node.v",
+    "rtl/ord_tile_regs.v",
+    "rtl/ord_tile.v",
+    "rtl/ord_relay.v",
+    "rtl/ord_merge.v",
+    "rtl/ord_alloc.v",
+    "rtl/ord_origin.v",
+    "rtl/ord_top_regs.v",
+    "rtl/ord_ring_master.v",
+    "rtl/ord_reset.v",
+    "rtl/paonia_ord.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "paonia_ord_tb",
+    "files": [
+      "model/ord_ref_model.sv",
+      "tb/paonia_ord_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=two_tiles",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=window",
+      "+test=backpressure",
+      "+test=reverse",
+      "+test=parity",
+      "+test=completions",
+      "+test=ring"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ord_ref_model.sv",
+  "macros": [
+    "ord_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/paonia_ord_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,258 @@
+Paonia-ord implementation plan
+==============================
+
+Paonia-ord is the packet-ordering release unit of an eight-cluster network
+processor. Packets of one ordering domain may run on any cluster, and the
+block releases them in sequence. It is built in ASAP7 at 1.1 GHz as two
+levels: one hardened tile, ``ord_tile``, placed eight times (``u_tile0`` to
+``u_tile7``, one per cluster), and the top, ``paonia_ord``, whose own logic
+sits in a spine between the two rows of tiles. All storage is flip-flops.
+What is seen at the ports and registers is given in the interface
+specification (Paonia-ord interface).
+
+Data flow
+---------
+
+1. The load balancer asks the allocator for 1 to 16 sequence numbers of one
+   domain a cycle and deals them to the clusters in runs of eight.
+2. A cluster that has run a packet sends its completion to its own tile,
+   which sets the slot bit of that number in the domain's window.
+3. A token of four 96-bit beats carries the head of every domain round the
+   tiles. As a beat passes a tile, each of eight lanes takes the run of set
+   slots at its domain's head, clears it, advances the head and queues one
+   descriptor.
+4. Descriptors travel along the spine to the merge, which hands them to the
+   egress manager in sequence for each domain.
+
+The allocator takes each domain's head from the merge's next expected
+sequence. It therefore sees a released run a few cycles after the merge
+issues it, instead of once a lap at some point of the token ring, which would
+halve the usable window (design review, R2).
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``ord_cpl_in``
+     - completion port register, kept heads (32 x 12 flops), range and
+       duplicate checks, slot decode
+   * - ``ord_bank`` (x4)
+     - 8 windows of ``WINDOW_SLOTS`` flops each, with an occupied bit each
+   * - ``ord_lane`` (x8)
+     - lane j serves window j of the bank that the passing beat names
+   * - ``ord_head_add``
+     - head plus run length, parity predicted from a duplicated carry chain
+   * - ``ord_desc_queue``
+     - in-order queue, up to 8 writes a pass, drained 2 a cycle
+   * - ``ord_ring_node``, ``ord_tile_regs``
+     - ring node on ``clk_ring``, counters on ``clk_core``, joined by a
+       four-phase handshake
+   * - ``ord_clock_gate``, ``ord_sync``
+     - wrappers of the ICG cell and of the two-flop synchronizer
+
+Beat k carries the heads of domains 8k to 8k+7, so it always meets bank k.
+The hop is a fixed pipeline of five stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S1
+     - input port register, holds the beat for the whole hop
+   * - S2
+     - select the bank, rotate each occupied window to its head
+   * - S3
+     - count the run (up to 8, or 0 when the queue has less room than a full
+       pass) and form the clear mask
+   * - S4
+     - add the run to the head with predicted parity, clear by mask, write
+       the descriptors, load the kept heads
+   * - S5
+     - output port register, loads the beat from S1 with the new heads
+
+Only lanes whose window is occupied clock S2 to S4. An idle pass clocks S1,
+S5 and the kept heads alone.
+
+A completion is judged in the cycle in which it would set its slot, against
+the kept head and the slot as they stand in that cycle. S4 clears a run and
+loads the kept head on one edge. A duplicate that arrives while its number is
+being released therefore either finds the slot still set or finds the kept
+head already moved, and is dropped either way. A check made one stage earlier
+would let it through and leave a stale bit that aliases the number 64 later.
+
+Head parity follows the adder with duplicated carry and parity check
+(D. E. Popescu, "Contribuții la testarea și creșterea fiabilității unui sistem
+de calcul și sinteza testabilă a echipamentelor de calcul cu fiabilitate
+sporită", Timișoara 1998, section 3.1.8.1). The parity of a sum is the XOR of
+the operands' parities and the parity of the carries, and the carries are
+taken from a second carry chain kept apart from the adder's own, so that a
+fault in one chain shows as a parity error.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - place
+     - job
+   * - ``ord_reset``
+     - west
+     - synchronizes both resets and pipes them to the tiles and units
+   * - ``ord_origin``
+     - west
+     - injects the beats, checks and regenerates parity, measures the lap
+   * - ``ord_ring_master``, ``ord_top_regs``
+     - west
+     - the block's node on the chip ring and the top's registers
+   * - ``ord_relay``
+     - spine
+     - registered valid/ready stages of the tile release links
+   * - ``ord_merge``
+     - east
+     - two buffers per tile (one per egress port), per-domain next expected
+       sequence, issue in order
+   * - ``ord_alloc``
+     - east
+     - 32 tails, grants against the merge's heads
+
+The merge's and the allocator's per-domain loops (read, compare, pick,
+update) do not fit one cycle at the slow corner as plain chains (design
+review, R12). Both prepare the next cycle's eligibility or free count a cycle
+ahead and forward results of the same domain.
+
+Lap and hop
+-----------
+
+Each tile passes a beat in exactly 5 cycles, port to port, and the origin
+takes 4 cycles from tile 7's output to tile 0's input. A lap is therefore
+
+  8 x 5 + 4 = 44 cycles,
+
+which is the specification's limit. The origin injects the four beats 11
+cycles apart, so every tile sees a beat every 11 cycles and no two beats are
+closer than 10, which lets S1 hold a beat for the whole hop.
+
+With runs of eight dealt in ring order, run k of a domain goes to cluster k
+mod 8, and one lap can release 8 runs of 8, or 64 numbers, per domain. The
+block needs 8 numbers a cycle, so a domain must be released at 8 x 44 / 32 =
+11 numbers a lap on average, well inside the 64 that one lap can take.
+
+Size
+----
+
+The tile is dominated by its 2048 window flops (4 banks x 8 windows x 64
+slots), their set and clear logic and the lanes' rotate muxes. The first
+synthesis at ``WINDOW_SLOTS`` = 64 sets the tile outline. The counts are in
+the table of runs.
+
+Floorplan
+---------
+
+Two rows of four tiles lie around an east-west spine. Tiles 0 to 3 form the
+north row in orientation R0, tile 0 in the west. Tiles 4 to 7 form the south
+row in orientation R180, tile 4 in the east column, so that every tile's
+outer edge faces its cluster, its inner edge faces the spine and its token
+and ring inputs face upstream.
+
+* The tile outline is set from its synthesized cell area at 68 %
+  utilization and an aspect of about 1:1.2 (width to height).
+* Channels between tiles are 6 um, within the 10 um limit.
+* The west strip (6 um) holds the clock entry, pin buffers and the tile 7 to
+  origin to tile 0 crossing. The east strip (6 um) carries the 126-wire tile 3
+  to tile 4 crossing on vertical layers (design review, R6).
+* The spine height is set by its east-west wires. Up to eight release links
+  of 47 wires each (44 data, 2 valid, 1 ready) reach the merge, 376 wires in
+  all, on M2, M4 and M6 inside
+  the spine and M7 above. The first congestion map checks it.
+
+Inside a tile, eight lane columns each hold the four windows that their lane
+reads and the lane logic. Completions enter from the outer edge, the token
+runs across the lane row, and the queue sits at the inner edge.
+
+Clocks
+------
+
+``clk_core`` enters at the southwest corner, runs up the west strip to the
+spine and along it to a root at the middle of the spine. A balanced tree
+leads from there to a tap under each column, which feeds the two tile clock
+pins of that column (middle of the inner edge) and the local spine flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget at SS
+     - insertion
+     - skew
+   * - top tree, port to tile pin
+     - 300 ps
+     - 30 ps between tile pins
+   * - tile tree, pin to flop, with its root gates
+     - 200 ps
+     - 50 ps inside a tile
+   * - margin
+     - 150 ps
+     - 40 ps
+   * - limit
+     - 650 ps
+     - 120 ps
+
+Clock gates come in levels: a root gate per tile that opens only while a
+beat, a completion, a queued descriptor or a register access is in the tile,
+region gates below it, and leaf gates for each window, lane stage and queue
+group. Every gate's enable includes its domain's synchronized reset, so a
+synchronous reset reaches every flop (design review, R1).
+
+``clk_ring`` enters on the west edge and has its own small tree through the
+ring nodes.
+
+Power
+-----
+
+Idle budget per tile and lap: four beat passes clock S1, S5 and the kept
+heads, about 4 x 310 = 1240 flop clocks, against roughly 11,700 at full load,
+about 11 % before the clock trunk, the gate cells and leakage. The trunk and
+root gates run in both states and are kept small, and SLVT stays out of the
+tile flops, windows and token path.
+
+The specification bounds static IR drop at 3 % at 1.25 times the full-load
+power, which is 3 / 1.25 = 2.4 % at the workload's power. Drops of the two
+levels add, so the tile gets 0.6 % and the top 1.8 %.
+
+Resets
+------
+
+Every flop is a scan flop with a synchronous reset. ``ord_reset``
+synchronizes each reset port in its own clock and pipes it to the units. The
+minimum reset length must cover, with both clocks running:
+
+* the core path: two synchronizer stages, the reset pipe to the far tiles and
+  one cycle for the clock gates to open, under 16 ``clk_core`` cycles;
+* the register handshake: the ring side sees a core reset through a
+  two-flop synchronizer on ``clk_ring`` (up to 3 ring cycles, 12 ns), drops
+  its request in the next cycle, and the core side sees the request fall
+  two core cycles later, about 16 ns in all;
+* the ring path: two synchronizer stages and the pipe, under 8 ``clk_ring``
+  cycles, then the core side's view of the ring reset.
+
+The specification asks for 88 ``clk_core`` and 20 ``clk_ring`` cycles, 80 ns
+at the nominal clocks, which covers each of these with a margin of at least
+four times. The core side of the handshake also takes no new access after a
+reset until it has seen the request low, so a request left over from before
+the reset is never performed.
+
+Test
+----
+
+Every flop is swapped for its scan twin after the floorplan, and chains are
+stitched by location after placement. Chains never mix clocks. Each tile has
+one ``clk_core`` chain and one ``clk_ring`` chain. The top has ten chains:
+one through each tile's ``clk_core`` flops, one through its own ``clk_core``
+flops, and one ``clk_ring`` chain through the tiles in ring order and then
+the top.
