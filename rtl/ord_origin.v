@@ -1,0 +1,197 @@
+// Token origin: starts the four beats, checks and regenerates head parity and measures the lap.
+module ord_origin (
+    input  wire        clk_core,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        tok_in_valid,         // from tile 7
+    input  wire [1:0]  tok_in_beat,
+    input  wire [95:0] tok_in_head,
+    input  wire [7:0]  tok_in_parity,
+    output reg         tok_out_valid,        // to tile 0
+    output reg  [1:0]  tok_out_beat,
+    output reg  [95:0] tok_out_head,
+    output reg  [7:0]  tok_out_parity,
+    input  wire [4:0]  inject_domain,
+    input  wire        inject_armed,
+    output reg         inject_done,
+    output reg  [3:0]  origin_parity_errors,
+    output reg  [7:0]  lap_cycles
+);
+
+    localparam [3:0] BEAT_GAP_LAST = 4'd10;  // beats leave 11 cycles apart
+
+    integer lane;
+
+    // RETURN REGISTER
+    // The returning beat is held here until the next one arrives, 11 cycles
+    // later, so the two delay stages behind it carry the valid bit alone.
+    reg  [1:0]  return_beat;
+    reg  [95:0] return_head;
+    reg  [7:0]  return_parity;
+    reg  [2:0]  return_stage;
+    wire        clk_return;
+
+    ord_clock_gate u_gate_return (
+        .clk        (clk_core),
+        .enable     (tok_in_valid | ~rst_n),
+        .test_enable(scan_en),
+        .clk_gated  (clk_return)
+    );
+
+    always @(posedge clk_return) begin
+        if (!rst_n) begin
+            return_beat <= 2'd0;
+            return_head <= 96'd0;
+            return_parity <= 8'd0;
+        end else begin
+            return_beat <= tok_in_beat;
+            return_head <= tok_in_head;
+            return_parity <= tok_in_parity;
+        end
+    end
+
+    // PARITY CHECK AND REGENERATION
+    reg [7:0] head_parity;
+    reg [3:0] error_count;
+
+    always @(*) begin
+        error_count = 4'd0;
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            head_parity[lane] = ^return_head[12*lane +: 12];
+            error_count = error_count + {3'd0, head_parity[lane] ^ return_parity[lane]};
+        end
+    end
+
+    // START OF THE BEATS AFTER RESET
+    reg  [3:0] start_timer;
+    reg  [1:0] start_beat;
+    reg        start_done;
+    wire       start_fire;
+    wire       clk_start;
+
+    assign start_fire = ~start_done & (start_timer == BEAT_GAP_LAST);
+
+    ord_clock_gate u_gate_start (
+        .clk        (clk_core),
+        .enable     (~start_done | ~rst_n),
+        .test_enable(scan_en),
+        .clk_gated  (clk_start)
+    );
+
+    always @(posedge clk_start) begin
+        if (!rst_n) begin
+            start_timer <= 4'd0;
+            start_beat <= 2'd0;
+            start_done <= 1'b0;
+        end else if (start_fire) begin
+            start_timer <= 4'd0;
+            start_beat <= start_beat + 2'd1;
+            start_done <= (start_beat == 2'd3);
+        end else begin
+            start_timer <= start_timer + 4'd1;
+        end
+    end
+
+    // OUTPUT REGISTER
+    wire        out_load;
+    wire [1:0]  out_beat;
+    wire        inject_here;
+    wire [7:0]  inject_mask;
+    wire        clk_out;
+
+    assign out_load = return_stage[2] | start_fire;
+    assign out_beat = start_fire ? start_beat : return_beat;
+    assign inject_here = inject_armed & (inject_domain[4:3] == out_beat);
+    assign inject_mask = inject_here ? (8'd1 << inject_domain[2:0]) : 8'd0;
+
+    ord_clock_gate u_gate_out (
+        .clk        (clk_core),
+        .enable     (out_load | ~rst_n),
+        .test_enable(scan_en),
+        .clk_gated  (clk_out)
+    );
+
+    always @(posedge clk_out) begin
+        if (!rst_n) begin
+            tok_out_beat <= 2'd0;
+            tok_out_head <= 96'd0;
+            tok_out_parity <= 8'd0;
+        end else if (start_fire) begin
+            tok_out_beat <= start_beat;
+            tok_out_head <= 96'd0;
+            tok_out_parity <= inject_mask;
+        end else begin
+            tok_out_beat <= return_beat;
+            tok_out_head <= return_head;
+            tok_out_parity <= head_parity ^ inject_mask;
+        end
+    end
+
+    // BEAT CONTROL
+    wire clk_control;
+
+    ord_clock_gate u_gate_control (
+        .clk        (clk_core),
+        .enable     (tok_in_valid | (|return_stage) | tok_out_valid | start_fire | ~rst_n),
+        .test_enable(scan_en),
+        .clk_gated  (clk_control)
+    );
+
+    always @(posedge clk_control) begin
+        if (!rst_n) begin
+            return_stage <= 3'd0;
+            tok_out_valid <= 1'b0;
+            inject_done <= 1'b0;
+            origin_parity_errors <= 4'd0;
+        end else begin
+            return_stage <= {return_stage[1:0], tok_in_valid};
+            tok_out_valid <= out_load;
+            inject_done <= out_load & inject_here;
+            origin_parity_errors <= return_stage[0] ? error_count : 4'd0;
+        end
+    end
+
+    // LAP MEASUREMENT
+    reg  [7:0] lap_count;
+    reg        lap_seen;
+    wire       lap_mark;
+    wire       clk_lap;
+
+    assign lap_mark = out_load & (out_beat == 2'd0);
+
+    always @(posedge clk_core) begin
+        if (!rst_n) begin
+            lap_count <= 8'd0;
+        end else if (lap_mark) begin
+            lap_count <= 8'd1;
+        end else if (lap_count != 8'hff) begin
+            lap_count <= lap_count + 8'd1;
+        end
+    end
+
+    ord_clock_gate u_gate_lap (
+        .clk        (clk_core),
+        .enable     (lap_mark | ~rst_n),
+        .test_enable(scan_en),
+        .clk_gated  (clk_lap)
+    );
+
+    always @(posedge clk_lap) begin
+        if (!rst_n) begin
+            lap_seen <= 1'b0;
+            lap_cycles <= 8'd0;
+        end else begin
+            lap_seen <= 1'b1;
+            lap_cycles <= lap_seen ? lap_count : 8'd0;
+        end
+    end
+
+    // CHECKS
+    always @(posedge clk_core) begin
+        if (rst_n) begin
+            assert (!(tok_in_valid && (|return_stage)));
+            assert (!(start_fire && return_stage[2]));
+        end
+    end
+
+endmodule
