@@ -49,11 +49,9 @@ set_output_delay {*}$ring -max 2000 [get_ports {ring_in_ready ring_out_valid rin
 set_output_delay {*}$ring -min 0 [get_ports {ring_in_ready ring_out_valid ring_out_start ring_out_data*}]
 
 # RESETS
-# Both resets are asynchronous at the pins. They reach the first stages of their synchronizers in ord_reset, bounded
-# to 909 ps, and pull the ready and valid outputs low directly, which must happen before the next edge of the
-# output's own clock. The ring outputs therefore get the 4.0 ns ring period.
+# Both resets are asynchronous at the pins and reach only the first stages of their synchronizers in ord_reset.
+# Each path is bounded to 909 ps, the functional core period.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
-set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_ring_n] -to [get_ports {ring_in_ready ring_out_valid}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # SCAN PORTS
