@@ -1,0 +1,90 @@
+LEVELS = ord_tile paonia_ord
+
+# KIT
+# Synthesis maps to the slow corner, with regular and low threshold cells only.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+kit_liberty = $(foreach vt,RVT LVT,\
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIB_FILES ?= $(strip $(call kit_liberty,SS))
+FAST_LIB_FILES ?= $(strip $(call kit_liberty,FF))
+export PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES
+
+include tools/tools.mk
+-include flow/layout.mk
+
+RTL = $(wildcard rtl/*.v)
+SIGNOFF = signoff
+SIGNOFF_JOBS = 4
+SIGNOFF_SOURCES = $(wildcard rtl tb model designs design.json signoff constraints)
+
+.PHONY: all synth equiv model bench mutants ci signoff clean
+.PHONY: $(foreach step,synth equiv bench mutants signoff,$(addprefix $(step)-,$(LEVELS)))
+
+all: synth equiv
+
+# SYNTHESIS
+synth: $(addprefix synth-,$(LEVELS))
+
+$(addprefix synth-,$(LEVELS)): synth-%:
+	scripts/stage synth-$* --in $(SYNTH_INPUTS) constraints/$*_func.sdc $(RTL) $(SLOW_LIB_FILES) \
+	    --out build/$*/synth/$*.v build/$*/synth/$*.cells.rpt \
+	    -- $(SYNTH) $*
+
+# EQUIVALENCE
+equiv: $(addprefix equiv-,$(LEVELS))
+
+$(addprefix equiv-,$(LEVELS)): equiv-%: synth-%
+	scripts/stage equiv-$* --in $(EQUIV_INPUTS) build/$*/synth/$*.v build/$*/synth/stages $(RTL) $(SLOW_LIB_FILES) \
+	    --out build/equiv/$*/report.json \
+	    -- $(EQUIV) $* build/$*/synth/$*.v build/equiv/$*
+
+# PROTOCOL MODEL
+model:
+	scripts/stage model --in $(wildcard model/murphi) -- model/murphi/run.sh
+
+# BENCH AND MUTANTS
+bench: $(addprefix bench-,$(LEVELS))
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	scripts/stage bench-$* --in $(SIGNOFF_SOURCES) --out build/signoff-bench/$*/report.json \
+	    -- $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench/$*
+
+mutants: $(addprefix mutants-,$(LEVELS))
+
+$(addprefix mutants-,$(LEVELS)): mutants-%:
+	scripts/stage mutants-$* --in $(SIGNOFF_SOURCES) --out build/signoff-mutants/$*/report.json \
+	    -- $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff-mutants/$*
+
+# LAYOUT HOOKS
+# flow/layout.mk provides place (the flow as far as it goes), early (signoff --early on each level), check-floorplan
+# and layout (every level to GDS). Without that file these targets fail, because a check that cannot run fails.
+.PHONY: place early check-floorplan layout
+ifeq ($(wildcard flow/layout.mk),)
+place early check-floorplan layout:
+	@echo "make $@: flow/layout.mk is missing, so there is no layout to run" >&2
+	@exit 1
+endif
+
+# CI
+ci: bench mutants equiv place early check-floorplan
+
+# SIGN-OFF
+# The top is judged after the tile, whose run it reads. SIGNOFF_CHECKS names the project's own checks that run after.
+signoff: $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_CHECKS)
+
+signoff-paonia_ord: signoff-ord_tile
+
+layout_ord_tile = build/ord_tile
+layout_paonia_ord = build/ord_tile build/signoff/ord_tile/report.json build/paonia_ord
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: layout
+	scripts/stage signoff-$* --in $(SIGNOFF_SOURCES) $(layout_$*) --out build/signoff/$*/report.json \
+	    -- $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+clean:
+	rm -rf build/*
