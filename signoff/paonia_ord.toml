@@ -1,4 +1,4 @@
-include = "signoff/paonia_ord.limits.toml"
+include = ["signoff/paonia_ord.limits.toml", "flow/paonia_ord/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -11,6 +11,51 @@ sdc = ["constraints/paonia_ord_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/paonia_ord_shift.sdc"]
+
+# Shift mode keeps the functional port budgets
+[[timing.port]]
+name = "cpl*"
+modes = ["shift"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "disp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rel*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan ports and the clock and reset pins
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
 
 [[macro]]
 name = "ord_tile"
