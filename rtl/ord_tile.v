@@ -98,6 +98,15 @@ module ord_tile #(
     reg  [3:0]            parity_errors_q;
     wire                  wrong_counted;
 
+    // CORE RESET REGISTER
+    // The core reset is registered on the free clock at the tile's edge, so its wide fan-out
+    // starts from a flop and has the whole period instead of what the port budget leaves.
+    reg core_rst_n;
+
+    always @(posedge clk_core) begin
+        core_rst_n <= rst_core_n;
+    end
+
     // ROOT AND REGION GATES
     // The register request and the ring reset are watched on the ungated clock, because
     // nothing behind the root gate can see them while it is closed.
@@ -116,7 +125,7 @@ module ord_tile #(
         .data_out(ring_running)
     );
 
-    wire core_reset = ~rst_core_n;
+    wire core_reset = ~core_rst_n;
 
     // Each term is a register or a port, so the root enable is a single OR.
     wire completion_enable = core_reset | cpl_valid | completion_busy;
@@ -189,7 +198,7 @@ module ord_tile #(
     wire        clk_s1;
 
     always @(posedge clk_token) begin
-        if (!rst_core_n)
+        if (!core_rst_n)
             hop <= 5'd0;
         else
             hop <= {hop[4:1], tok_in_valid};
@@ -203,7 +212,7 @@ module ord_tile #(
     );
 
     always @(posedge clk_s1) begin
-        if (!rst_core_n) begin
+        if (!core_rst_n) begin
             s1_beat   <= 2'd0;
             s1_select <= 4'd0;
             s1_head   <= 96'd0;
@@ -222,7 +231,7 @@ module ord_tile #(
 
     // A lane's S1 to S5 timing assumes one beat in the tile at a time.
     always @(posedge clk_core) begin
-        if (rst_core_n)
+        if (core_rst_n)
             one_beat_in_hop: assert (!(tok_in_valid && (hop[1] || hop[2] || hop[3] || hop[4])));
     end
 
@@ -242,7 +251,7 @@ module ord_tile #(
     );
 
     always @(posedge clk_check) begin
-        if (!rst_core_n)
+        if (!core_rst_n)
             parity_wrong_q <= 8'd0;
         else
             parity_wrong_q <= lane_parity_wrong;
@@ -266,7 +275,7 @@ module ord_tile #(
     );
 
     always @(posedge clk_count) begin
-        if (!rst_core_n)
+        if (!core_rst_n)
             parity_errors_q <= 4'd0;
         else
             parity_errors_q <= hop[2] ? wrong_heads : 4'd0;
@@ -291,7 +300,7 @@ module ord_tile #(
                 .SLOT_BITS   (SLOT_BITS)
             ) u_lane (
                 .clk         (clk_lanes),
-                .rst_n       (rst_core_n),
+                .rst_n       (core_rst_n),
                 .scan_en     (scan_en),
                 .hop_read    (hop[1]),
                 .hop_count   (hop[2]),
@@ -335,7 +344,7 @@ module ord_tile #(
                 .WINDOW_SLOTS(WINDOW_SLOTS)
             ) u_bank (
                 .clk        (clk_bank[k]),
-                .rst_n      (rst_core_n),
+                .rst_n      (core_rst_n),
                 .scan_en    (scan_en),
                 .set_valid  (set_valid & (set_bank == k)),
                 .set_window (set_window),
@@ -357,7 +366,7 @@ module ord_tile #(
     ) u_cpl_in (
         .clk         (clk_completion),
         .clk_token   (clk_token),
-        .rst_n       (rst_core_n),
+        .rst_n       (core_rst_n),
         .scan_en     (scan_en),
         .cpl_valid   (cpl_valid),
         .cpl_domain  (cpl_data[4:0]),
@@ -386,7 +395,7 @@ module ord_tile #(
     // DESCRIPTOR QUEUE
     ord_desc_queue u_desc_queue (
         .clk        (clk_queue),
-        .rst_n      (rst_core_n),
+        .rst_n      (core_rst_n),
         .scan_en    (scan_en),
         .plan       (hop[3]),
         .write      (hop[4]),
@@ -404,7 +413,7 @@ module ord_tile #(
     // REGISTERS
     ord_tile_regs u_tile_regs (
         .clk_core      (clk_registers),
-        .rst_core_n    (rst_core_n),
+        .rst_core_n    (core_rst_n),
         .rst_ring_n    (rst_ring_n),
         .scan_en       (scan_en),
         .reg_req       (reg_req),
@@ -425,7 +434,7 @@ module ord_tile #(
     ord_ring_node u_ring_node (
         .clk_ring      (clk_ring),
         .rst_ring_n    (rst_ring_n),
-        .rst_core_n    (rst_core_n),
+        .rst_core_n    (core_rst_n),
         .scan_en       (scan_en),
         .node_id       ({1'b0, tile_id}),
         .id_value      ({13'd0, tile_id}),
