@@ -51,22 +51,24 @@
       "model/ord_ref_model.sv",
       "tb/paonia_ord_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=two_tiles",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
-      "+test=window",
-      "+test=backpressure",
-      "+test=reverse",
-      "+test=parity",
-      "+test=completions",
-      "+test=ring"
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=two_tiles +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_ring +seed=5",
+      "+test=reset_both +seed=6",
+      "+test=window +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=reverse +seed=9",
+      "+test=parity +seed=10",
+      "+test=completions +seed=11",
+      "+test=ring +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -32,8 +32,11 @@ Clocks and resets
 Both clocks must run while either reset is asserted. In scan shift mode both
 clocks run at 100 MHz and ``scan_en`` is high.
 
-Every port that accepts transfers is tied to one reset. It accepts nothing
-from the cycle after that reset is asserted until it raises its ready again.
+Every port that accepts transfers is tied to one reset, and accepts nothing
+while the logic behind it is in reset. The reset ports are synchronized and
+piped before they act, so a ready or valid output falls at most 6 cycles of
+its own clock after its reset port falls. A transfer taken before that is
+lost with the state that the reset clears.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +126,7 @@ head h and its window as they stand in that cycle.
    * - condition, checked in this order
      - outcome
      - counter
-   * - (s - h) >= ``WINDOW_SLOTS`` + 64 (192 with 64 slots)
+   * - (s - h) >= ``WINDOW_SLOTS`` + 64 (128 with 64 slots)
      - dropped
      - ``CPL_RANGE_DROPS``
    * - the slot s mod ``WINDOW_SLOTS`` is already set
@@ -337,9 +340,9 @@ frame is two words, the header (start high) and the data word (start low).
    * - [10]
      - response (1) or request (0)
    * - [9]
-     - error, in a response
+     - error in a response, ignored in a request
    * - [8]
-     - zero
+     - zero in a response, ignored in a request
    * - [7:0]
      - register address
 
@@ -353,10 +356,14 @@ unchanged.
 
 A request gets an error response when its address is not in the map, or when
 it names a core register while the core is in reset. The access then has no
-effect. A core reset that begins while a core register access is in flight
+effect. A write to a read-only register (``TILE_ID``, ``BLOCK_ID``,
+``LAP_CYCLES``) is ignored and answered without error with the register's
+value. A core reset that begins while a core register access is in flight
 ends that access in one of two ways: it completes before the reset, with its
-normal response, or it has no effect and gets an error response. A register
-never changes under an access that answers with an error.
+normal response, or it gets an error response. A register never changes under
+an access that answers with an error, except that the core reset itself
+clears it. A ring reset drops any access in flight without a response, and
+whether a write cut off in this way was made is not defined.
 
 Each node restarts its frame at every word with start high. A word with start
 low where a header is expected is dropped, and so is a header followed by
@@ -440,8 +447,8 @@ Top registers (node 8):
    * - 0x12
      - ``PARITY_INJECT``
      - read, write
-     - [4:0] domain, [15] armed; the origin clears [15] when it has inverted
-       the bit
+     - [4:0] domain, [15] armed, [14:5] read as 0 and ignored on write; the
+       origin clears [15] when it has inverted the bit
    * - 0x13
      - ``ALLOC_GRANTS``
      - counter

@@ -1,0 +1,1024 @@
+  // SETUP
+  function automatic void bench_defaults();
+    error_count = 0;
+    core_cycle = 0;
+    ring_cycle = 0;
+    clocks_on = 0;
+    core_judge = 0;
+    ring_judge = 0;
+    core_reset_count = 0;
+    ring_reset_count = 0;
+    core_reset_seen_prev = 1;
+    ring_reset_seen_prev = 1;
+    core_reset_edge = 0;
+    core_release_edge = 0;
+    ring_release_cycle = 0;
+    ring_rise_cycle = -1;
+    ring_in_up = 0;
+    req_up = 0;
+    first_accesses = 0;
+    req_first_cycle = -1;
+    req_rise_cycle = -1;
+    completions_transferred = 0;
+    rel_transfers[0] = 0;
+    rel_transfers[1] = 0;
+    rel_waiting[0] = 0;
+    rel_waiting[1] = 0;
+    rel_last_data[0] = 0;
+    rel_last_data[1] = 0;
+    egress_mode[0] = EgressOpen;
+    egress_mode[1] = EgressOpen;
+    egress_percent = 100;
+    live_enable = 1;
+    live_own_port = 0;
+    live_worst = 0;
+    lb_auto = 0;
+    lb_count = MaxRequest;
+    lb_random_count = 0;
+    lb_threshold = 24;
+    lb_pointer = 0;
+    request_id_next = 0;
+    req_presented = 0;
+    req_current = '0;
+    cluster_latency = 12;
+    cluster_jitter = 0;
+    cluster_pause_percent = 0;
+    ticket_next = 0;
+    ring_presented = 0;
+    ring_current = '0;
+    ring_out_percent = 100;
+    monitor_have_header = 0;
+    monitor_header = 0;
+    ring_frames_out = 0;
+    for (int n = 0; n < Tiles; n++) begin
+      cpl_up[n] = 0;
+      cpl_presented[n] = 0;
+      cpl_current[n] = '0;
+      cpl_first_cycle[n] = -1;
+      ready_rise_cycle[n] = -1;
+      promised[n] = 0;
+      cluster_transfers[n] = 0;
+    end
+    for (int d = 0; d < Domains; d++) begin
+      deal_mode[d] = DealRing;
+      deal_cluster[d] = 0;
+      lb_domain_on[d] = 0;
+      lb_pending[d] = 0;
+      live_timer[d] = 0;
+      domain_stalled[d] = 0;
+      for (int s = 0; s < SeqSpace; s++)
+        withhold[d][s] = 0;
+      for (int h = 0; h < 16; h++) begin
+        head_xfer_history[h][d] = 0;
+        head_view_history[h][d] = 0;
+      end
+    end
+    for (int t = 0; t < MaxTickets; t++)
+      ticket_status[t] = TicketDone;
+  endfunction
+
+  function automatic void drive_idle();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    cpl_valid = '0;
+    for (int n = 0; n < Tiles; n++)
+      cpl_data[n] = '0;
+    disp_req_valid = 1'b0;
+    disp_req_data = '0;
+    rel_ready = 2'b11;
+    ring_in_valid = 1'b0;
+    ring_in_start = 1'b0;
+    ring_in_data = '0;
+    ring_out_ready = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+  endfunction
+
+  task automatic power_on();
+    real hold;
+    core_reset_assert_time.push_back(0.0);
+    core_reset_release_time.push_back(1.0e18);
+    ring_reset_assert_time = 0.0;
+    clocks_on = 1;
+    hold = minimum_reset_ns() + 2.0 * ring_period;
+    #(hold);
+    core_judge = 1;
+    ring_judge = 1;
+    wait_core(2 + random_below(8));
+    release_resets(0, 1);
+    wait_core(random_below(12));
+    release_resets(1, 0);
+    wait_core_ready();
+    wait_ring_ready();
+  endtask
+
+  task automatic finish_run();
+    note($sformatf("completions %0d, descriptors %0d + %0d, ring frames %0d, core resets %0d, ring resets %0d, worst wait %0d",
+                   completions_transferred, rel_transfers[0], rel_transfers[1], ring_frames_out, core_reset_count,
+                   ring_reset_count, live_worst));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  // MEASUREMENT
+  task automatic measure_rate(int window, output int per_kcycle, output int unsigned lap);
+    longint start_count;
+    longint start_cycle;
+    start_count = completions_transferred;
+    start_cycle = core_cycle;
+    $display("FIGURE steady_start_ns %0d", longint'($realtime));
+    wait_core(window / 2);
+    read_lap_cycles(lap);
+    while (core_cycle - start_cycle < window)
+      @(posedge clk_core);
+    per_kcycle = int'((completions_transferred - start_count) * 1000 / (core_cycle - start_cycle));
+    $display("FIGURE steady_end_ns %0d", longint'($realtime));
+  endtask
+
+  task automatic check_lap(int unsigned lap);
+    $display("FIGURE token_lap_cycles %0d", lap);
+    if (lap != LapCycles)
+      fail($sformatf("LAP_CYCLES reads %0d, the token lap is %0d cycles", lap, LapCycles));
+  endtask
+
+  function automatic void start_traffic(int mode);
+    set_all_domains(mode, 1);
+    lb_auto = 1;
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    int rate;
+    int unsigned lap;
+    cluster_latency = 12;
+    lb_threshold = 24;
+    start_traffic(DealRing);
+    wait_core(300);
+    measure_rate(2400, rate, lap);
+    $display("FIGURE completions_per_kcycle %0d", rate);
+    check_lap(lap);
+    if (rate < 8000)
+      fail($sformatf("%0d completions per 1000 cycles with runs dealt in ring order, 8000 expected", rate));
+  endtask
+
+  // IDLE
+  task automatic test_idle();
+    int unsigned lap;
+    int unsigned first;
+    bit granted;
+    $display("FIGURE steady_start_ns %0d", longint'($realtime));
+    wait_core(1000);
+    read_lap_cycles(lap);
+    wait_core(1000);
+    $display("FIGURE steady_end_ns %0d", longint'($realtime));
+    check_lap(lap);
+    if (rel_transfers[0] + rel_transfers[1] != 0)
+      fail("descriptors released with no completion");
+
+    // every head and tail still at 0
+    set_all_domains(DealRing, 0);
+    for (int d = 0; d < Domains; d++) begin
+      request_wait(d, 1 + (d % 8), granted, first);
+      if (!granted || first != 0)
+        fail($sformatf("domain %0d after idle: granted %0d first %0d", d, granted, first));
+    end
+    quiesce();
+    for (int d = 0; d < Domains; d++)
+      if (model.next_expected[d] != 1 + (d % 8))
+        fail($sformatf("domain %0d released up to %0d", d, model.next_expected[d]));
+  endtask
+
+  // TWO TILES
+  task automatic test_two_tiles();
+    int rate;
+    int unsigned lap;
+    cluster_latency = 12;
+    lb_threshold = 24;
+    start_traffic(DealTwo);
+    wait_core(200);
+    measure_rate(2400, rate, lap);
+    $display("FIGURE two_tiles_completions_per_kcycle %0d", rate);
+    check_lap(lap);
+    for (int n = 2; n < Tiles; n++)
+      if (cluster_transfers[n] != 0)
+        fail($sformatf("cluster %0d completed with only clusters 0 and 1 dealt", n));
+    if (rate < 1900)
+      fail($sformatf("%0d completions per 1000 cycles from two clusters", rate));
+  endtask
+
+  // REVERSE
+  task automatic test_reverse();
+    int rate;
+    int unsigned lap;
+    cluster_latency = 12;
+    lb_threshold = 48;
+    start_traffic(DealReverse);
+    wait_core(300);
+    measure_rate(2000, rate, lap);
+    $display("FIGURE reverse_completions_per_kcycle %0d", rate);
+    check_lap(lap);
+    if (rate < 2000 || rate > 8000)
+      fail($sformatf("%0d completions per 1000 cycles against the ring order", rate));
+  endtask
+
+  // WINDOW
+  task automatic request_batch(int domain, int counts [$], output int ids [$]);
+    ids.delete();
+    foreach (counts[i])
+      ids.push_back(post_request(domain, counts[i]));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    for (int i = 1; i < ids.size(); i++)
+      if (request_cycle[ids[i]] != request_cycle[ids[i - 1]] + 1)
+        fail("batch requests did not transfer in consecutive cycles");
+    foreach (ids[i])
+      if (answer_cycle[ids[i]] != request_cycle[ids[i]] + AnswerLatency)
+        fail($sformatf("answer %0d cycles after its request", answer_cycle[ids[i]] - request_cycle[ids[i]]));
+  endtask
+
+  function automatic void deal_held_ring(int latency);
+    while (held_numbers.size() != 0) begin
+      number_t number;
+      number = held_numbers.pop_front();
+      deal_number(number.domain, number.seq, (number.seq >> 3) & 7, latency);
+    end
+  endfunction
+
+  task automatic expect_answers(int ids [$], bit grants [$], int unsigned firsts [$]);
+    foreach (ids[i]) begin
+      if (answer_granted[ids[i]] != grants[i])
+        fail($sformatf("request %0d of the batch: granted %0d, expected %0d", i, answer_granted[ids[i]], grants[i]));
+      if (answer_first[ids[i]] != firsts[i])
+        fail($sformatf("request %0d of the batch: first %0d, expected %0d", i, answer_first[ids[i]], firsts[i]));
+    end
+  endtask
+
+  task automatic test_window();
+    int ids [$];
+    int unsigned value;
+    bit error;
+
+    // full window, refusals and counts out of range, back to back
+    deal_mode[3] = DealHold;
+    deal_mode[4] = DealHold;
+    request_batch(3, '{16, 16, 16, 16, 1, 0, 17, 31, 24}, ids);
+    expect_answers(ids, '{1, 1, 1, 1, 0, 0, 0, 0, 0}, '{0, 16, 32, 48, 64, 64, 64, 64, 64});
+    request_batch(4, '{0, 17, 16, 16, 16, 2, 10, 5, 4, 1}, ids);
+    expect_answers(ids, '{0, 0, 1, 1, 1, 1, 1, 0, 1, 0}, '{0, 0, 0, 16, 32, 48, 50, 60, 60, 64});
+
+    // interleaved domains
+    deal_mode[5] = DealHold;
+    deal_mode[6] = DealHold;
+    ids.delete();
+    ids.push_back(post_request(5, 7));
+    ids.push_back(post_request(6, 9));
+    ids.push_back(post_request(5, 16));
+    ids.push_back(post_request(5, 16));
+    ids.push_back(post_request(6, 16));
+    ids.push_back(post_request(5, 16));
+    ids.push_back(post_request(5, 16));
+    ids.push_back(post_request(6, 0));
+    ids.push_back(post_request(5, 9));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    expect_answers(ids, '{1, 1, 1, 1, 1, 1, 0, 0, 1}, '{0, 0, 7, 23, 9, 39, 55, 25, 55});
+
+    // release the windows and ask again while heads move
+    deal_held_ring(2);
+    wait_released(3, 63);
+    wait_released(4, 63);
+    request_batch(3, '{16, 16, 16, 17, 16, 1}, ids);
+    expect_answers(ids, '{1, 1, 1, 0, 1, 0}, '{64, 80, 96, 112, 112, 128});
+    deal_held_ring(3);
+    for (int i = 0; i < 12; i++) begin
+      void'(post_request(3, 1 + random_below(16)));
+      void'(post_request(4, 1 + random_below(16)));
+      wait_core(random_below(20));
+      deal_held_ring(1 + random_below(6));
+    end
+    wait_core(100);
+    deal_held_ring(2);
+    quiesce();
+
+    // counter saturation
+    ring_write_expect(TopNode, RegAllocRefusals, 16'hFFFE);
+    request_batch(7, '{0, 17, 0, 31}, ids);
+    ring_read_expect(TopNode, RegAllocRefusals, 16'hFFFF);
+
+    // wrap of the sequence space at full rate, and odd counts
+    for (int d = 0; d < Domains; d++)
+      deal_mode[d] = DealRing;
+    lb_domain_on[10] = 1;
+    lb_domain_on[13] = 1;
+    lb_threshold = 40;
+    lb_auto = 1;
+    while (model.released_total[10] < 4200 || model.released_total[13] < 4200) begin
+      wait_core(50);
+      if (core_cycle > 60000) begin
+        fail("sequence wrap not reached");
+        break;
+      end
+    end
+    lb_domain_on[21] = 1;
+    lb_domain_on[22] = 1;
+    lb_random_count = 1;
+    wait_core(400);
+    if (model.released_total[21] == 0 || model.released_total[22] == 0)
+      fail("no releases with random counts");
+    ring_access(TopNode, 0, RegAllocGrants, 0, value, error);
+    note($sformatf("released %0d and %0d numbers, grants %0d", model.released_total[10], model.released_total[13],
+                   value));
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    longint port1_before;
+    longint port0_before;
+    egress_percent = 100;
+
+    // held port within the merge buffers: the other port must not notice
+    for (int d = 0; d < Domains; d++) begin
+      deal_mode[d] = d[0] ? DealRing : DealFixed;
+      deal_cluster[d] = (d >> 1) & 7;
+      lb_domain_on[d] = d[0];
+    end
+    lb_auto = 1;
+    wait_core(200);
+    egress_mode[0] = EgressHeld;
+    live_own_port = 1;
+    for (int d = 0; d < 16; d += 2)
+      void'(post_request(d, 8));
+    port0_before = rel_transfers[0];
+    port1_before = rel_transfers[1];
+    wait_core(500);
+    if (rel_transfers[0] != port0_before)
+      fail("port 0 transferred while held");
+    note($sformatf("port 1 issued %0d descriptors while port 0 was held", rel_transfers[1] - port1_before));
+    if (rel_transfers[1] - port1_before < 250)
+      fail($sformatf("port 1 slowed to %0d descriptors in 500 cycles while port 0 was held",
+                     rel_transfers[1] - port1_before));
+    egress_mode[0] = EgressOpen;
+    live_own_port = 0;
+    quiesce(2000, 1);
+
+    // long hold past the buffers, with every domain loaded
+    start_traffic(DealRing);
+    wait_core(150);
+    egress_mode[0] = EgressHeld;
+    live_enable = 0;
+    port1_before = rel_transfers[1];
+    wait_core(700);
+    note($sformatf("port 1 issued %0d descriptors during a 700-cycle hold of port 0", rel_transfers[1] - port1_before));
+    egress_mode[0] = EgressOpen;
+    lb_auto = 0;
+    wait_core(LivenessCycles);
+    live_enable = 1;
+    quiesce(2000, 1);
+
+    // the other port held, odd domains bounded
+    for (int d = 0; d < Domains; d++) begin
+      deal_mode[d] = d[0] ? DealFixed : DealRing;
+      deal_cluster[d] = (d >> 1) & 7;
+      lb_domain_on[d] = !d[0];
+    end
+    lb_auto = 1;
+    wait_core(150);
+    egress_mode[1] = EgressHeld;
+    live_own_port = 1;
+    for (int d = 1; d < 16; d += 2)
+      void'(post_request(d, 8));
+    port0_before = rel_transfers[0];
+    wait_core(400);
+    if (rel_transfers[0] - port0_before < 200)
+      fail($sformatf("port 0 slowed to %0d descriptors in 400 cycles while port 1 was held",
+                     rel_transfers[0] - port0_before));
+    egress_mode[1] = EgressOpen;
+    live_own_port = 0;
+
+    // random ready on both ports
+    start_traffic(DealRing);
+    egress_mode[0] = EgressRandom;
+    egress_mode[1] = EgressRandom;
+    egress_percent = 60;
+    wait_core(700);
+    egress_mode[0] = EgressOpen;
+    egress_mode[1] = EgressOpen;
+  endtask
+
+  // PARITY
+  task automatic inject_parity(int domain);
+    int unsigned value;
+    bit error;
+    longint start;
+    ring_write_expect(TopNode, RegParityInject, 16'h8000 | domain);
+    start = core_cycle;
+    do begin
+      wait_core(20);
+      ring_access(TopNode, 0, RegParityInject, 0, value, error);
+      if (error)
+        fail("PARITY_INJECT read answered with error");
+      else if (value != (16'h8000 | domain) && value != domain)
+        fail($sformatf("PARITY_INJECT reads %04h after arming domain %0d", value, domain));
+      if (core_cycle - start > 20 * LapCycles) begin
+        fail("PARITY_INJECT never cleared its armed bit");
+        break;
+      end
+    end while (value != domain);
+    model.parity_injected(domain);
+    model.parity_inject = domain;
+  endtask
+
+  task automatic check_parity_counts();
+    int tickets [$];
+    for (int n = 0; n < Tiles; n++)
+      tickets.push_back(ring_post(n, 0, RegParityErrors, 0));
+    tickets.push_back(ring_post(TopNode, 0, RegOriginParityErrors, 0));
+    wait_tickets(tickets);
+    foreach (tickets[i]) begin
+      int unsigned expected;
+      expected = (i < Tiles) ? model.parity_errors[i] : model.origin_parity_errors;
+      if (ticket_error[tickets[i]] || ticket_data[tickets[i]] != expected)
+        fail($sformatf("node %0d counts %0d parity errors, expected %0d", i, ticket_data[tickets[i]], expected));
+    end
+  endtask
+
+  task automatic test_parity();
+    for (int d = 0; d < Domains; d++)
+      deal_mode[d] = DealRing;
+    lb_domain_on[6] = 1;
+    lb_domain_on[17] = 1;
+    lb_domain_on[28] = 1;
+    lb_threshold = 40;
+    lb_auto = 1;
+    wait_core(200);
+
+    // a domain with nothing to release
+    inject_parity(9);
+    wait_core(2 * LapCycles);
+    check_parity_counts();
+
+    // a busy domain, whose descriptors carry the wrong bit for one lap
+    model.parity_watch[6] = 1;
+    inject_parity(6);
+    wait_core(2 * LapCycles);
+    check_parity_counts();
+    note($sformatf("domain 6: %0d descriptors with the inverted parity bit", model.parity_block_length[6]));
+    if (model.parity_block_length[6] == 0)
+      fail("no descriptor of the injected domain carried the inverted parity bit");
+
+    // later laps stay clean
+    wait_core(5 * LapCycles);
+    check_parity_counts();
+    model.parity_watch[17] = 1;
+    inject_parity(17);
+    wait_core(3 * LapCycles);
+  endtask
+
+  // COMPLETIONS
+  task automatic get_numbers(int domain, int count, output int unsigned first);
+    bit granted;
+    request_wait(domain, count, granted, first);
+    if (!granted)
+      fail($sformatf("domain %0d count %0d refused", domain, count));
+    held_numbers.delete();
+  endtask
+
+  // The run's first number completes last, so one pass of the tile
+  // releases the whole run, and the duplicate lands at a set offset from it.
+  task automatic duplicate_during_release(int domain, int cluster, int offset, int position);
+    int unsigned first;
+    int unsigned duplicate;
+    get_numbers(domain, 8, first);
+    duplicate = seq_add(first, position);
+    for (int i = 1; i < 8; i++)
+      deal_number(domain, seq_add(first, i), cluster, 1);
+    wait_completed(domain, seq_add(first, 7));
+    if (offset < 0)
+      push_completion(cluster, domain, duplicate, OutDup);
+    deal_number(domain, first, cluster, 0);
+    wait_completed(domain, first);
+    if (offset >= 0) begin
+      wait_core(offset);
+      push_completion(cluster, domain, duplicate, OutDup | OutRange);
+    end
+    wait_released(domain, seq_add(first, 7));
+    while (cluster_queue[cluster].size() != 0 || cpl_presented[cluster])
+      @(posedge clk_core);
+  endtask
+
+  task automatic test_completions();
+    int unsigned first;
+    int unsigned head;
+    for (int d = 0; d < Domains; d++)
+      deal_mode[d] = (d < 16) ? DealHold : DealRing;
+    for (int d = 16; d < Domains; d++)
+      lb_domain_on[d] = 1;
+    lb_threshold = 16;
+    cluster_latency = 6;
+    cluster_jitter = 20;
+    cluster_pause_percent = 10;
+    egress_mode[0] = EgressRandom;
+    egress_mode[1] = EgressRandom;
+    egress_percent = 85;
+    lb_auto = 1;
+    wait_core(150);
+
+    // withheld completion: the domain stalls, slots stay set, others go on
+    get_numbers(1, 16, head);
+    withhold[1][head] = 1;
+    domain_stalled[1] = 1;
+    for (int i = 0; i < 8; i++)
+      deal_number(1, seq_add(head, i), 2, 1);
+    for (int i = 8; i < 16; i++)
+      deal_number(1, seq_add(head, i), 3, 1);
+    wait_completed(1, seq_add(head, 15));
+    wait_core(2 * LapCycles);
+    push_completion(2, 1, seq_add(head, 3), OutDup);
+    push_completion(2, 1, seq_add(head, 65), OutDup);
+    push_completion(2, 1, seq_add(head, 127), OutAccept);
+    push_completion(2, 1, seq_add(head, 192), OutRange);
+    push_completion(2, 1, seq_add(head, 4095), OutRange);
+    push_completion(2, 1, seq_add(head, 2048), OutRange);
+    push_completion(3, 1, seq_add(head, 9), OutDup);
+    push_completion(3, 1, seq_add(head, 3000), OutRange);
+
+    // resends of released numbers
+    get_numbers(2, 16, first);
+    for (int i = 0; i < 16; i++)
+      deal_number(2, seq_add(first, i), 4, 1 + random_below(4));
+    wait_released(2, seq_add(first, 15));
+    wait_core(LapCycles);
+    push_completion(4, 2, seq_add(first, 3), 0);
+    push_completion(4, 2, seq_add(first, 15), 0);
+    push_completion(4, 2, seq_add(first, 0), 0);
+    get_numbers(2, 16, first);
+    for (int i = 0; i < 16; i++)
+      deal_number(2, seq_add(first, i), 4, 1);
+    wait_released(2, seq_add(first, 15));
+    if (model.next_expected[1] != head)
+      fail($sformatf("stalled domain 1 moved to %0d", model.next_expected[1]));
+
+    // duplicates at every offset around the release of their run
+    quiesce(2000, 1);
+    egress_percent = 95;
+    cluster_pause_percent = 0;
+    fork
+      for (int offset = -1; offset < 48; offset += 2)
+        duplicate_during_release(4, (offset + 1) / 2 % 4, offset, (offset + 1) % 8);
+      for (int offset = 0; offset < 48; offset += 2)
+        duplicate_during_release(7, 4 + offset / 2 % 4, offset, (offset + 3) % 8);
+    join
+
+    // every slot of those tiles taken again after the sweep
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 2; k++) begin
+        int domain;
+        int cluster;
+        domain = k ? 7 : 4;
+        cluster = k ? round : 4 + round;
+        for (int block = 0; block < 4; block++) begin
+          get_numbers(domain, 16, first);
+          for (int i = 0; i < 16; i++)
+            deal_number(domain, seq_add(first, i), cluster, 1 + random_below(2));
+        end
+      end
+      wait_released(4, seq_add(model.tail[4], 4095));
+      wait_released(7, seq_add(model.tail[7], 4095));
+    end
+
+    // counts before a core reset clears them
+    quiesce();
+    audit(AuditCounters);
+    lb_auto = 1;
+    wait_core(100 + random_below(200));
+    pulse_resets(1, 0);
+    wait_core_ready();
+    get_numbers(1, 8, first);
+    if (first != 0)
+      fail($sformatf("domain 1 after core reset starts at %0d", first));
+    for (int i = 0; i < 8; i++)
+      deal_number(1, seq_add(first, i), 5, 1);
+    wait_released(1, 7);
+    lb_auto = 1;
+    wait_core(200);
+  endtask
+
+  // RING
+  task automatic test_ring();
+    int unsigned data;
+    bit error;
+    int tickets [$];
+    int unsigned values [Nodes];
+    int nodes [$];
+    byte unsigned addresses [$];
+    int unsigned written [$];
+
+    ring_out_percent = 70;
+
+    // scratch everywhere
+    for (int node = 0; node < Nodes; node++) begin
+      values[node] = random_below(65536);
+      tickets.push_back(ring_post(node, 1, RegScratch, values[node]));
+    end
+    for (int node = 0; node < Nodes; node++)
+      tickets.push_back(ring_post(node, 0, RegScratch, 0));
+    wait_tickets(tickets);
+    foreach (tickets[i]) begin
+      int node;
+      node = i % Nodes;
+      if (ticket_error[tickets[i]] || ticket_data[tickets[i]] != values[node])
+        fail($sformatf("SCRATCH of node %0d answered %04h, wrote %04h", node, ticket_data[tickets[i]], values[node]));
+      model.write_register(node, RegScratch, values[node]);
+    end
+
+    // counters written and read back
+    tickets.delete();
+    for (int node = 0; node < Nodes; node++) begin
+      int count;
+      count = (node < TopNode) ? 2 : 6;
+      for (int k = 0; k < count; k++) begin
+        byte unsigned address;
+        int unsigned value;
+        address = (node < TopNode) ? 8'(RegCplAccepted + (node + 2 * k) % 5) : 8'(RegOriginParityErrors + k);
+        value = (address == RegParityInject && node == TopNode) ? random_below(32) : random_below(65536);
+        tickets.push_back(ring_post(node, 1, address, value));
+        nodes.push_back(node);
+        addresses.push_back(address);
+        written.push_back(value);
+      end
+    end
+    foreach (nodes[i])
+      tickets.push_back(ring_post(nodes[i], 0, addresses[i], 0));
+    wait_tickets(tickets);
+    foreach (nodes[i]) begin
+      int back;
+      back = tickets[nodes.size() + i];
+      if (ticket_error[tickets[i]] || ticket_data[tickets[i]] != written[i])
+        fail($sformatf("write of %04h to node %0d register %02h answered %04h", written[i], nodes[i], addresses[i],
+                       ticket_data[tickets[i]]));
+      if (ticket_error[back] || ticket_data[back] != written[i])
+        fail($sformatf("node %0d register %02h reads %04h after a write of %04h", nodes[i], addresses[i],
+                       ticket_data[back], written[i]));
+      model.write_register(nodes[i], addresses[i], written[i]);
+    end
+
+    // read-only registers keep their value, unknown addresses answer with error
+    tickets.delete();
+    for (int node = 0; node < Nodes; node++)
+      tickets.push_back(ring_post(node, 1, RegTileId, 16'h5A5A));
+    tickets.push_back(ring_post(TopNode, 1, RegLapCycles, 16'h1234));
+    for (int node = 0; node < Nodes; node++)
+      tickets.push_back(ring_post(node, 0, RegTileId, 0));
+    tickets.push_back(ring_post(TopNode, 0, RegLapCycles, 0));
+    wait_tickets(tickets);
+    for (int i = 0; i <= Nodes; i++) begin
+      int unsigned expected;
+      expected = (i == Nodes) ? LapCycles : (i < TopNode) ? i : BlockId;
+      if (!ticket_error[tickets[i]] && ticket_data[tickets[i]] != expected)
+        fail($sformatf("write to read-only register %04h answered %04h", ticket_header[tickets[i]],
+                       ticket_data[tickets[i]]));
+      if (ticket_error[tickets[i + Nodes + 1]] || ticket_data[tickets[i + Nodes + 1]] != expected)
+        fail($sformatf("read-only register %04h reads %04h after a write", ticket_header[tickets[i + Nodes + 1]],
+                       ticket_data[tickets[i + Nodes + 1]]));
+    end
+    tickets.delete();
+    for (int node = 0; node < Nodes; node++) begin
+      byte unsigned unknown [6];
+      unknown = (node < TopNode) ? '{8'h02, 8'h0F, 8'h15, 8'h80, 8'hFF, 8'h11 + 8'h04} :
+                                   '{8'h02, 8'h17, 8'h20, 8'h81, 8'hFF, 8'h0F};
+      tickets.push_back(ring_post(node, node[0], unknown[node % 6], 16'hFFFF));
+      tickets.push_back(ring_post(node, !node[0], unknown[(node + 3) % 6], 16'hFFFF));
+    end
+    wait_tickets(tickets);
+    foreach (tickets[i])
+      if (!ticket_error[tickets[i]])
+        fail($sformatf("ring request %04h to an unknown address answered without error", ticket_header[tickets[i]]));
+
+    // frames that pass unchanged, back to back
+    tickets.delete();
+    for (int node = 9; node < 16; node++) begin
+      tickets.push_back(ring_post(node, node[0], 8'(random_below(256)), random_below(65536)));
+      tickets.push_back(ring_post_frame(ring_header(node % 9, 1, 1, node[1], 8'(random_below(256))),
+                                        16'(random_below(65536))));
+      tickets.push_back(ring_post(node % 9, 0, RegScratch, 0));
+    end
+    wait_tickets(tickets);
+    for (int i = 2; i < tickets.size(); i += 3)
+      if (ticket_data[tickets[i]] != model.scratch[ticket_header[tickets[i]][15:12]])
+        fail($sformatf("SCRATCH of node %0d reads %04h in a stream", ticket_header[tickets[i]][15:12],
+                       ticket_data[tickets[i]]));
+
+    // words out of place are dropped
+    ring_post_raw(0, 16'h1234);
+    tickets.delete();
+    tickets.push_back(ring_post(3, 0, RegTileId, 0));
+    ring_post_raw(0, 16'h8001);
+    ring_post_raw(1, ring_header(5, 1, 0, 0, RegScratch));
+    tickets.push_back(ring_post(6, 0, RegTileId, 0));
+    ring_post_raw(1, ring_header(2, 1, 0, 0, RegScratch));
+    ring_post_gap(3);
+    ring_post_raw(1, ring_header(4, 1, 0, 0, RegScratch));
+    tickets.push_back(ring_post(TopNode, 0, RegBlockId, 0));
+    wait_tickets(tickets);
+    if (ticket_data[tickets[0]] != 3 || ticket_data[tickets[1]] != 6 || ticket_data[tickets[2]] != BlockId)
+      fail("frames after misplaced words answered wrongly");
+    tickets.delete();
+    for (int node = 0; node < Nodes; node++)
+      tickets.push_back(ring_post(node, 0, RegScratch, 0));
+    wait_tickets(tickets);
+    foreach (tickets[i])
+      if (ticket_data[tickets[i]] != model.scratch[i])
+        fail($sformatf("SCRATCH of node %0d reads %04h after misplaced words", i, ticket_data[tickets[i]]));
+
+    // ring reset in the middle of a frame, with core traffic running
+    start_traffic(DealRing);
+    lb_threshold = 8;
+    for (int trial = 0; trial < 2; trial++) begin
+      int cut;
+      tickets.delete();
+      cut = ring_post(trial * 3, 1, RegScratch, 16'hC0DE);
+      ring_send.delete();
+      ring_send.push_back('{gap: 0, start: 1, data: ticket_header[cut], ticket: cut});
+      ring_post_gap(12);
+      ring_send.push_back('{gap: 0, start: 0, data: 16'hC0DE, ticket: 32'(NoTicket)});
+      while (ticket_status[cut] == TicketQueued)
+        @(posedge clk_ring);
+      wait_ring(2 + trial);
+      pulse_resets(0, 1);
+      tickets.push_back(ring_post(trial * 3 + 1, 0, RegTileId, 0));
+      tickets.push_back(ring_post(trial * 3, 0, RegScratch, 0));
+      tickets.push_back(ring_post(TopNode, 0, RegScratch, 0));
+      wait_tickets(tickets);
+      if (ticket_data[tickets[0]] != trial * 3 + 1)
+        fail($sformatf("TILE_ID of node %0d after ring reset reads %04h", trial * 3 + 1, ticket_data[tickets[0]]));
+      if (ticket_data[tickets[1]] != 0 || ticket_data[tickets[2]] != 0)
+        fail("SCRATCH survived a ring reset or took the cut frame");
+    end
+    lb_auto = 0;
+  endtask
+
+  // RESETS
+  // One write to a tile counter and one to a top counter are in flight when
+  // the reset comes. The reads after it must not take a stale acknowledge.
+  task automatic reset_during_access(bit core, bit ring, int offset);
+    int tile;
+    int tickets [$];
+    int after [$];
+    int nodes [2];
+    byte unsigned addresses [2];
+    int unsigned values [2];
+    int unsigned olds [2];
+    int next_node;
+    byte unsigned next_address;
+    int unsigned next_value;
+    real assert_time;
+    real release_time;
+    tile = offset % Tiles;
+    nodes = '{tile, TopNode};
+    addresses = '{RegCplDupDrops, RegOriginParityErrors};
+    for (int i = 0; i < 2; i++) begin
+      values[i] = 16'h0100 + offset * 2 + i;
+      olds[i] = model.register_value(nodes[i], addresses[i]);
+      tickets.push_back(ring_post(nodes[i], 1, addresses[i], values[i]));
+    end
+    while (ticket_status[tickets[0]] == TicketQueued)
+      @(posedge clk_ring);
+    wait_ring(offset);
+    #((offset % 4) * core_period * 1.1);
+    assert_time = $realtime;
+    pulse_resets(core, ring);
+    release_time = $realtime;
+    if (core)
+      wait_core_ready();
+    if (ring)
+      wait_ring_ready();
+    wait_tickets(tickets);
+
+    next_node = offset[0] ? TopNode : (tile + 3) % Tiles;
+    next_address = offset[0] ? RegAllocRefusals : RegCplRangeDrops;
+    next_value = 16'h0A00 + offset;
+    for (int i = 0; i < 2; i++)
+      after.push_back(ring_post(nodes[i], 0, addresses[i], 0));
+    after.push_back(ring_post(next_node, 1, next_address, next_value));
+    wait_tickets(after);
+
+    for (int i = 0; i < 2; i++) begin
+      int unsigned value;
+      bit answered;
+      bit failed;
+      answered = ticket_status[tickets[i]] == TicketDone;
+      failed = answered && ticket_error[tickets[i]];
+      value = ticket_data[after[i]];
+      if (!answered && !ring)
+        fail($sformatf("write to node %0d lost across a core reset", nodes[i]));
+      if (answered && !failed && ticket_data[tickets[i]] != values[i])
+        fail($sformatf("write of %04h to node %0d answered %04h", values[i], nodes[i], ticket_data[tickets[i]]));
+      if (ticket_status[after[i]] != TicketDone || ticket_error[after[i]]) begin
+        fail($sformatf("read of node %0d after the reset failed", nodes[i]));
+        continue;
+      end
+      if (answered && ticket_in_time[tickets[i]] > release_time) begin
+        if (failed || value != values[i])
+          fail($sformatf("node %0d register %02h reads %04h after a write of %04h sent after the reset", nodes[i],
+                         addresses[i], value, values[i]));
+      end else if (core) begin
+        bit before_reset;
+        before_reset = answered && ticket_out_time[tickets[i]] < assert_time;
+        if ((failed || ring || before_reset) ? value != 0 : (value != 0 && value != values[i]))
+          fail($sformatf("node %0d register %02h reads %04h after a core reset (write of %04h, %s)", nodes[i],
+                         addresses[i], value, values[i], failed ? "error" : answered ? "answered" : "lost"));
+      end else begin
+        if (answered && !failed ? value != values[i] : (value != olds[i] && value != values[i]))
+          fail($sformatf("node %0d register %02h reads %04h after a ring reset (old %04h, write of %04h, %s)",
+                         nodes[i], addresses[i], value, olds[i], values[i], answered ? "answered" : "lost"));
+      end
+      model.write_register(nodes[i], addresses[i], value);
+    end
+    if (ticket_error[after[2]] || ticket_data[after[2]] != next_value)
+      fail($sformatf("access after the reset: write of %04h to node %0d answered %04h", next_value, next_node,
+                     ticket_data[after[2]]));
+    model.write_register(next_node, next_address, next_value);
+  endtask
+
+  task automatic reset_in_traffic(bit core, bit ring);
+    int tickets [$];
+    int first_frame;
+    int unsigned scratch_values [Nodes];
+
+    // scratch values that a core reset keeps
+    for (int node = 0; node < Nodes; node++) begin
+      scratch_values[node] = random_below(65536);
+      tickets.push_back(ring_post(node, 1, RegScratch, scratch_values[node]));
+      model.write_register(node, RegScratch, scratch_values[node]);
+    end
+    wait_tickets(tickets);
+
+    start_traffic(DealRing);
+    cluster_latency = 4;
+    cluster_jitter = 30;
+    egress_mode[0] = EgressRandom;
+    egress_mode[1] = EgressRandom;
+    egress_percent = 90;
+    wait_core(200 + random_below(400));
+
+    // frames in flight when the reset comes
+    tickets.delete();
+    tickets.push_back(ring_post(random_below(Tiles), 0, RegCplAccepted, 0));
+    tickets.push_back(ring_post(TopNode, 0, RegAllocGrants, 0));
+    tickets.push_back(ring_post(random_below(Nodes), 0, RegScratch, 0));
+    while (ring_send.size() != 0 || ring_presented)
+      @(posedge clk_ring);
+    wait_ring(random_below(6));
+    if (core) begin
+      lb_auto = 0;
+      first_accesses = 1;
+    end
+    assert_resets(core, ring);
+    wait_ring(2);
+    first_frame = ring_post(5, 0, RegTileId, 0);
+    tickets.push_back(ring_post(TopNode, 0, RegScratch, 0));
+    tickets.push_back(ring_post(2, 0, RegDescQueued, 0));
+    #(minimum_reset_ns() - 2 * ring_period);
+    release_resets(core, ring);
+    if (core && !ring)
+      tickets.push_back(ring_post(3, 0, RegCplRangeDrops, 0));
+    if (core)
+      wait_core_ready();
+    if (ring)
+      wait_ring_ready();
+    ring_wait(first_frame);
+    if (ticket_status[first_frame] != TicketDone || ticket_data[first_frame] != 5)
+      fail("TILE_ID read across the reset answered wrongly");
+    if (ring && ticket_in_cycle[first_frame] != ring_rise_cycle)
+      fail($sformatf("the frame waiting through the ring reset transferred in ring cycle %0d, ready rose in %0d",
+                     ticket_in_cycle[first_frame], ring_rise_cycle));
+    wait_tickets(tickets);
+
+    if (core) begin
+      wait_core(20);
+      for (int n = 0; n < Tiles; n++)
+        if (cpl_first_cycle[n] != ready_rise_cycle[n])
+          fail($sformatf("cluster %0d: completion waiting through the reset transferred in cycle %0d, ready rose in %0d",
+                         n, cpl_first_cycle[n], ready_rise_cycle[n]));
+      if (req_first_cycle != req_rise_cycle)
+        fail("the request waiting through the reset was not taken when disp_req_ready rose");
+      first_accesses = 0;
+    end
+
+    // what each reset keeps
+    tickets.delete();
+    for (int node = 0; node < Nodes; node++)
+      tickets.push_back(ring_post(node, 0, RegScratch, 0));
+    wait_tickets(tickets);
+    foreach (tickets[i])
+      if (ticket_error[tickets[i]] || ticket_data[tickets[i]] != model.scratch[i])
+        fail($sformatf("SCRATCH of node %0d reads %04h after the reset, expected %04h", i, ticket_data[tickets[i]],
+                       model.scratch[i]));
+    if (core && ring) begin
+      quiesce(2000);
+      audit();
+    end
+    if (core)
+      start_traffic(DealRing);
+    wait_core(200);
+    quiesce(3000, 1);
+  endtask
+
+  task automatic reset_sweep(bit core, bit ring, int step);
+    int tickets [$];
+    int span;
+    egress_mode[0] = EgressOpen;
+    egress_mode[1] = EgressOpen;
+
+    // length of a core register access around the ring
+    tickets.push_back(ring_post(Tiles - 1, 1, RegCplDupDrops, 0));
+    tickets.push_back(ring_post(TopNode, 1, RegOriginParityErrors, 0));
+    wait_tickets(tickets);
+    model.write_register(Tiles - 1, RegCplDupDrops, 0);
+    model.write_register(TopNode, RegOriginParityErrors, 0);
+    span = int'(ticket_out_cycle[tickets[1]] - ticket_in_cycle[tickets[0]]);
+    note($sformatf("two core register writes take %0d ring cycles around the ring", span));
+    if (span > 60)
+      span = 60;
+    for (int offset = seed % step; offset <= span + 1; offset += step)
+      reset_during_access(core, ring, offset);
+  endtask
+
+  task automatic test_resets(bit core, bit ring);
+    reset_in_traffic(core, ring);
+    reset_sweep(core, ring, (core && !ring) ? 1 : 4);
+
+    // windows partly full at a second moment
+    start_traffic(DealRing);
+    cluster_latency = 10;
+    cluster_jitter = 40;
+    wait_core(150 + random_below(250));
+    if (core)
+      lb_auto = 0;
+    pulse_resets(core, ring);
+    if (core)
+      wait_core_ready();
+    if (ring)
+      wait_ring_ready();
+    lb_auto = 1;
+    wait_core(200);
+  endtask
+
+  // MAIN
+  initial begin : main
+    int unsigned watchdog_us;
+    drive_idle();
+    bench_defaults();
+    model = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.909;
+    random_state = 32'h9E3779B9 ^ (seed * 32'h01000193);
+    if (random_state == 0)
+      random_state = 1;
+    void'(random_word());
+    core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
+    core_low = core_period - core_high;
+    ring_period = 4.0;
+    ring_high = 2.0;
+    ring_low = 2.0;
+    core_start = 0.2;
+    ring_start = 0.1 + random_below(3800) / 1000.0;
+    case (test_name)
+      "workload", "idle", "two_tiles", "reverse", "parity": watchdog_us = 15;
+      default: watchdog_us = 60;
+    endcase
+    $display("test %s seed %0d core period %0.3f ns ring phase %0.3f ns", test_name, seed, core_period, ring_start);
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: %s still running after %0d us", test_name, watchdog_us));
+        $finish;
+      end
+    join_none
+    power_on();
+    case (test_name)
+      "workload":     test_workload();
+      "idle":         test_idle();
+      "two_tiles":    test_two_tiles();
+      "reverse":      test_reverse();
+      "window":       test_window();
+      "backpressure": test_backpressure();
+      "parity":       test_parity();
+      "completions":  test_completions();
+      "ring":         test_ring();
+      "reset_core":   test_resets(1, 0);
+      "reset_ring":   test_resets(0, 1);
+      "reset_both":   test_resets(1, 1);
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    quiesce();
+    audit((test_name == "ring") ? AuditAll : (test_name == "completions") ? AuditCounters : AuditErrors);
+    finish_run();
+  end
