@@ -20,10 +20,12 @@ package ord_ref_model;
   localparam int LivenessCycles = 200;
   localparam int ReadyRiseCore  = 16;
   localparam int ReadyRiseRing  = 8;
+  localparam int ResetFallCycles = 6;
   localparam int ResetCoreCycles = 88;
   localparam int ResetRingCycles = 20;
   localparam int CounterMax     = 65535;
   localparam int BlockId        = 16'h4F52;
+  localparam int ParityInjectMask = 16'h801F;
 
   // TILE REGISTERS
   localparam byte unsigned RegTileId        = 8'h00;
@@ -473,7 +475,7 @@ package ord_ref_model;
       case (address)
         RegScratch:            scratch[TopNode] = value;
         RegOriginParityErrors: origin_parity_errors = value;
-        RegParityInject:       parity_inject = value;
+        RegParityInject:       parity_inject = value & ParityInjectMask;
         RegAllocGrants:        grants = value;
         RegAllocRefusals:      refusals = value;
         RegRel0Issued:         rel_issued[0] = value;

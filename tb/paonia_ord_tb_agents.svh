@@ -302,6 +302,7 @@
   localparam int EgressRandom = 1;
   localparam int EgressHeld   = 2;
 
+  longint domain_descriptors [Domains];
   int     egress_mode [2];
   int     egress_percent;
   longint rel_transfers [2];
@@ -318,10 +319,15 @@
   bit     core_in_reset;             // sampled level at the last edge
   bit     core_reset_seen_prev;
   longint core_reset_edge;           // first edge after the assertion
+  bit     core_going_down;           // reset port low, outputs not yet bound low
+  longint core_clear_cycle;          // edge at which the model took the reset
+  longint core_lost_transfers;
+  int     core_fall_worst;
   longint core_release_edge;
   bit     cpl_up [Tiles];
   bit     req_up;
   bit     first_accesses;            // present an access through the next core reset
+  int     first_request_domain;
   longint cpl_first_cycle [Tiles];
   longint req_first_cycle;
   longint ready_rise_cycle [Tiles];
@@ -339,12 +345,34 @@
     end
     request.id = request_id_next[15:0];
     request_id_next = (request_id_next + 1) % NoId;
-    request.domain = 5'(random_below(Domains));
+    request.domain = 5'(first_request_domain);
     request.count = 5'(1 + random_below(MaxRequest));
     directed_requests.push_back(request);
     req_first_cycle = -1;
     for (int n = 0; n < Tiles; n++)
       cpl_first_cycle[n] = -1;
+  endfunction
+
+  // WINDOW PROBES
+  // Accesses of the new number space offered while the ports still accept
+  // after the reset port fell. They are lost, so a kept one shows later as
+  // a release before its completion or as a tail that is not 0.
+  function automatic void plant_window_probes();
+    request_t request;
+    for (int n = 0; n < Tiles; n++)
+      for (int i = 3; i >= 0; i--) begin
+        completion_t entry;
+        entry.domain = 5'((4 * n + 2) % Domains);
+        entry.seq = 12'(i);
+        entry.ready_cycle = 32'(core_cycle);
+        entry.outcome = OutAccept;
+        cluster_queue[n].insert(cpl_presented[n] ? 1 : 0, entry);
+      end
+    first_request_domain = random_below(Domains);
+    request.id = NoId[15:0];
+    request.domain = 5'(first_request_domain);
+    request.count = 5'(MaxRequest);
+    directed_requests.push_front(request);
   endfunction
 
   function automatic void core_reset_agents();
@@ -423,6 +451,17 @@
     end
   endfunction
 
+  // Latest fall seen, in edges after the first edge that saw the reset port low.
+  function automatic void note_core_fall();
+    bit high;
+    high = (seen_req_ready !== 1'b0) || (seen_ans_valid !== 1'b0) || (seen_rel_valid !== 2'b00);
+    for (int n = 0; n < Tiles; n++)
+      if (seen_cpl_ready[n] !== 1'b0)
+        high = 1;
+    if (high && core_cycle - core_reset_edge + 1 > core_fall_worst)
+      core_fall_worst = int'(core_cycle - core_reset_edge + 1);
+  endfunction
+
   function automatic void take_release(int port);
     string message;
     logic [31:0] data;
@@ -432,6 +471,7 @@
     message = model.check_release(port, data);
     if (message != "")
       fail(message);
+    domain_descriptors[domain]++;
     live_timer[domain] = 0;
     rel_transfers[port]++;
   endfunction
@@ -451,7 +491,7 @@
     lo_index = int'(due.cycle) - HeadLag - 2;
     head_oldest = head_xfer_history[lo_index & 15][due.domain];
     head_newest = head_view_history[(core_cycle - 1) & 15][due.domain];
-    if (longint'(lo_index) < core_reset_edge)
+    if (longint'(lo_index) < core_clear_cycle)
       head_oldest = 0;
     message = model.check_answer(due.domain, due.count, head_oldest, head_newest, seen_ans_data);
     if (message != "") begin
@@ -549,6 +589,9 @@
     bit reset_now;
     bit reset_edge;
     bit judge;
+    bit down;
+    bit settle;
+    bit window;
     bit [7:0] cpl_taken;
     bit req_taken;
 
@@ -562,10 +605,25 @@
     seen_rel_data[1] = rel_data[1];
 
     // reset tracking
+    // The outputs sampled at the first edge after the port falls still
+    // belong to the old state. From then on the ports may go on for up to
+    // ResetFallCycles edges, and every transfer in that time is lost.
     reset_now = (rst_core_n !== 1'b1);
     reset_edge = reset_now && !core_reset_seen_prev;
+    if (reset_edge) begin
+      core_reset_edge = core_cycle;
+      core_reset_count++;
+      core_going_down = 1;
+      if (first_accesses)
+        plant_window_probes();
+    end
     judge = core_judge;
-    if (judge && core_reset_seen_prev)
+    window = core_going_down && core_cycle != core_reset_edge;
+    down = core_reset_seen_prev && core_cycle - core_reset_edge >= ResetFallCycles;
+    settle = core_going_down && down;
+    if (window && !down)
+      note_core_fall();
+    if (judge && down)
       check_core_reset_outputs();
     if (!reset_now && core_reset_seen_prev) begin
       core_release_edge = core_cycle;
@@ -578,13 +636,13 @@
 
     // releases
     for (int p = 0; p < 2; p++) begin
-      if (!judge || core_reset_seen_prev) begin
+      if (!judge || down) begin
         rel_waiting[p] = 0;
         continue;
       end
       if (seen_rel_valid[p] !== 1'b0 && seen_rel_valid[p] !== 1'b1)
         fail($sformatf("rel%0d_valid is %b", p, seen_rel_valid[p]));
-      if (rel_waiting[p] && !reset_now) begin
+      if (rel_waiting[p] && !window) begin
         if (seen_rel_valid[p] !== 1'b1)
           fail($sformatf("rel%0d_valid dropped before its transfer", p));
         else if (seen_rel_data[p] !== rel_last_data[p])
@@ -603,14 +661,15 @@
     end
 
     // answers
-    if (judge && !core_reset_seen_prev) begin
+    // In the window an answer may be missing, but one that appears must
+    // still be right for the state before the reset.
+    if (judge && !down) begin
       if (seen_ans_valid === 1'b1)
         take_answer();
       else if (seen_ans_valid !== 1'b0)
         fail($sformatf("disp_ans_valid is %b", seen_ans_valid));
       else if (answers_due.size() != 0 && answers_due[0].due == 32'(core_cycle)) begin
-        // valids may drop as soon as the reset is asserted
-        if (!reset_now)
+        if (!window)
           fail($sformatf("no answer for the request of domain %0d in cycle %0d", answers_due[0].domain,
                          answers_due[0].cycle));
         void'(answers_due.pop_front());
@@ -631,22 +690,27 @@
         request_cycle[req_current.id] = core_cycle;
       if (req_first_cycle < 0)
         req_first_cycle = core_cycle;
+      if (core_going_down)
+        core_lost_transfers++;
     end
 
     // completions
+    // One taken after the port fell is lost, so the model never sees it.
     for (int n = 0; n < Tiles; n++) begin
       cpl_taken[n] = cpl_presented[n] && seen_cpl_ready[n] === 1'b1;
-      if (cpl_taken[n])
+      if (cpl_taken[n] && core_going_down)
+        core_lost_transfers++;
+      else if (cpl_taken[n])
         take_completion(n);
     end
 
     record_heads();
     update_liveness();
 
-    // core reset takes effect after this edge's transfers
-    if (reset_edge) begin
-      core_reset_edge = core_cycle;
-      core_reset_count++;
+    // the model takes the reset once the outputs are bound low
+    if (settle) begin
+      core_going_down = 0;
+      core_clear_cycle = core_cycle;
       core_reset_agents();
       cpl_taken = '1;
       req_taken = 1;
@@ -655,7 +719,7 @@
 
     // next completions
     for (int n = 0; n < Tiles; n++) begin
-      if (cpl_taken[n] && !reset_edge && cluster_queue[n].size() != 0)
+      if (cpl_taken[n] && !settle && cluster_queue[n].size() != 0)
         void'(cluster_queue[n].pop_front());
       if (cpl_presented[n] && !cpl_taken[n])
         continue;
@@ -756,6 +820,10 @@
   ring_word_t  ring_current;
   int          ring_out_percent;
   bit          ring_reset_seen_prev;
+  longint      ring_reset_edge;
+  bit          ring_going_down;
+  longint      ring_lost_words;
+  int          ring_fall_worst;
   bit          ring_in_up;
   longint      ring_release_cycle;
   longint      ring_rise_cycle;
@@ -763,13 +831,15 @@
   logic [15:0] monitor_header;
   longint      ring_frames_out;
 
-  function automatic int ring_post(int node, bit write, byte unsigned address, int unsigned value);
+  // Bits 9 and 8 of a request header are ignored by the block.
+  function automatic int ring_post(int node, bit write, byte unsigned address, int unsigned value,
+                                   logic [1:0] ignored = 2'b00);
     int ticket;
     ring_word_t word;
     ticket = ticket_next;
     ticket_next = (ticket_next + 1) % MaxTickets;
     ticket_status[ticket] = TicketQueued;
-    ticket_header[ticket] = ring_header(node, write, 0, 0, address);
+    ticket_header[ticket] = ring_header(node, write, 0, 0, address) | {6'd0, ignored, 8'd0};
     ticket_word[ticket] = value[15:0];
     ticket_pass[ticket] = (node > TopNode);
     word.gap = 0;
@@ -889,14 +959,14 @@
       if (!error)
         fail($sformatf("ring request %04h to an unknown address answered without error", request));
     end else if (kind & KindRing) begin
-      if (error && !(request[11] && (kind & KindReadOnly)))
+      if (error)
         fail($sformatf("ring request %04h to a ring register answered with error", request));
     end else begin
       int policy;
       policy = core_error_policy(ticket_in_time[ticket], ticket_out_time[ticket]);
       if (policy == 1 && !error)
         fail($sformatf("ring request %04h crossed a whole core reset without error", request));
-      if (policy == 0 && error && !(request[11] && (kind & KindReadOnly)))
+      if (policy == 0 && error)
         fail($sformatf("ring request %04h answered with error outside core reset", request));
     end
   endfunction
@@ -914,6 +984,7 @@
   function automatic void ring_step();
     bit reset_now;
     bit reset_edge;
+    bit down;
     bit in_taken;
     logic seen_in_ready;
     logic seen_out_valid;
@@ -924,12 +995,26 @@
     seen_out_valid = ring_out_valid;
     seen_out_start = ring_out_start;
     seen_out_data = ring_out_data;
+
+    // reset tracking
+    // Frames in flight may still leave until the outputs are bound low, and
+    // are lost from then on.
     reset_now = (rst_ring_n !== 1'b1);
     reset_edge = reset_now && !ring_reset_seen_prev;
+    if (reset_edge) begin
+      ring_reset_edge = ring_cycle;
+      ring_reset_count++;
+      ring_going_down = 1;
+    end
+    down = ring_reset_seen_prev && ring_cycle - ring_reset_edge >= ResetFallCycles;
+    if (ring_going_down && !down && ring_cycle != ring_reset_edge
+        && (seen_in_ready !== 1'b0 || seen_out_valid !== 1'b0)
+        && ring_cycle - ring_reset_edge + 1 > ring_fall_worst)
+      ring_fall_worst = int'(ring_cycle - ring_reset_edge + 1);
 
     // reset rules
     if (ring_judge) begin
-      if (ring_reset_seen_prev) begin
+      if (down) begin
         if (seen_in_ready !== 1'b0)
           fail($sformatf("ring_in_ready is %b in ring reset", seen_in_ready));
         if (seen_out_valid !== 1'b0)
@@ -956,6 +1041,8 @@
 
     // words in
     in_taken = ring_presented && !ring_current.gap && seen_in_ready === 1'b1;
+    if (in_taken && ring_going_down)
+      ring_lost_words++;
     if (ring_presented && ring_current.gap)
       in_taken = 1;
     if (in_taken && !ring_current.gap && ring_current.start && int'(ring_current.ticket) != NoTicket) begin
@@ -968,7 +1055,7 @@
     end
 
     // words out
-    if (ring_judge && !ring_reset_seen_prev && seen_out_valid === 1'b1 && ring_out_ready == 1'b1) begin
+    if (ring_judge && !down && seen_out_valid === 1'b1 && ring_out_ready == 1'b1) begin
       if ($isunknown(seen_out_start) || $isunknown(seen_out_data))
         fail($sformatf("ring_out word %b %04h unknown", seen_out_start, seen_out_data));
       else if (seen_out_start) begin
@@ -984,8 +1071,8 @@
       end
     end
 
-    if (reset_edge) begin
-      ring_reset_count++;
+    if (ring_going_down && down) begin
+      ring_going_down = 0;
       ring_reset_agents();
     end
     ring_reset_seen_prev = reset_now;

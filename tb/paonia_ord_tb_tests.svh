@@ -11,6 +11,14 @@
     core_reset_seen_prev = 1;
     ring_reset_seen_prev = 1;
     core_reset_edge = 0;
+    core_going_down = 0;
+    core_clear_cycle = 0;
+    core_lost_transfers = 0;
+    core_fall_worst = 0;
+    ring_reset_edge = 0;
+    ring_going_down = 0;
+    ring_lost_words = 0;
+    ring_fall_worst = 0;
     core_release_edge = 0;
     ring_release_cycle = 0;
     ring_rise_cycle = -1;
@@ -66,6 +74,7 @@
       lb_pending[d] = 0;
       live_timer[d] = 0;
       domain_stalled[d] = 0;
+      domain_descriptors[d] = 0;
       for (int s = 0; s < SeqSpace; s++)
         withhold[d][s] = 0;
       for (int h = 0; h < 16; h++) begin
@@ -116,6 +125,9 @@
     note($sformatf("completions %0d, descriptors %0d + %0d, ring frames %0d, core resets %0d, ring resets %0d, worst wait %0d",
                    completions_transferred, rel_transfers[0], rel_transfers[1], ring_frames_out, core_reset_count,
                    ring_reset_count, live_worst));
+    if (core_reset_count > 1 || ring_reset_count > 1)
+      note($sformatf("outputs fell within %0d core and %0d ring edges of a reset; %0d core transfers and %0d ring words lost",
+                     core_fall_worst, ring_fall_worst, core_lost_transfers, ring_lost_words));
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -164,6 +176,53 @@
       fail($sformatf("%0d completions per 1000 cycles with runs dealt in ring order, 8000 expected", rate));
   endtask
 
+  // FULL LAPS
+  // A window of 64 numbers whose first completes last is released in one
+  // lap as eight runs of 8, one from each tile. Runs are dealt from cluster
+  // rotation onwards, so the tiles' queues see other first sequences.
+  int laps_done;
+
+  task automatic full_lap(int domain, int rotation);
+    int unsigned first;
+    int unsigned next;
+    longint issued;
+    get_numbers(domain, 16, first);
+    for (int i = 1; i < 4; i++) begin
+      get_numbers(domain, 16, next);
+      if (next != seq_add(first, 16 * i))
+        fail($sformatf("domain %0d: grant %0d starts at %0d, expected %0d", domain, i, next, seq_add(first, 16 * i)));
+    end
+    for (int i = 1; i < WindowSlots; i++)
+      deal_number(domain, seq_add(first, i), ((i >> 3) + rotation) % Tiles, 1);
+    wait_completed(domain, seq_add(first, WindowSlots - 1));
+    wait_core(2 * LapCycles);
+    issued = domain_descriptors[domain];
+    deal_number(domain, first, rotation % Tiles, 0);
+    wait_released(domain, seq_add(first, WindowSlots - 1), 4 * LapCycles);
+    if (domain_descriptors[domain] - issued != WindowSlots / MaxRun)
+      fail($sformatf("domain %0d: %0d completed numbers released in %0d descriptors, not %0d runs of %0d", domain,
+                     WindowSlots, domain_descriptors[domain] - issued, WindowSlots / MaxRun, MaxRun));
+    laps_done++;
+  endtask
+
+  task automatic test_full_laps();
+    for (int d = 0; d < Domains; d++)
+      deal_mode[d] = DealHold;
+    for (int round = 0; round < 8; round++) begin
+      laps_done = 0;
+      for (int k = 0; k < 8; k++) begin
+        automatic int domain = 8 * (round % 4) + k;
+        automatic int rotation = round;
+        fork
+          full_lap(domain, rotation);
+        join_none
+      end
+      while (laps_done < 8)
+        @(posedge clk_core);
+      held_numbers.delete();
+    end
+  endtask
+
   // IDLE
   task automatic test_idle();
     int unsigned lap;
@@ -189,6 +248,7 @@
     for (int d = 0; d < Domains; d++)
       if (model.next_expected[d] != 1 + (d % 8))
         fail($sformatf("domain %0d released up to %0d", d, model.next_expected[d]));
+    test_full_laps();
   endtask
 
   // TWO TILES
@@ -413,7 +473,9 @@
     int unsigned value;
     bit error;
     longint start;
-    ring_write_expect(TopNode, RegParityInject, 16'h8000 | domain);
+    ring_access(TopNode, 1, RegParityInject, 16'h8000 | (random_below(1024) << 5) | domain, value, error);
+    if (error || value != (16'h8000 | domain))
+      fail($sformatf("arming PARITY_INJECT for domain %0d answered %04h, error %0d", domain, value, error));
     start = core_cycle;
     do begin
       wait_core(20);
@@ -539,11 +601,21 @@
     push_completion(2, 1, seq_add(head, 3), OutDup);
     push_completion(2, 1, seq_add(head, 65), OutDup);
     push_completion(2, 1, seq_add(head, 127), OutAccept);
+    push_completion(2, 1, seq_add(head, 128), OutRange);
     push_completion(2, 1, seq_add(head, 192), OutRange);
     push_completion(2, 1, seq_add(head, 4095), OutRange);
     push_completion(2, 1, seq_add(head, 2048), OutRange);
     push_completion(3, 1, seq_add(head, 9), OutDup);
+    push_completion(3, 1, seq_add(head, 128), OutRange);
+    push_completion(3, 1, seq_add(head, 126), OutAccept);
     push_completion(3, 1, seq_add(head, 3000), OutRange);
+
+    // The range edge of the stalled domain is judged in every cycle of a
+    // lap, so some of these meet the pass of its beat through the tile.
+    for (int i = 0; i < LapCycles + 8; i++) begin
+      push_completion(2 + (i & 1), 1, seq_add(head, 128 + (i >> 1) % 8), OutRange);
+      push_completion(2 + (i & 1), 1, seq_add(head, 127 - (i & 1)), OutDup);
+    end
 
     // resends of released numbers
     get_numbers(2, 16, first);
@@ -621,10 +693,10 @@
     // scratch everywhere
     for (int node = 0; node < Nodes; node++) begin
       values[node] = random_below(65536);
-      tickets.push_back(ring_post(node, 1, RegScratch, values[node]));
+      tickets.push_back(ring_post(node, 1, RegScratch, values[node], 2'(node % 4)));
     end
     for (int node = 0; node < Nodes; node++)
-      tickets.push_back(ring_post(node, 0, RegScratch, 0));
+      tickets.push_back(ring_post(node, 0, RegScratch, 0, 2'(3 - node % 4)));
     wait_tickets(tickets);
     foreach (tickets[i]) begin
       int node;
@@ -643,23 +715,25 @@
         byte unsigned address;
         int unsigned value;
         address = (node < TopNode) ? 8'(RegCplAccepted + (node + 2 * k) % 5) : 8'(RegOriginParityErrors + k);
-        value = (address == RegParityInject && node == TopNode) ? random_below(32) : random_below(65536);
-        tickets.push_back(ring_post(node, 1, address, value));
+        value = (address == RegParityInject && node == TopNode) ? random_below(32768) : random_below(65536);
+        tickets.push_back(ring_post(node, 1, address, value, 2'(random_below(4))));
         nodes.push_back(node);
         addresses.push_back(address);
         written.push_back(value);
       end
     end
     foreach (nodes[i])
-      tickets.push_back(ring_post(nodes[i], 0, addresses[i], 0));
+      tickets.push_back(ring_post(nodes[i], 0, addresses[i], 0, 2'(random_below(4))));
     wait_tickets(tickets);
     foreach (nodes[i]) begin
       int back;
+      int unsigned expected;
       back = tickets[nodes.size() + i];
-      if (ticket_error[tickets[i]] || ticket_data[tickets[i]] != written[i])
+      expected = (nodes[i] == TopNode && addresses[i] == RegParityInject) ? written[i] & ParityInjectMask : written[i];
+      if (ticket_error[tickets[i]] || ticket_data[tickets[i]] != expected)
         fail($sformatf("write of %04h to node %0d register %02h answered %04h", written[i], nodes[i], addresses[i],
                        ticket_data[tickets[i]]));
-      if (ticket_error[back] || ticket_data[back] != written[i])
+      if (ticket_error[back] || ticket_data[back] != expected)
         fail($sformatf("node %0d register %02h reads %04h after a write of %04h", nodes[i], addresses[i],
                        ticket_data[back], written[i]));
       model.write_register(nodes[i], addresses[i], written[i]);
@@ -668,8 +742,8 @@
     // read-only registers keep their value, unknown addresses answer with error
     tickets.delete();
     for (int node = 0; node < Nodes; node++)
-      tickets.push_back(ring_post(node, 1, RegTileId, 16'h5A5A));
-    tickets.push_back(ring_post(TopNode, 1, RegLapCycles, 16'h1234));
+      tickets.push_back(ring_post(node, 1, RegTileId, 16'h5A5A ^ node, 2'(node % 4)));
+    tickets.push_back(ring_post(TopNode, 1, RegLapCycles, 16'h1234, 2'b11));
     for (int node = 0; node < Nodes; node++)
       tickets.push_back(ring_post(node, 0, RegTileId, 0));
     tickets.push_back(ring_post(TopNode, 0, RegLapCycles, 0));
@@ -677,9 +751,9 @@
     for (int i = 0; i <= Nodes; i++) begin
       int unsigned expected;
       expected = (i == Nodes) ? LapCycles : (i < TopNode) ? i : BlockId;
-      if (!ticket_error[tickets[i]] && ticket_data[tickets[i]] != expected)
-        fail($sformatf("write to read-only register %04h answered %04h", ticket_header[tickets[i]],
-                       ticket_data[tickets[i]]));
+      if (ticket_error[tickets[i]] || ticket_data[tickets[i]] != expected)
+        fail($sformatf("write to read-only register %04h answered %04h, error %0d", ticket_header[tickets[i]],
+                       ticket_data[tickets[i]], ticket_error[tickets[i]]));
       if (ticket_error[tickets[i + Nodes + 1]] || ticket_data[tickets[i + Nodes + 1]] != expected)
         fail($sformatf("read-only register %04h reads %04h after a write", ticket_header[tickets[i + Nodes + 1]],
                        ticket_data[tickets[i + Nodes + 1]]));
@@ -700,7 +774,7 @@
     // frames that pass unchanged, back to back
     tickets.delete();
     for (int node = 9; node < 16; node++) begin
-      tickets.push_back(ring_post(node, node[0], 8'(random_below(256)), random_below(65536)));
+      tickets.push_back(ring_post(node, node[0], 8'(random_below(256)), random_below(65536), 2'(node % 4)));
       tickets.push_back(ring_post_frame(ring_header(node % 9, 1, 1, node[1], 8'(random_below(256))),
                                         16'(random_below(65536))));
       tickets.push_back(ring_post(node % 9, 0, RegScratch, 0));
@@ -847,6 +921,7 @@
     int tickets [$];
     int first_frame;
     int unsigned scratch_values [Nodes];
+    real assert_time;
 
     // scratch values that a core reset keeps
     for (int node = 0; node < Nodes; node++) begin
@@ -877,11 +952,12 @@
       first_accesses = 1;
     end
     assert_resets(core, ring);
-    wait_ring(2);
+    assert_time = $realtime;
+    wait_ring(ResetFallCycles + 2);
     first_frame = ring_post(5, 0, RegTileId, 0);
     tickets.push_back(ring_post(TopNode, 0, RegScratch, 0));
     tickets.push_back(ring_post(2, 0, RegDescQueued, 0));
-    #(minimum_reset_ns() - 2 * ring_period);
+    #(minimum_reset_ns() - ($realtime - assert_time));
     release_resets(core, ring);
     if (core && !ring)
       tickets.push_back(ring_post(3, 0, RegCplRangeDrops, 0));
@@ -947,8 +1023,32 @@
       reset_during_access(core, ring, offset);
   endtask
 
+  // Core register accesses that reach their nodes during a core reset are
+  // answered with an error while the reset lasts.
+  task automatic long_core_reset();
+    int tickets [$];
+    real assert_time;
+    lb_auto = 0;
+    assert_resets(1, 0);
+    assert_time = $realtime;
+    wait_ring(ResetFallCycles + 4);
+    for (int node = 0; node < Nodes; node++)
+      tickets.push_back(ring_post(node, node % 2, (node < TopNode) ? RegCplAccepted : RegAllocGrants, 16'h0123 + node));
+    wait_tickets(tickets);
+    if ($realtime - assert_time < minimum_reset_ns())
+      #(minimum_reset_ns() - ($realtime - assert_time));
+    release_resets(1, 0);
+    foreach (tickets[i])
+      if (ticket_status[tickets[i]] != TicketDone || !ticket_error[tickets[i]] || ticket_data[tickets[i]] != 0)
+        fail($sformatf("ring request %04h in a core reset answered %04h, error %0d", ticket_header[tickets[i]],
+                       ticket_data[tickets[i]], ticket_error[tickets[i]]));
+    wait_core_ready();
+  endtask
+
   task automatic test_resets(bit core, bit ring);
     reset_in_traffic(core, ring);
+    if (core && !ring)
+      long_core_reset();
     reset_sweep(core, ring, (core && !ring) ? 1 : 4);
 
     // windows partly full at a second moment

@@ -20,7 +20,7 @@ runs="
 "
 
 mkdir -p "$build"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module paonia_ord_tb -Itb -Mdir "$build" \
     tb/kit/ICGx1_ASAP7_75t_R.v rtl/*.v model/ord_ref_model.sv tb/paonia_ord_tb.sv \
     > "$build/verilator.log" 2>&1 || { tail -20 "$build/verilator.log"; exit 1; }

@@ -7,11 +7,11 @@ module ICGx1_ASAP7_75t_R (
     output wire GCLK
 );
 
-    reg enable_latched;
+    logic enable_latched;
 
-    always @(CLK or ENA or SE)
+    always_latch
         if (!CLK)
-            enable_latched <= ENA | SE;
+            enable_latched = ENA | SE;
 
     assign GCLK = CLK & enable_latched;
 
