@@ -1,0 +1,151 @@
+# PROJECT CHECKS
+# The targets that the sign-off command does not measure. Each check reads what the flow has already
+# written and fails when an input is missing, so none of them starts the flow itself.
+CHECKS = check-power check-gating check-slvt check-hop check-four-state
+CHECKS_BUILD = build/checks
+CHECK_THREADS = 4
+VERILATOR ?= verilator
+OPENROAD ?= openroad
+
+CHECK_STAGE ?= place
+CHECK_TILE_DEF ?= build/ord_tile/$(CHECK_STAGE)/ord_tile.def
+CHECK_TOP_DEF ?= build/paonia_ord/$(CHECK_STAGE)/paonia_ord.def
+CHECK_TILE_VIEWS = build/ord_tile/views
+CHECK_KIT_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CHECK_SIM_FILES = tb/kit/ICGx1_ASAP7_75t_R.v $(RTL)
+check_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: checks checks-faults $(CHECKS) power-tables
+
+# A check's exit status is kept through the copy of its log to the terminal.
+check_run = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
+
+# A fault case must end as a miss (exit 1), not as a check that could not run (exit 2).
+check_fault = $(1) > $(2) 2>&1; status=$$?; cat $(2); \
+    if [ $$status -eq 1 ]; then echo "fault seen: $(3)"; else echo "FAIL: $(3) gave exit $$status, 1 expected"; exit 1; fi
+
+checks:
+	@status=0; for check in $(CHECKS); do $(check_make) $$check || status=1; done; exit $$status
+
+# SLVT SHARE
+check-slvt:
+	@mkdir -p $(CHECKS_BUILD)/slvt
+	@$(call check_run,python3 checks/slvt/slvt.py --run "$(CHECK_STAGE) DEF" \
+	    --tile $(CHECK_TILE_DEF) --top $(CHECK_TOP_DEF),$(CHECKS_BUILD)/slvt/slvt.log)
+
+# GATED FLOPS
+# The synthesized netlists and the layout are both counted, since buffering and scan can move clock pins.
+check-gating:
+	@mkdir -p $(CHECKS_BUILD)/gating
+	@python3 checks/gating/gating.py --run "synthesis netlists" --lef $(CHECK_KIT_LEFS) \
+	    --tile build/ord_tile/synth/ord_tile.v --top build/paonia_ord/synth/paonia_ord.v \
+	    > $(CHECKS_BUILD)/gating/synth.log 2>&1; synth=$$?; cat $(CHECKS_BUILD)/gating/synth.log; echo; \
+	python3 checks/gating/gating.py --run "$(CHECK_STAGE) DEF" --lef $(CHECK_KIT_LEFS) \
+	    --tile $(CHECK_TILE_DEF) --top $(CHECK_TOP_DEF) \
+	    > $(CHECKS_BUILD)/gating/layout.log 2>&1; layout=$$?; cat $(CHECKS_BUILD)/gating/layout.log; \
+	exit $$(( synth > layout ? synth : layout ))
+
+# TOKEN HOP
+check-hop:
+	@mkdir -p $(CHECKS_BUILD)/hop
+	$(SIM) $(CHECK_SIM_FILES) checks/hop/hop_tb.sv --top hop_tb > $(CHECKS_BUILD)/hop/hop.log 2>&1; \
+	    echo "simulator exit $$?" >> $(CHECKS_BUILD)/hop/hop.log
+	@$(call check_run,python3 checks/hop/hop.py --run "RTL in the four-state simulator" \
+	    $(CHECKS_BUILD)/hop/hop.log,$(CHECKS_BUILD)/hop/check.log)
+
+# FOUR-STATE RESET
+# The same testbench is built once in Verilator, in two states, to keep it runnable there.
+check-four-state:
+	@mkdir -p $(CHECKS_BUILD)/four_state
+	$(SIM) $(CHECK_SIM_FILES) checks/four_state/four_state_tb.sv --top four_state_tb \
+	    > $(CHECKS_BUILD)/four_state/four_state.log 2>&1; \
+	    echo "simulator exit $$?" >> $(CHECKS_BUILD)/four_state/four_state.log
+	@python3 checks/four_state/four_state.py --run "RTL in the four-state simulator" \
+	    $(CHECKS_BUILD)/four_state/four_state.log > $(CHECKS_BUILD)/four_state/check.log 2>&1; \
+	    status=$$?; cat $(CHECKS_BUILD)/four_state/check.log; exit $$status
+	$(VERILATOR) --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module four_state_tb \
+	    -Mdir $(CHECKS_BUILD)/four_state/verilator $(CHECK_SIM_FILES) checks/four_state/four_state_tb.sv \
+	    > $(CHECKS_BUILD)/four_state/verilator.log 2>&1 || { tail -20 $(CHECKS_BUILD)/four_state/verilator.log; exit 2; }
+	$(CHECKS_BUILD)/four_state/verilator/Vfour_state_tb > $(CHECKS_BUILD)/four_state/smoke.log 2>&1; \
+	    echo "simulator exit $$?" >> $(CHECKS_BUILD)/four_state/smoke.log
+	@$(call check_run,python3 checks/four_state/four_state.py --smoke --run "RTL in Verilator" \
+	    $(CHECKS_BUILD)/four_state/smoke.log,$(CHECKS_BUILD)/four_state/smoke_check.log)
+
+# POWER AT THREE LOAD POINTS
+# The bench runs under a wrapper that dumps the design, and each run's steady window is renamed
+# to the pins of the placed netlists. Power is read at TT in one session per tile load point and
+# one for the top, run side by side.
+POWER_BUILD = $(CHECKS_BUILD)/power
+POWER_BENCH = $(POWER_BUILD)/obj/Vpaonia_ord_power
+POWER_POINTS = workload idle two_tiles
+POWER_DUT = paonia_ord_power/bench/dut
+power_seed_workload = 1
+power_seed_idle = 2
+power_seed_two_tiles = 3
+power_tables = $(foreach point,$(POWER_POINTS),$(POWER_BUILD)/ord_tile_$(point).csv) $(POWER_BUILD)/paonia_ord.csv
+power_env = env PLATFORM_DIR=$(PLATFORM_DIR) POWER_THREADS=1 POWER_VCD_DIR=$(POWER_BUILD)
+
+$(POWER_BENCH): $(CHECK_SIM_FILES) model/ord_ref_model.sv tb/paonia_ord_tb.sv $(wildcard tb/*.svh) checks/power/paonia_ord_power.sv
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --trace --trace-max-width 4096 --trace-max-array 4096 --top-module paonia_ord_power -Itb -Mdir $(@D) \
+	    $(CHECK_SIM_FILES) model/ord_ref_model.sv tb/paonia_ord_tb.sv checks/power/paonia_ord_power.sv \
+	    > $(POWER_BUILD)/verilator.log 2>&1 || { tail -20 $(POWER_BUILD)/verilator.log; exit 2; }
+
+$(POWER_BUILD)/%/window.vcd: $(POWER_BENCH) $(CHECK_TILE_DEF) $(CHECK_TOP_DEF) checks/power/activity.py checks/netlist.py
+	@mkdir -p $(@D)
+	cd $(@D) && $(abspath $(POWER_BENCH)) +test=$* +seed=$(power_seed_$*) +period_ns=0.909 +vcd=activity.vcd > bench.log 2>&1
+	python3 checks/power/activity.py --vcd $(@D)/activity.vcd --log $(@D)/bench.log \
+	    --tile $(CHECK_TILE_DEF) --top $(CHECK_TOP_DEF) --lef $(CHECK_KIT_LEFS) $(CHECK_TILE_VIEWS)/ord_tile.lef \
+	    --out $@.part --summary $(@D)/mapping.json
+	rm -f $(@D)/activity.vcd
+	mv $@.part $@
+
+$(POWER_BUILD)/ord_tile_%.csv: $(POWER_BUILD)/%/window.vcd $(CHECK_TILE_DEF) checks/power/power.tcl flow/kit.tcl
+	$(power_env) POWER_LEVEL=ord_tile POWER_DEF=$(CHECK_TILE_DEF) POWER_SDC=constraints/ord_tile_func.sdc \
+	    POWER_POINTS=$* POWER_SCOPES="$(foreach tile,0 1 2 3 4 5 6 7,$(POWER_DUT)/u_tile$(tile))" POWER_OUT=$@.part \
+	    $(OPENROAD) -no_init -exit checks/power/power.tcl > $(POWER_BUILD)/ord_tile_$*.log 2>&1 \
+	    || { grep -v STA-1212 $(POWER_BUILD)/ord_tile_$*.log | tail -20; exit 2; }
+	mv $@.part $@
+
+$(POWER_BUILD)/paonia_ord.csv: $(foreach point,$(POWER_POINTS),$(POWER_BUILD)/$(point)/window.vcd) $(CHECK_TOP_DEF) \
+    $(CHECK_TILE_VIEWS)/ord_tile.lef $(CHECK_TILE_VIEWS)/ord_tile_TT.lib checks/power/power.tcl flow/kit.tcl
+	$(power_env) POWER_LEVEL=paonia_ord POWER_DEF=$(CHECK_TOP_DEF) POWER_SDC=constraints/paonia_ord_func.sdc \
+	    POWER_TILE_LEF=$(CHECK_TILE_VIEWS)/ord_tile.lef POWER_TILE_LIB=$(CHECK_TILE_VIEWS)/ord_tile_TT.lib \
+	    POWER_POINTS="$(POWER_POINTS)" POWER_SCOPES=$(POWER_DUT) POWER_OUT=$@.part \
+	    $(OPENROAD) -no_init -exit checks/power/power.tcl > $(POWER_BUILD)/paonia_ord.log 2>&1 \
+	    || { grep -v STA-1212 $(POWER_BUILD)/paonia_ord.log | tail -20; exit 2; }
+	mv $@.part $@
+
+# The windows are cut one after the other, because each bench run writes a large dump.
+power-tables:
+	$(check_make) $(foreach point,$(POWER_POINTS),$(POWER_BUILD)/$(point)/window.vcd)
+	$(check_make) -j $(CHECK_THREADS) $(power_tables)
+
+check-power:
+	@$(check_make) power-tables || { echo "FAIL: the power tables could not be made"; exit 2; }
+	@$(call check_run,python3 checks/power/power.py --run "$(CHECK_STAGE) DEF at TT" --table $(power_tables) \
+	    --mapping $(foreach point,$(POWER_POINTS),$(point)=$(POWER_BUILD)/$(point)/mapping.json) \
+	    --report $(POWER_BUILD)/power.rpt,$(POWER_BUILD)/check.log)
+
+# FAULT CASES
+# Each check is run once on a bad input of its own and must report the miss.
+checks-faults:
+	@mkdir -p $(CHECKS_BUILD)/faults
+	@$(call check_fault,python3 checks/power/power.py --run fault --table tests/cases/power_over_ratio.csv,\
+	    $(CHECKS_BUILD)/faults/power.log,power table over both ratios)
+	@$(call check_fault,python3 checks/gating/gating.py --run fault --lef $(CHECK_KIT_LEFS) \
+	    --tile tests/cases/gating_ungated.v --top tests/cases/gating_ungated.v,\
+	    $(CHECKS_BUILD)/faults/gating.log,tile netlist with its clock gates taken out)
+	@$(call check_fault,python3 checks/slvt/slvt.py --run fault \
+	    --tile tests/cases/slvt_swapped.def --top tests/cases/slvt_swapped.def,\
+	    $(CHECKS_BUILD)/faults/slvt.log,DEF with SLVT cells swapped in)
+	$(SIM) +define+HOP_TILE=hop_slow_tile $(CHECK_SIM_FILES) tests/cases/hop_slow_tile.v checks/hop/hop_tb.sv \
+	    --top hop_tb > $(CHECKS_BUILD)/faults/hop_sim.log 2>&1; echo "simulator exit $$?" >> $(CHECKS_BUILD)/faults/hop_sim.log
+	@$(call check_fault,python3 checks/hop/hop.py --run fault $(CHECKS_BUILD)/faults/hop_sim.log,\
+	    $(CHECKS_BUILD)/faults/hop.log,tile stand-in that adds a cycle)
+	$(SIM) +define+FOUR_STATE_DUT=four_state_x_top $(CHECK_SIM_FILES) tests/cases/four_state_x_top.v \
+	    checks/four_state/four_state_tb.sv --top four_state_tb > $(CHECKS_BUILD)/faults/four_state_sim.log 2>&1; \
+	    echo "simulator exit $$?" >> $(CHECKS_BUILD)/faults/four_state_sim.log
+	@$(call check_fault,python3 checks/four_state/four_state.py --run fault $(CHECKS_BUILD)/faults/four_state_sim.log,\
+	    $(CHECKS_BUILD)/faults/four_state.log,top stand-in with an unreset valid)
