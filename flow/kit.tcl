@@ -26,6 +26,25 @@ proc read_kit_libs {corner} {
   }
 }
 
+# Several corners in one session, for repair of setup at SS and hold at FF
+proc read_kit_corners {corners} {
+  global platform_dir kit_flavours
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach flavour $kit_flavours {
+      set vt ${flavour}VT
+      foreach file [list \
+          AO_${vt}_${corner}_nldm_211120.lib.gz \
+          INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+          OA_${vt}_${corner}_nldm_211120.lib.gz \
+          SEQ_${vt}_${corner}_nldm_220123.lib \
+          SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+        read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_$file
+      }
+    }
+  }
+}
+
 # The platform gives M8 and M9 no resistance, which stops the power grid
 # analysis (PSM-0021). These values are those of the extraction rules.
 proc read_kit_rc {} {

@@ -3,22 +3,23 @@
 # with their reports and logs. The scripts set the thread count themselves.
 LAYOUT_THREADS = 8
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 LAYOUT_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_BUILD=build LAYOUT_THREADS=$(LAYOUT_THREADS)
-LAYOUT_COMMON = flow/kit.tcl flow/scan.tcl flow/pins.tcl flow/reports.tcl /opt/signoff/sdc.tcl
+LAYOUT_COMMON = flow/kit.tcl flow/scan.tcl flow/pins.tcl flow/reports.tcl flow/eco.tcl /opt/signoff/sdc.tcl
 
 layout_netlist = build/$(1)/synth/$(1).v
 layout_sdc = constraints/$(1)_func.sdc
-tile_views = build/ord_tile/views/ord_tile.lef build/ord_tile/views/ord_tile_SS.lib
+tile_views = build/ord_tile/views/ord_tile.lef build/ord_tile/views/ord_tile_SS.lib build/ord_tile/views/ord_tile_FF.lib
 
-.PHONY: $(foreach stage,floorplan pdn place picture early,$(addprefix $(stage)-,$(LEVELS)))
-.PHONY: views-ord_tile $(addprefix views-ord_tile-,SS TT FF) check-floorplan-fault power-sources
+.PHONY: $(foreach stage,floorplan pdn place cts route eco final gds picture early,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: views-ord_tile $(addprefix views-ord_tile-,SS TT FF) check-floorplan-fault power-sources views pictures flat-paonia_ord
 
 place: place-ord_tile place-paonia_ord
 
-# The routing stages are not written yet.
-layout:
-	@echo "make layout: the flow ends at placement so far (make place)" >&2
-	@exit 1
+layout: $(addprefix gds-,$(LEVELS))
+
+# Hand-off views: the tile's abstract and timing views, and each level's GDS, netlist, parasitics and constraints
+views: views-ord_tile layout
 
 # FLOORPLAN
 floorplan-ord_tile: synth-ord_tile
@@ -58,16 +59,92 @@ $(addprefix place-,$(LEVELS)): place-%: pdn-%
 	    -- $(LAYOUT_ENV) LAYOUT_SDC=$(call layout_sdc,$*) \
 	    $(PNR) -log build/$*/place/place.log flow/$*/place.tcl
 
+# CLOCK TREE
+# Placement repair and the scan chains come first, in the same stage.
+$(addprefix cts-,$(LEVELS)): cts-%: place-%
+	@mkdir -p build/$*/cts
+	scripts/stage cts-$* \
+	    --in $(LAYOUT_COMMON) flow/$*/settings.tcl flow/$*/cts.tcl build/$*/place/$*.odb \
+	    $(call layout_sdc,$*) $(place_inputs_$*) \
+	    --out build/$*/cts/$*.odb build/$*/cts/$*.def build/$*/cts/scan_chains.txt \
+	    -- $(LAYOUT_ENV) LAYOUT_SDC=$(call layout_sdc,$*) \
+	    $(PNR) -log build/$*/cts/cts.log flow/$*/cts.tcl
+
+# ROUTING
+$(addprefix route-,$(LEVELS)): route-%: cts-%
+	@mkdir -p build/$*/route
+	scripts/stage route-$* \
+	    --in $(LAYOUT_COMMON) flow/$*/settings.tcl flow/$*/route.tcl build/$*/cts/$*.odb \
+	    $(call layout_sdc,$*) $(place_inputs_$*) \
+	    --out build/$*/route/$*.odb build/$*/route/$*.def build/$*/route/$*.spef \
+	    -- $(LAYOUT_ENV) LAYOUT_SDC=$(call layout_sdc,$*) \
+	    $(PNR) -log build/$*/route/route.log flow/$*/route.tcl
+
+# ECO
+# Repairs what the extracted parasitics still show and routes the changes.
+# With nothing to repair it passes the routed design on as it is.
+$(addprefix eco-,$(LEVELS)): eco-%: route-%
+	@mkdir -p build/$*/eco
+	scripts/stage eco-$* \
+	    --in $(LAYOUT_COMMON) flow/$*/settings.tcl flow/$*/eco.tcl build/$*/route/$*.odb build/$*/route/$*.spef \
+	    $(call layout_sdc,$*) $(place_inputs_$*) \
+	    --out build/$*/eco/$*.odb build/$*/eco/$*.def \
+	    -- $(LAYOUT_ENV) LAYOUT_SDC=$(call layout_sdc,$*) \
+	    $(PNR) -log build/$*/eco/eco.log flow/$*/eco.tcl
+
+# FINAL DATABASE
+final_outputs = $(foreach file,$(1).odb $(1).def $(1).v $(1).sdc $(foreach corner,SS TT FF,$(1)_$(corner).spef),build/$(1)/final/$(file))
+
+$(addprefix final-,$(LEVELS)): final-%: eco-%
+	@mkdir -p build/$*/final
+	scripts/stage final-$* \
+	    --in $(LAYOUT_COMMON) flow/$*/settings.tcl flow/$*/final.tcl build/$*/eco/$*.odb \
+	    $(call layout_sdc,$*) $(place_inputs_$*) \
+	    --out $(call final_outputs,$*) \
+	    -- $(LAYOUT_ENV) LAYOUT_SDC=$(call layout_sdc,$*) \
+	    $(PNR) -log build/$*/final/final.log flow/$*/final.tcl
+
+# GDS
+# The DEF's cells are filled from the kit's cell layouts, and the top's tiles
+# from the tile's own GDS.
+kit_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+kit_gds = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_lefs_ord_tile = $(kit_lefs)
+gds_lefs_paonia_ord = $(kit_lefs) build/ord_tile/views/ord_tile.lef
+gds_cells_ord_tile = $(kit_gds)
+gds_cells_paonia_ord = $(kit_gds) build/ord_tile/final/ord_tile.gds
+
+gds-paonia_ord: gds-ord_tile
+
+$(addprefix gds-,$(LEVELS)): gds-%: final-%
+	scripts/stage gds-$* \
+	    --in flow/gds.py build/$*/final/$*.def $(gds_lefs_$*) $(gds_cells_$*) $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --out build/$*/final/$*.gds \
+	    -- $(KLAYOUT) -zz -r flow/gds.py -rd def_file=build/$*/final/$*.def -rd gds_file=build/$*/final/$*.gds \
+	    -rd top=$* -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lef_files="$(gds_lefs_$*)" -rd cell_gds_files="$(gds_cells_$*)"
+
+# FLAT TIMING
+# The top with the tile's routed netlist and parasitics in place of its views
+flat-paonia_ord: final-paonia_ord
+	scripts/stage flat-paonia_ord \
+	    --in flow/kit.tcl flow/paonia_ord/flat.tcl $(call final_outputs,paonia_ord) $(call final_outputs,ord_tile) \
+	    $(call layout_sdc,paonia_ord) \
+	    --out build/paonia_ord/final/flat.rpt \
+	    -- $(LAYOUT_ENV) LAYOUT_SDC=$(call layout_sdc,paonia_ord) \
+	    $(PNR) -log build/paonia_ord/final/flat.log flow/paonia_ord/flat.tcl
+
 # TILE VIEWS
 # One corner a session, or every view gets the slow corner's clock to output.
 views_corners = SS TT FF
 
 views-ord_tile: $(addprefix views-ord_tile-,$(views_corners))
 
-$(addprefix views-ord_tile-,$(views_corners)): views-ord_tile-%: place-ord_tile
+$(addprefix views-ord_tile-,$(views_corners)): views-ord_tile-%: final-ord_tile
 	@mkdir -p build/ord_tile/views
 	scripts/stage views-ord_tile-$* \
-	    --in $(LAYOUT_COMMON) flow/ord_tile/views.tcl build/ord_tile/place/ord_tile.odb $(call layout_sdc,ord_tile) \
+	    --in $(LAYOUT_COMMON) flow/ord_tile/views.tcl build/ord_tile/final/ord_tile.odb \
+	    build/ord_tile/final/ord_tile_$*.spef $(call layout_sdc,ord_tile) \
 	    --out build/ord_tile/views/ord_tile_$*.lib $(if $(filter SS,$*),build/ord_tile/views/ord_tile.lef) \
 	    -- $(LAYOUT_ENV) LAYOUT_SDC=$(call layout_sdc,ord_tile) LAYOUT_CORNER=$* \
 	    $(PNR) -log build/ord_tile/views/views_$*.log flow/ord_tile/views.tcl
@@ -79,6 +156,17 @@ $(addprefix picture-,$(LEVELS)): picture-%: place-%
 	    --out build/$*/place/$*.png \
 	    -- $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=build/$*/place/$*.def LAYOUT_PICTURE=build/$*/place/$*.png \
 	    $(if $(filter paonia_ord,$*),LAYOUT_BLOCK_LEFS=build/ord_tile/views/ord_tile.lef) \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl
+
+# Pictures of the routed levels, kept with the run records
+pictures: $(addprefix runs/,$(addsuffix .png,$(LEVELS)))
+
+$(addprefix runs/,$(addsuffix .png,$(LEVELS))): runs/%.png: final-%
+	scripts/stage picture-final-$* \
+	    --in flow/kit.tcl flow/picture.tcl build/$*/final/$*.def $(if $(filter paonia_ord,$*),build/ord_tile/views/ord_tile.lef) \
+	    --out runs/$*.png \
+	    -- $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=build/$*/final/$*.def LAYOUT_PICTURE=runs/$*.png \
+	    LAYOUT_PICTURE_WIDTH=560 $(if $(filter paonia_ord,$*),LAYOUT_BLOCK_LEFS=build/ord_tile/views/ord_tile.lef) \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl
 
 # BUMPS

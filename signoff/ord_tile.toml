@@ -3,6 +3,8 @@ design = "designs/ord_tile.json"
 
 [files]
 synth = "build/ord_tile/synth/ord_tile.v"
+def = "build/ord_tile/final/ord_tile.def"
+gds = "build/ord_tile/final/ord_tile.gds"
 
 [[mode]]
 name = "func"

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/paonia_ord/synth/paonia_ord.v"
+def = "build/paonia_ord/final/paonia_ord.def"
+gds = "build/paonia_ord/final/paonia_ord.gds"
 
 [[mode]]
 name = "func"

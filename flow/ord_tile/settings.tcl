@@ -11,3 +11,28 @@ set supply_pin_layer M6
 set signal_layers M2-M6
 set clock_layers M4-M6
 set placement_density 0.76
+# From the clock tree on, the clock gates may be sized up. At ICGx1 every
+# gate needs a buffer behind it, and the tree took 450 ps against 200.
+set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* *_ASAP7_75t_SL}
+set scan_band_rows 8
+set setup_margin 10
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_wire_layer M5
+set hold_margin 15
+
+# ROUTING
+# Each threshold flavour has its own implant, so each gets its own fill.
+set fill_cells {}
+foreach flavour {R L} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+set route_threads 8
+
+# ECO
+set eco_setup_margin 0
+set eco_hold_margin 5

@@ -2,18 +2,20 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/kit.tcl
 
 set out_dir $::env(LAYOUT_BUILD)/ord_tile/views
+set final_dir $::env(LAYOUT_BUILD)/ord_tile/final
 file mkdir $out_dir
 set_thread_count $::env(LAYOUT_THREADS)
 set corner $::env(LAYOUT_CORNER)
 
-read_db $::env(LAYOUT_BUILD)/ord_tile/place/ord_tile.odb
+read_db $final_dir/ord_tile.odb
 read_kit_libs $corner
 
 # The timing model would count the clock port's driving cell into every arc,
 # while the top drives that pin with its own tree, so the constraints are
-# read without their driving cells.
+# read without their driving cells. Each corner writes its own copy, since
+# the corners run side by side.
 set sdc_in [open $::env(LAYOUT_SDC)]
-set sdc_out [open $out_dir/ord_tile_views.sdc w]
+set sdc_out [open $out_dir/ord_tile_views_$corner.sdc w]
 foreach line [split [read $sdc_in] \n] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
     puts $sdc_out $line
@@ -21,10 +23,12 @@ foreach line [split [read $sdc_in] \n] {
 }
 close $sdc_in
 close $sdc_out
-read_sdc $out_dir/ord_tile_views.sdc
+set ::clock_tree_built 1
+read_sdc $out_dir/ord_tile_views_$corner.sdc
+set_propagated_clock [all_clocks]
 
 read_kit_rc
-estimate_parasitics -placement
+read_spef $final_dir/ord_tile_$corner.spef
 write_timing_model -library_name ord_tile_[string tolower $corner] $out_dir/ord_tile_$corner.lib
 
 # One abstract serves every corner.

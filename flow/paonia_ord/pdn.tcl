@@ -63,7 +63,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # TILES
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells ord_tile -halo {0 0 0 0}
+# The top's M5 and M6 straps stop short of the tiles by the grid halo. Cut at
+# the tile's edge, a strap end in a channel stood 63 nm from the tile's M6
+# and broke the spacing rule.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells ord_tile -halo [lrepeat 4 $tile_grid_halo]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen

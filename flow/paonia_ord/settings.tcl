@@ -13,8 +13,40 @@ set pin_step_tracks 4
 
 # POWER GRID
 set bump_pitch 50.0
+set tile_grid_halo 0.2
 
 # PLACEMENT
 set signal_layers M2-M7
-set clock_layers M4-M7
+# Clock nets without register or tile pins, the trunk among them, keep to
+# the two thickest signal layers.
+set clock_layers M6-M7
 set placement_density 0.6
+set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* *_ASAP7_75t_SL}
+set scan_band_rows 8
+set setup_margin 10
+
+# CLOCK TREE
+# Trunk buffers stand at most trunk_span um apart.
+set trunk_buffer BUFx12f_ASAP7_75t_R
+set trunk_span 100.0
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_wire_layer M5
+set gate_fanout_limit 48
+set gate_group 32
+set balance_step 25.0
+set balance_limit 12
+set hold_margin 15
+
+# ROUTING
+set fill_cells {}
+foreach flavour {R L} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+set route_threads 8
+
+# ECO
+set eco_setup_margin 0
+set eco_hold_margin 5

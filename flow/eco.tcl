@@ -1,0 +1,58 @@
+# Master and place of every instance, to find what a repair changed
+proc placement_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+# Nets on the pins of instances that are new, resized or moved since the
+# snapshot. Their wires are taken up, so that the router draws them anew.
+proc changed_nets {snapshot} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $nets] nets to route again"
+}
+
+# Clock nets over their driver's load limit get a buffer behind the driver.
+# The tree builder sizes a clock gate by the placement estimate, which fell a
+# quarter short of the extracted load on one gated net, and repair_design
+# leaves clock nets alone.
+proc repair_clock_loads {buffer} {
+  tee -quiet -variable report {report_check_types -max_capacitance -violators}
+  set repaired 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    if {![sta::is_clock [get_pins $pin]]} {
+      continue
+    }
+    insert_buffer -buffer_cell $buffer -net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    incr repaired
+  }
+  puts "eco: $repaired clock nets buffered for load"
+}

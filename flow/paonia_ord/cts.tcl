@@ -1,0 +1,375 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/kit.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/reports.tcl
+source $flow_dir/paonia_ord/settings.tcl
+
+set out_dir $::env(LAYOUT_BUILD)/paonia_ord/cts
+set views_dir $::env(LAYOUT_BUILD)/ord_tile/views
+file mkdir $out_dir
+set_thread_count $::env(LAYOUT_THREADS)
+
+read_db $::env(LAYOUT_BUILD)/paonia_ord/place/paonia_ord.odb
+read_kit_corners {SS FF}
+read_liberty -corner SS $views_dir/ord_tile_SS.lib
+read_liberty -corner FF $views_dir/ord_tile_FF.lib
+read_sdc $::env(LAYOUT_SDC)
+free_scan_enable
+read_kit_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SCAN CHAINS
+# Chain 8 runs through the top's clk_core flops. Chain 9 comes out of tile 7's
+# ring chain and runs through the top's clk_ring flops to its port.
+set band [expr {$scan_band_rows * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set chain_list $out_dir/scan_chains.txt
+file delete $chain_list
+
+set scan_in [$block findBTerm {scan_in[8]}]
+set net [$scan_in getNet]
+if {$net eq "NULL"} {
+  set net [odb::dbNet_create $block {scan_in[8]}]
+  $scan_in connect $net
+}
+scan_stitch 8 [scan_order [clock_scan_flops clk_core] [bterm_centre $scan_in] $band] $net \
+  [$block findBTerm {scan_out[8]}] $chain_list
+
+set tile_out [[$block findInst u_tile7] findITerm {scan_out[1]}]
+set net [odb::dbNet_create $block scan_chain9_tiles]
+$tile_out disconnect
+$tile_out connect $net
+set box [$tile_out getBBox]
+set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+scan_stitch 9 [scan_order [clock_scan_flops clk_ring] $start $band] $net \
+  [$block findBTerm {scan_out[9]}] $chain_list
+
+# PLACEMENT REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# CLOCK GATES
+# The unbuffered clock nets drew the clock gates toward the clock ports at
+# the west edge, far from the registers that they gate. Each gate goes to the
+# middle of its loads, deepest gates first, before the trunk and the trees
+# are built.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+    if {![llength $loads]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [inst_centre $load] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $gate setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  }
+}
+detailed_placement
+
+# CLOCK TRUNK
+# clk_core comes in at the southwest corner, runs up the west strip and along
+# the spine to a root at its middle, and splits there into two balanced
+# branches, each of which ends in a tap under each of its two columns. A tap
+# drives the clock pins of its column's two tiles and the top's own sinks
+# nearest to it.
+proc snap_to_row {x y width} {
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x - $width / 2 < [$box xMin] || $x + $width / 2 > [$box xMax]} {
+      continue
+    }
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  if {$best eq ""} {
+    error "no row takes a trunk buffer at $x $y"
+  }
+  set row [lindex $best 1]
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set left [expr {[$box xMin] + round(($x - $width / 2 - [$box xMin]) / double($site)) * $site}]
+  return [list $left [$box yMin] [$row getOrient]]
+}
+
+proc trunk_overlap {left bottom width} {
+  global trunk_cells
+  foreach inst $trunk_cells {
+    lassign [$inst getLocation] x y
+    if {$y == $bottom && $x < $left + $width && $left < $x + [[$inst getMaster] getWidth]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Buffers from the driver of net at from to a buffer at to, at most
+# trunk_span apart; returns the net that the last one drives.
+proc trunk_run {name from to net} {
+  global trunk_buffer trunk_span dbu trunk_cells
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $trunk_buffer]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / ($trunk_span * $dbu))))}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set x [expr {round($x0 + ($x1 - $x0) * $step / double($count))}]
+    set y [expr {round($y0 + ($y1 - $y0) * $step / double($count))}]
+    set inst [odb::dbInst_create $block $master ${name}_$step]
+    lassign [snap_to_row $x $y [$master getWidth]] left bottom orientation
+    while {[trunk_overlap $left $bottom [$master getWidth]]} {
+      set y [expr {$y - [$master getHeight]}]
+      lassign [snap_to_row $x $y [$master getWidth]] left bottom orientation
+    }
+    $inst setOrient $orientation
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus FIRM
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_$step]
+    [$inst findITerm Y] connect $net
+    lappend trunk_cells $inst
+  }
+  return $net
+}
+
+set trunk_cells {}
+set port [$block findBTerm clk_core]
+set port_net [$port getNet]
+lassign [bterm_centre $port] port_x port_y
+
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+  set box [[[$block findInst u_tile$column] findITerm clk_core] getBBox]
+  lappend column_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set north_bottom [[[$block findInst u_tile0] getBBox] yMin]
+set south_top [[[$block findInst u_tile7] getBBox] yMax]
+set spine_y [expr {($north_bottom + $south_top) / 2}]
+set strip_x [expr {([[$block getCoreArea] xMin] + [[[$block findInst u_tile0] getBBox] xMin]) / 2}]
+set root_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
+
+set sinks [$port_net getITerms]
+set net [trunk_run clock_entry [list $port_x $port_y] [list $strip_x $port_y] $port_net]
+set net [trunk_run clock_strip [list $strip_x $port_y] [list $strip_x $spine_y] $net]
+set root_net [trunk_run clock_spine [list $strip_x $spine_y] [list $root_x $spine_y] $net]
+set tap_nets {}
+foreach {side first second} {west 0 1 east 2 3} {
+  set branch_x [expr {([lindex $column_x $first] + [lindex $column_x $second]) / 2}]
+  set net [trunk_run clock_branch_$side [list $root_x $spine_y] [list $branch_x $spine_y] $root_net]
+  foreach column [list $first $second] {
+    lappend tap_nets [trunk_run clock_tap$column [list $branch_x $spine_y] [list [lindex $column_x $column] $spine_y] $net]
+  }
+}
+
+# Each tap drives the clock pins of its column's tiles, and through one more
+# buffer the spine net of that column, which takes the top's sinks nearest
+# to it.
+set spine_nets {}
+for {set column 0} {$column < 4} {incr column} {
+  set tap_net [lindex $tap_nets $column]
+  set tap [[lindex [$tap_net getITerms] 0] getInst]
+  lassign [inst_centre $tap] x y
+  lappend spine_nets [trunk_run clock_spine_tap$column [list $x $y] [list $x [expr {$y + 2 * [[$tap getMaster] getHeight]}]] $tap_net]
+}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[regexp {^u_tile(\d)$} [$inst getName] -> index]} {
+    $iterm disconnect
+    $iterm connect [lindex $tap_nets [expr {$index < 4 ? $index : 7 - $index}]]
+    continue
+  }
+  lassign [inst_centre $inst] x y
+  set column 0
+  for {set other 1} {$other < 4} {incr other} {
+    if {abs([lindex $column_x $other] - $x) < abs([lindex $column_x $column] - $x)} {
+      set column $other
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $spine_nets $column]
+}
+# The trunk nets are clock nets on double-width, double-spaced wires, and
+# repairs leave them alone. Without that, slew repair put buffers into them
+# after the tree and the router took them down to M2.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets [list $port_net]
+foreach inst $trunk_cells {
+  lappend trunk_nets [[$inst findITerm Y] getNet]
+}
+foreach net $trunk_nets {
+  $net setSigType CLOCK
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "clock trunk: [llength $trunk_cells] buffers, taps at [lmap x $column_x { expr {double($x) / $dbu} }] um"
+
+# CLOCK TREE
+# Below the taps the tree builder takes over, on the spine nets and through
+# the clock gates behind them.
+set_wire_rc -clock -layer $clock_wire_layer
+set tree_nets [lmap net [concat $spine_nets [list [[$block findBTerm clk_ring] getNet]]] { $net getName }]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer
+
+# WIDE GATES
+# The tree builder sizes a clock gate up rather than buffer behind it, and
+# left gates of the merge and the origin driving over 100 registers, whose
+# clock pins then saw up to 174 ps of slew at TT. Such loads are split into
+# groups by place, each behind a buffer of its own.
+proc split_gate_loads {limit group buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [inst_centre [$iterm getInst]] x y
+        lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set groups [expr {int(ceil([llength $loads] / double($group)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set members [lrange $loads $first [expr {$first + $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        incr sum_x [lindex $member 0]
+        incr sum_y [lindex $member 1]
+      }
+      set pins [get_pins [lmap member $members { lindex $member 2 }]]
+      insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name clock_split -net_name clock_split \
+        -location [list [expr {double($sum_x) / [llength $members] / $dbu}] [expr {double($sum_y) / [llength $members] / $dbu}]]
+    }
+    incr split
+  }
+  puts "wide gates: $split split"
+}
+
+split_gate_loads $gate_fanout_limit $gate_group [lindex $clock_buffers 1]
+
+# BALANCE
+# The tiles' registers lie a tile tree behind the tile pins, while the
+# spine's trees are short. Each column's spine net gets buffers ahead of its
+# tree until its registers meet, at SS, the mean of the tiles' registers: the
+# tile pin's arrival and the middle of the tile's own insertion delay, which
+# its timing view gives.
+proc tile_insertion {lib_file} {
+  set text [read [open $lib_file]]
+  set start [string first {pin("clk_core")} $text]
+  set paths {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $start]
+    regexp {values\("([^"]*)"\)} [string range $text $at end] -> values
+    lappend paths [lindex [split $values ,] 3]
+  }
+  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+}
+
+proc clock_registers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend found [$inst getName]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tile_pins [lmap index {0 1 2 3 4 5 6 7} { get_pins u_tile$index/clk_core }]
+set target [expr {[mean_arrival $tile_pins] + [tile_insertion $views_dir/ord_tile_SS.lib]}]
+set balance_buffer [lindex $clock_buffers 0]
+for {set column 0} {$column < 4} {incr column} {
+  set net [lindex $spine_nets $column]
+  set pins [lmap name [clock_registers $net] { get_pins $name/CLK }]
+  set driver [lindex $trunk_cells [lsearch -exact [lmap inst $trunk_cells { $inst getName }] clock_spine_tap${column}_1]]
+  set added 0
+  while {[mean_arrival $pins] < $target - $balance_step / 2 && $added < $balance_limit} {
+    set buffer [insert_buffer -buffer_cell $balance_buffer -net [$net getName] -location [lmap value [inst_centre $driver] { expr {double($value) / $dbu} }] \
+      -buffer_name clock_balance$column -net_name clock_balance$column]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "clock balance: column %d, %d buffers, registers at %.1f ps against %.1f" $column $added [mean_arrival $pins] $target]
+}
+
+set_dont_touch [lmap inst $trunk_cells { $inst getName }]
+set_dont_touch [lmap net $trunk_nets { $net getName }]
+
+# Port budgets follow the tree, so the constraints are read again once it stands.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+free_scan_enable
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+write_clocked_reports $out_dir {SS FF}
+write_db $out_dir/paonia_ord.odb
+write_def $out_dir/paonia_ord.def

@@ -1,0 +1,17 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+01_tile_clock_gates,ord_tile,cts,-0.092,-0.153,0.015,,,3361,clock gates held at ICGx1; builder insertion 440-454 ps
+01_tile_clock_gates,ord_tile,cts,0.037,0.000,0.015,,,3290,clock gates sized; builder insertion 257-277 ps
+02_top_clock_trunk,paonia_ord,cts,-0.133,-1.291,0.002,,,,trunk with gated nets listed; registers 342 ps apart; 2527 hold buffers
+02_top_clock_trunk,paonia_ord,cts,-0.124,-1.095,0.002,,,,stock tree builder for comparison; 1342 hold buffers
+02_top_clock_trunk,paonia_ord,final,-0.026,-0.070,0.003,0,0,,trunk as signal nets; tile pins at 429 ps SS
+02_top_clock_trunk,paonia_ord,route,-0.022,-0.042,0.010,0,0,,trunk as clock nets on M6-M7 with a double rule; tile pins at 230 ps SS
+03_top_grid_halo,paonia_ord,route,-0.031,-0.070,0.002,0,1,,M6 strap 63 nm from tile 7; grid halo 0
+03_top_grid_halo,paonia_ord,route,-0.031,-0.107,0.009,0,0,,grid halo 0.2 um
+04_scan_chain_order,ord_tile,final,0.036,0.000,0.014,0,0,3329,tile chains folded at the scan ports
+04_scan_chain_order,paonia_ord,final,0.008,0.000,0.014,0,0,42845,tiles' scan_out paths met
+05_partial_signoff,ord_tile,final,0.029,0.000,0.014,0,0,3329,signoff 0.033 setup 0.014 hold; five groups pass
+05_partial_signoff,paonia_ord,final,0.008,0.000,0.014,0,0,42845,signoff fails clocks (174 ps clock slew at TT) and electrical (one gate over its load)
+05_partial_signoff,paonia_ord,cts,-0.018,-0.046,0.015,,,42451,wide clock gates split behind buffers
+05_partial_signoff,paonia_ord,route,0.018,0.000,0.012,0,0,42781,
+05_partial_signoff,paonia_ord,final,0.018,0.000,0.013,0,0,42783,ECO repaired hold only; 80 nets routed again
+05_partial_signoff,ord_tile,final,0.040,0.000,0.014,0,0,3327,tree builder without a skew bound
