@@ -22,6 +22,8 @@ SIGNOFF = signoff
 SIGNOFF_JOBS = 4
 SIGNOFF_SOURCES = $(wildcard rtl tb model designs design.json signoff constraints)
 
+include checks/checks.mk
+
 .PHONY: all synth equiv model bench mutants ci signoff clean
 .PHONY: $(foreach step,synth equiv bench mutants signoff,$(addprefix $(step)-,$(LEVELS)))
 
@@ -71,7 +73,7 @@ place early check-floorplan layout:
 endif
 
 # CI
-ci: bench mutants equiv place early check-floorplan
+ci: bench mutants-paonia_ord equiv layout early check-floorplan check-floorplan-fault
 
 # SIGN-OFF
 # The top is judged after the tile, whose run it reads. SIGNOFF_CHECKS names the project's own checks that run after.
