@@ -80,10 +80,12 @@ Five changes were needed before the trunk beat the stock tree.
 The tile pins lie within 5 ps of each other at SS (148 to 152 ps at FF),
 inside the 30 ps allowed between tile pins, and 265 ps from the port, inside
 the top's 300 ps. Timed flat with the tile's routed netlist and parasitics
-(``make flat-paonia_ord``), every ``clk_core`` register of both levels lies
-between 376 and 532 ps at SS, derates included, so the 650 ps limit holds.
-The spread of 156 ps includes the 5 % early and late derates (about 45 ps at
-these latencies); without them it is about 110 ps, just inside 120 ps. The
-top's registers sit on average 58 ps ahead of the tiles' registers, not on
-their mean, because the routed trunk came out faster than the estimate that
-the balance used.
+(``make flat-paonia_ord``, final databases with the wide gates split), every
+``clk_core`` register of both levels lies between 371 and 508 ps at SS,
+derates included, so the 650 ps limit holds. Flat setup slack is +12.0 ps and
+hold +12.6 ps. The spread of 137 ps includes the 5 % early and late derates,
+about 45 ps at these latencies, so the 120 ps skew limit is met only with the
+derates taken out, an estimate that sign-off does not check. The top's
+registers sit on average about 58 ps ahead of the tiles' registers rather
+than on their mean, because the routed trunk came out faster than the
+estimate that the balance used.

@@ -44,11 +44,24 @@ Two repairs followed:
    * - wide gates split
      - +17.5
      - +12.6
-     - see below
+     - placement, routing, slack, electrical
+
+The tile's second run, on the final flow, passed all five groups again:
+setup +41 ps, hold +12 ps, mean insertion 235 ps at SS, skew 19 ps, clock
+slew 28 ps, port skew 9 ps.
 
 The ECO stage ran on both levels in every run. On the final databases it
 added hold buffers only (the tile's margin of 5 ps, 285 nets routed again;
 the top 80 nets), and setup, slew and load needed nothing.
+
+The second run of the top (sign-off setup +33 ps, hold +12 ps) still fails
+one item of the clocks group::
+
+    fail slew/func/TT: 143.52 ps (at most 60), u_alloc.disp_ans_data[22]$_SDFF_PP0_/CLK; 9 of 5451 pins over
+
+These registers hang on a gate with 44 loads, under the split limit of 48,
+spread across the allocator. Lowering ``gate_fanout_limit`` or splitting by
+the span of the loads is the next step. It has not been tried.
 
 Not run here: the grid, drop, antenna, DRC and LVS checks, the function and
 logic groups, and a full sign-off of either level.

@@ -1,4 +1,7 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+place_tile_reset,ord_tile,place,-0.102,-0.914,,,,3137,reset fan-out from the tile's port; ideal clocks
+place_tile_reset,ord_tile,place,0.001,0.000,,,,3132,core reset registered at the tile's edge; ideal clocks
+place_tile_reset,paonia_ord,place,0.033,0.000,,0,,,ideal clocks; global route without overflow
 01_tile_clock_gates,ord_tile,cts,-0.092,-0.153,0.015,,,3361,clock gates held at ICGx1; builder insertion 440-454 ps
 01_tile_clock_gates,ord_tile,cts,0.037,0.000,0.015,,,3290,clock gates sized; builder insertion 257-277 ps
 02_top_clock_trunk,paonia_ord,cts,-0.133,-1.291,0.002,,,,trunk with gated nets listed; registers 342 ps apart; 2527 hold buffers
