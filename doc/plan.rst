@@ -162,7 +162,9 @@ outer edge faces its cluster, its inner edge faces the spine and its token
 and ring inputs face upstream.
 
 * The tile outline is set from its synthesized cell area at 68 %
-  utilization and an aspect of about 1:1.2 (width to height).
+  utilization and an aspect of about 1:1.2 (width to height). The first
+  synthesis (2,736 um2 of cells) gives a tile of 61.344 x 73.440 um and a
+  die of 276.096 x 181.440 um, with a 30.24 um spine.
 * Channels between tiles are 6 um, within the 10 um limit.
 * The west strip (6 um) holds the clock entry, pin buffers and the tile 7 to
   origin to tile 0 crossing. The east strip (6 um) carries the 126-wire tile 3
@@ -256,3 +258,30 @@ one ``clk_core`` chain and one ``clk_ring`` chain. The top has ten chains:
 one through each tile's ``clk_core`` flops, one through its own ``clk_core``
 flops, and one ``clk_ring`` chain through the tiles in ring order and then
 the top.
+
+Protocol models
+---------------
+
+Two Murphi models (``model/murphi``, ``make model``) check the ordering
+protocol at the smallest sizes at which requests collide.
+
+* The message model has two tiles, 4-slot windows, runs of up to two and a
+  16-number sequence space, with one domain (and a second configuration with
+  two domains, 2-slot windows and an 8-number space). It checks slot
+  ownership, heads, per-domain order, the cluster of each release, no double
+  release and that every granted number can still be released.
+* The pipeline model has one tile cycle by cycle (port register, S1 to S5,
+  bank, kept head, a 3-entry queue). It checks that no completion is lost,
+  none is set after its run was cleared, and the queue never overflows.
+
+They leave out parity, resets, the register ring, the origin, the drop
+counters and the relay latency, and the pipeline model has no liveness
+check. A two-domain message model at the full small size did not finish in
+five minutes and was cut down as above. The models settled these rules,
+which the specification and the RTL follow: the kept head loads on the S4
+edge for every lane of the beat, occupied or not; a completion is judged in
+the cycle it would set its slot; the queue room is all or nothing for a pass
+and the queue holds at least 8 entries (16 in the RTL); the clear comes no
+later than the descriptor's queue write; and each tile needs one merge
+buffer per egress port, since a shared one deadlocks. Eleven seeded faults
+(``run.sh --bad``) are each caught.
