@@ -244,9 +244,19 @@ module ord_alloc #(
         disp_req_ready <= rst_n;
     end
 
+    // CHECK ARMING
+    // The checks wait for a reset, because a random start state means
+    // nothing until the reset has acted.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (!rst_n)
+            checks_armed <= 1'b1;
+    end
+
     // CHECKS
     always @(posedge clk_core) begin
-        if (rst_n && b_grant) begin
+        if (checks_armed && rst_n && b_grant) begin
             assert ((b_count != 5'd0) && (b_count <= 5'd16));
         end
     end

@@ -26,6 +26,16 @@ module ord_bank #(
         end
     endgenerate
 
+    // CHECK ARMING
+    // The checks wait for a reset, because a random start state means
+    // nothing until the reset has acted.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            checks_armed <= 1'b1;
+    end
+
     // WINDOWS
     wire [7:0] window_hit;
 
@@ -57,7 +67,7 @@ module ord_bank #(
             // earlier. Nothing but that lane clears them in between, and a completion sets
             // only a slot that reads clear in the same cycle, so set and clear never meet.
             always @(posedge clk) begin
-                if (rst_n)
+                if (checks_armed && rst_n)
                     set_clear_disjoint: assert ((set_bits & clear_bits) == {WINDOW_SLOTS{1'b0}});
             end
 

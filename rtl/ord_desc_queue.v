@@ -65,6 +65,16 @@ module ord_desc_queue (
 
     wire [3:0] write_count = write ? planned : 4'd0;
 
+    // CHECK ARMING
+    // The checks wait for a reset, because a random start state means
+    // nothing until the reset has acted.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            checks_armed <= 1'b1;
+    end
+
     // ENTRIES
     wire [21:0] entry [0:DEPTH-1];
 
@@ -154,7 +164,7 @@ module ord_desc_queue (
     end
 
     always @(posedge clk) begin
-        if (rst_n)
+        if (checks_armed && rst_n)
             no_overflow: assert (count_held <= DEPTH);
     end
 
@@ -167,7 +177,7 @@ module ord_desc_queue (
     assign queued_any = queued_any_q;
 
     always @(posedge clk) begin
-        if (rst_n)
+        if (checks_armed && rst_n)
             stored_flag: assert (stored_q == (count != 5'd0));
     end
 

@@ -51,6 +51,16 @@ module ord_merge (
     wire [63:0]                    out_data_all;
     wire [1:0]                     issued;
 
+    // CHECK ARMING
+    // The checks wait for a reset, because a random start state means
+    // nothing until the reset has acted.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (!rst_n)
+            checks_armed <= 1'b1;
+    end
+
     // INPUT FIFOS
     genvar gp;
     genvar gu;
@@ -218,7 +228,7 @@ module ord_merge (
                 end
 
                 always @(posedge clk_core) begin
-                    if (rst_n) begin
+                    if (checks_armed && rst_n) begin
                         assert (count <= 4'd8);
                         assert (!(eligible[F] && fresh[F]));
                         assert (!eligible[F] || (count != 4'd0 && head0[15:4] == head0_expected));
@@ -358,7 +368,7 @@ module ord_merge (
                 assign next_expected[12*(2*gk+gp) +: 12] = value;
 
                 always @(posedge clk_core) begin
-                    if (rst_n && advance) begin
+                    if (checks_armed && rst_n && advance) begin
                         assert (winner_end == value + {8'd0, winner_entry[19:16]});
                     end
                 end
@@ -451,7 +461,7 @@ module ord_merge (
             end
 
             always @(posedge clk_core) begin
-                if (rst_n && issue) begin
+                if (checks_armed && rst_n && issue) begin
                     assert (winner_entry[15:4] == winner_expected);
                 end
             end

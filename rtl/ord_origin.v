@@ -186,9 +186,19 @@ module ord_origin (
         end
     end
 
+    // CHECK ARMING
+    // The checks wait for a reset, because a random start state means
+    // nothing until the reset has acted.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (!rst_n)
+            checks_armed <= 1'b1;
+    end
+
     // CHECKS
     always @(posedge clk_core) begin
-        if (rst_n) begin
+        if (checks_armed && rst_n) begin
             assert (!(tok_in_valid && (|return_stage)));
             assert (!(start_fire && return_stage[2]));
         end

@@ -98,9 +98,19 @@ module ord_relay (
         end
     end
 
+    // CHECK ARMING
+    // The checks wait for a reset, because a random start state means
+    // nothing until the reset has acted.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (!rst_n)
+            checks_armed <= 1'b1;
+    end
+
     // CHECKS
     always @(posedge clk_core) begin
-        if (rst_n) begin
+        if (checks_armed && rst_n) begin
             assert (!(in_fire && skid_valid));
             assert (!(in_valid[1] && !in_valid[0]));
         end

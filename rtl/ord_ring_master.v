@@ -130,9 +130,19 @@ module ord_ring_master (
     assign ring_out_start = (state == SEND_HEADER);
     assign ring_out_data = ring_out_start ? header : data;
 
+    // CHECK ARMING
+    // The checks wait for a reset, because a random start state means
+    // nothing until the reset has acted.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk_ring) begin
+        if (!rst_ring_n)
+            checks_armed <= 1'b1;
+    end
+
     // OUTPUT CHECKS
     always @(posedge clk_ring) begin
-        if (rst_ring_n && $past(rst_ring_n) && $past(ring_out_valid) && !$past(ring_out_ready))
+        if (checks_armed && rst_ring_n && $past(rst_ring_n) && $past(ring_out_valid) && !$past(ring_out_ready))
             assert (ring_out_valid && {ring_out_start, ring_out_data} == $past({ring_out_start, ring_out_data}));
     end
 

@@ -196,13 +196,23 @@ module ord_ring_node (
     assign reg_addr = address;
     assign reg_wdata = data;
 
+    // CHECK ARMING
+    // The checks wait for a reset, because a random start state means
+    // nothing until the reset has acted.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk_ring) begin
+        if (!rst_ring_n)
+            checks_armed <= 1'b1;
+    end
+
     // HANDSHAKE CHECKS
     always @(posedge clk_ring) begin
-        if (rst_ring_n && $past(rst_ring_n) && reg_req && $past(reg_req))
+        if (checks_armed && rst_ring_n && $past(rst_ring_n) && reg_req && $past(reg_req))
             assert ({reg_write, reg_addr, reg_wdata} == $past({reg_write, reg_addr, reg_wdata}));
-        if (rst_ring_n && reg_req && !$past(reg_req))
+        if (checks_armed && rst_ring_n && reg_req && !$past(reg_req))
             assert (!$past(ack_seen));
-        if (rst_ring_n && $past(rst_ring_n) && $past(ring_out_valid) && !$past(ring_out_ready))
+        if (checks_armed && rst_ring_n && $past(rst_ring_n) && $past(ring_out_valid) && !$past(ring_out_ready))
             assert (ring_out_valid && {ring_out_start, ring_out_data} == $past({ring_out_start, ring_out_data}));
     end
 

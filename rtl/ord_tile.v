@@ -231,8 +231,18 @@ module ord_tile #(
 
     // A lane's S1 to S5 timing assumes one beat in the tile at a time.
     always @(posedge clk_core) begin
-        if (core_rst_n)
+        if (checks_armed && core_rst_n)
             one_beat_in_hop: assert (!(tok_in_valid && (hop[1] || hop[2] || hop[3] || hop[4])));
+    end
+
+    // CHECK ARMING
+    // The checks wait for a reset, because a random start state means
+    // nothing until the reset has acted.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (!core_rst_n)
+            checks_armed <= 1'b1;
     end
 
     // PARITY CHECK
