@@ -32,8 +32,8 @@ set trunk_span 100.0
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_wire_layer M5
-set gate_fanout_limit 48
-set gate_group 32
+set gate_fanout_limit 32
+set gate_group 24
 set balance_step 25.0
 set balance_limit 12
 set hold_margin 15
