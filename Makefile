@@ -24,8 +24,8 @@ SIGNOFF_SOURCES = $(wildcard rtl tb model designs design.json signoff constraint
 
 include checks/checks.mk
 
-.PHONY: all synth equiv model bench mutants ci signoff clean
-.PHONY: $(foreach step,synth equiv bench mutants signoff,$(addprefix $(step)-,$(LEVELS)))
+.PHONY: all synth equiv equiv-final model bench coverage mutants ci ci-sim ci-layout signoff clean
+.PHONY: $(foreach step,synth equiv equiv-final bench coverage mutants signoff,$(addprefix $(step)-,$(LEVELS)))
 
 all: synth equiv
 
@@ -45,6 +45,14 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: synth-%
 	    --out build/equiv/$*/report.json \
 	    -- $(EQUIV) $* build/$*/synth/$*.v build/equiv/$*
 
+# The last netlist of the flow, with its scan chains stitched and its repair buffers in
+equiv-final: $(addprefix equiv-final-,$(LEVELS))
+
+$(addprefix equiv-final-,$(LEVELS)): equiv-final-%: final-%
+	scripts/stage equiv-final-$* --in $(EQUIV_INPUTS) build/$*/final/$*.v $(RTL) $(SLOW_LIB_FILES) \
+	    --out build/equiv/final-$*/report.json \
+	    -- $(EQUIV) $* build/$*/final/$*.v build/equiv/final-$*
+
 # PROTOCOL MODEL
 model:
 	scripts/stage model --in $(wildcard model/murphi) -- model/murphi/run.sh
@@ -62,6 +70,12 @@ $(addprefix mutants-,$(LEVELS)): mutants-%:
 	scripts/stage mutants-$* --in $(SIGNOFF_SOURCES) --out build/signoff-mutants/$*/report.json \
 	    -- $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff-mutants/$*
 
+coverage: $(addprefix coverage-,$(LEVELS))
+
+$(addprefix coverage-,$(LEVELS)): coverage-%:
+	scripts/stage coverage-$* --in $(SIGNOFF_SOURCES) --out build/signoff-coverage/$*/report.json \
+	    -- $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff-coverage/$*
+
 # LAYOUT HOOKS
 # flow/layout.mk provides place (the flow as far as it goes), early (signoff --early on each level), check-floorplan
 # and layout (every level to GDS). Without that file these targets fail, because a check that cannot run fails.
@@ -73,7 +87,19 @@ place early check-floorplan layout:
 endif
 
 # CI
-ci: bench mutants-paonia_ord equiv layout early check-floorplan check-floorplan-fault
+# Two groups run side by side, each in order: the bench runs, and the layout with the checks on its results.
+# The routed levels must pass the gate and the equivalence of their last netlists, and the scan chains shift.
+CI_SIM = bench coverage mutants-paonia_ord equiv
+CI_LAYOUT = layout gate gate-fault equiv-final early check-floorplan check-floorplan-fault check-scan check-scan-fault
+
+ci:
+	$(MAKE) -j 2 --output-sync=recurse ci-sim ci-layout
+
+ci-sim:
+	$(MAKE) $(CI_SIM)
+
+ci-layout:
+	$(MAKE) $(CI_LAYOUT)
 
 # SIGN-OFF
 # The top is judged after the tile, whose run it reads. SIGNOFF_CHECKS names the project's own checks that run after.

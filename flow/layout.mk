@@ -12,6 +12,7 @@ layout_sdc = constraints/$(1)_func.sdc
 tile_views = build/ord_tile/views/ord_tile.lef build/ord_tile/views/ord_tile_SS.lib build/ord_tile/views/ord_tile_FF.lib
 
 .PHONY: $(foreach stage,floorplan pdn place cts route eco final gds picture early,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: gate gate-fault $(foreach level,$(LEVELS),gate-$(level) gate-$(level)-SS gate-$(level)-FF)
 .PHONY: views-ord_tile $(addprefix views-ord_tile-,SS TT FF) check-floorplan-fault power-sources views pictures flat-paonia_ord
 
 place: place-ord_tile place-paonia_ord
@@ -103,6 +104,39 @@ $(addprefix final-,$(LEVELS)): final-%: eco-%
 	    --out $(call final_outputs,$*) \
 	    -- $(LAYOUT_ENV) LAYOUT_SDC=$(call layout_sdc,$*) \
 	    $(PNR) -log build/$*/final/final.log flow/$*/final.tcl
+
+# CI GATE
+# The routed level is read a corner a session, setup at SS and hold at FF, and judged against the pending list.
+gate: $(addprefix gate-,$(LEVELS))
+
+$(foreach level,$(LEVELS),$(foreach corner,SS FF,gate-$(level)-$(corner))): gate-%: 
+	@mkdir -p build/$(word 1,$(subst -, ,$*))/gate
+	scripts/stage gate-$* \
+	    --in $(LAYOUT_COMMON) flow/gate.tcl $(call final_outputs,$(word 1,$(subst -, ,$*))) \
+	    $(call layout_sdc,$(word 1,$(subst -, ,$*))) $(place_inputs_$(word 1,$(subst -, ,$*))) \
+	    --out build/$(word 1,$(subst -, ,$*))/gate/gate_$(word 2,$(subst -, ,$*)).rpt \
+	    -- $(LAYOUT_ENV) LAYOUT_LEVEL=$(word 1,$(subst -, ,$*)) LAYOUT_CORNER=$(word 2,$(subst -, ,$*)) \
+	    LAYOUT_SDC=$(call layout_sdc,$(word 1,$(subst -, ,$*))) \
+	    $(PNR) -log build/$(word 1,$(subst -, ,$*))/gate/gate_$(word 2,$(subst -, ,$*)).log flow/gate.tcl
+
+$(addprefix gate-,$(LEVELS)): gate-%: gate-%-SS gate-%-FF
+	python3 flow/gate.py $*
+
+# The routed tile read with constraints that leave the ring clock out and name a port that does not exist
+gate-fault: final-ord_tile
+	@mkdir -p build/ord_tile/gate-fault
+	@for corner in SS FF; do \
+	    $(LAYOUT_ENV) LAYOUT_LEVEL=ord_tile LAYOUT_CORNER=$$corner LAYOUT_SDC=tests/cases/gate_bad_tile.sdc \
+	    LAYOUT_GATE_DIR=build/ord_tile/gate-fault \
+	    $(PNR) -log build/ord_tile/gate-fault/gate_$$corner.log flow/gate.tcl > /dev/null || exit 2; done
+	@python3 flow/gate.py ord_tile --gate-dir build/ord_tile/gate-fault > build/ord_tile/gate-fault/gate.log; \
+	    status=$$?; cat build/ord_tile/gate-fault/gate.log; \
+	    if [ $$status -ne 1 ]; then echo "gate-fault: exit $$status, 1 expected" >&2; exit 1; fi; \
+	    grep -q "^FIGURE ord_tile_unconstrained_endpoints [1-9].* FAIL" build/ord_tile/gate-fault/gate.log && \
+	    grep -q "^FIGURE ord_tile_sdc_warnings [1-9].* FAIL" build/ord_tile/gate-fault/gate.log
+
+gate-ord_tile-SS gate-ord_tile-FF: final-ord_tile
+gate-paonia_ord-SS gate-paonia_ord-FF: final-paonia_ord
 
 # GDS
 # The DEF's cells are filled from the kit's cell layouts, and the top's tiles
