@@ -14,6 +14,8 @@ ASPECT = 1.2
 ASPECT_TOLERANCE = 0.1
 CHANNEL_MAX_UM = 10.0
 CLOCK_CORNER_UM = 10.0
+# Die outlines frozen with the RTL, width and height in um
+OUTLINES = {"ord_tile": (62.640, 75.600), "paonia_ord": (281.280, 185.760)}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 TILE_SIDES = [
@@ -202,6 +204,16 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def check_outline(checks, design, level):
+    dbu = design["dbu"]
+    die = design["die"]
+    width = (die[2] - die[0]) / dbu
+    height = (die[3] - die[1]) / dbu
+    frozen = OUTLINES[level]
+    checks.item("outline", abs(width - frozen[0]) < 0.0005 and abs(height - frozen[1]) < 0.0005,
+                "die %.3f x %.3f um, frozen at %.3f x %.3f um" % (width, height, *frozen))
+
+
 def check_tile(checks, design, settings, sizes):
     dbu = design["dbu"]
     die = design["die"]
@@ -323,6 +335,7 @@ def main():
     sizes = read_sizes(kit_lefs())
     checks = Checks()
     print("%s: %s" % (args.level, args.def_file))
+    check_outline(checks, design, args.level)
     if args.level == "ord_tile":
         check_tile(checks, design, settings, sizes)
     else:

@@ -127,7 +127,9 @@ proc trunk_overlap {left bottom width} {
 }
 
 # Buffers from the driver of net at from to a buffer at to, at most
-# trunk_span apart; returns the net that the last one drives.
+# trunk_span apart; returns the net that the last one drives. Nets and
+# buffers take different names, because a netlist reader refuses a cell
+# named like a net.
 proc trunk_run {name from to net} {
   global trunk_buffer trunk_span dbu trunk_cells
   set block [ord::get_db_block]
@@ -149,7 +151,7 @@ proc trunk_run {name from to net} {
     $inst setLocation $left $bottom
     $inst setPlacementStatus FIRM
     [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_$step]
+    set net [odb::dbNet_create $block ${name}_net_$step]
     [$inst findITerm Y] connect $net
     lappend trunk_cells $inst
   }
