@@ -212,11 +212,21 @@ module ord_top_regs (
     assign inject_domain = inject_target;
     assign inject_armed = inject_pending;
 
+    // CHECK ARMING
+    // The checks wait for a reset, because a random start state means
+    // nothing until the reset has acted.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (!port_reset_n)
+            checks_armed <= 1'b1;
+    end
+
     // HANDSHAKE CHECKS
     always @(posedge clk_core) begin
-        if (port_reset_n && $past(port_reset_n) && reg_ack && $past(reg_ack))
+        if (checks_armed && port_reset_n && $past(port_reset_n) && reg_ack && $past(reg_ack))
             assert ({reg_rdata, reg_err} == $past({reg_rdata, reg_err}));
-        if (port_reset_n && reg_ack && !$past(reg_ack))
+        if (checks_armed && port_reset_n && reg_ack && !$past(reg_ack))
             assert ($past(request_seen));
     end
 
