@@ -56,3 +56,34 @@ proc repair_clock_loads {buffer} {
   }
   puts "eco: $repaired clock nets buffered for load"
 }
+
+# Timing repair can leave a buffer whose driver it took away and whose
+# output feeds nothing. Such buffers are deleted, with their empty nets.
+proc remove_dangling_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match {BUF*} [$master getName]] && ![string match {INV*} [$master getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    set driven [expr {$in_net ne "NULL" && ([llength [$in_net getBTerms]] || [llength [$in_net getITerms]] > 1)}]
+    set loaded [expr {$out_net ne "NULL" && ([llength [$out_net getBTerms]] || [llength [$out_net getITerms]] > 1)}]
+    if {$driven || $loaded} {
+      continue
+    }
+    puts "dangling buffer [$inst getName] removed"
+    odb::dbInst_destroy $inst
+    foreach net [list $in_net $out_net] {
+      if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr removed
+  }
+  return $removed
+}

@@ -13,7 +13,7 @@ tile_views = build/ord_tile/views/ord_tile.lef build/ord_tile/views/ord_tile_SS.
 
 .PHONY: $(foreach stage,floorplan pdn place cts route eco final gds picture early,$(addprefix $(stage)-,$(LEVELS)))
 .PHONY: gate gate-fault $(foreach level,$(LEVELS),gate-$(level) gate-$(level)-SS gate-$(level)-FF)
-.PHONY: views-ord_tile $(addprefix views-ord_tile-,SS TT FF) check-floorplan-fault power-sources views pictures flat-paonia_ord
+.PHONY: views-ord_tile $(addprefix views-ord_tile-,SS TT FF) check-floorplan-fault power-sources views pictures
 
 place: place-ord_tile place-paonia_ord
 
@@ -157,16 +157,6 @@ $(addprefix gds-,$(LEVELS)): gds-%: final-%
 	    -- $(KLAYOUT) -zz -r flow/gds.py -rd def_file=build/$*/final/$*.def -rd gds_file=build/$*/final/$*.gds \
 	    -rd top=$* -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lef_files="$(gds_lefs_$*)" -rd cell_gds_files="$(gds_cells_$*)"
-
-# FLAT TIMING
-# The top with the tile's routed netlist and parasitics in place of its views
-flat-paonia_ord: final-paonia_ord
-	scripts/stage flat-paonia_ord \
-	    --in flow/kit.tcl flow/paonia_ord/flat.tcl $(call final_outputs,paonia_ord) $(call final_outputs,ord_tile) \
-	    $(call layout_sdc,paonia_ord) \
-	    --out build/paonia_ord/final/flat.rpt \
-	    -- $(LAYOUT_ENV) LAYOUT_SDC=$(call layout_sdc,paonia_ord) \
-	    $(PNR) -log build/paonia_ord/final/flat.log flow/paonia_ord/flat.tcl
 
 # TILE VIEWS
 # One corner a session, or every view gets the slow corner's clock to output.

@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/kit.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/eco.tcl
 source $flow_dir/paonia_ord/settings.tcl
 
 set out_dir $::env(LAYOUT_BUILD)/paonia_ord/cts
@@ -21,6 +22,65 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# STRAY REGISTERS
+# Global placement drew the clock gates toward the clock port at the west
+# edge, and now and then a register and its output inverter with them,
+# 220 um from the rest of its word (the allocator's grant bit), whose clock
+# pin then saw 151 ps of slew. A register farther than stray_limit um from
+# the median of its gate's registers, and four times farther than their
+# median distance, is moved to that median with the small cells that its
+# output drives, before the chains are stitched. Wide groups, such as the
+# merge's link FIFOs along the spine, stay as they are.
+proc median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+set strays 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+  if {[llength $loads] < 4} {
+    continue
+  }
+  set middle_x [median [lmap load $loads { lindex [inst_centre $load] 0 }]]
+  set middle_y [median [lmap load $loads { lindex [inst_centre $load] 1 }]]
+  set spread [median [lmap load $loads { lassign [inst_centre $load] x y; expr {abs($x - $middle_x) + abs($y - $middle_y)} }]]
+  foreach load $loads {
+    lassign [inst_centre $load] x y
+    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    if {$distance <= $stray_limit * $dbu || $distance <= 4 * $spread} {
+      continue
+    }
+    set followers {}
+    foreach output [$load getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach sink [[$output getNet] getITerms] {
+        set cell [$sink getInst]
+        if {$cell ne $load && [llength [[$cell getMaster] getMTerms]] <= 4} {
+          lappend followers $cell
+        }
+      }
+    }
+    foreach inst [concat [list $load] $followers] {
+      lassign [$inst getLocation] left bottom
+      $inst setLocation [expr {$left + $middle_x - $x}] [expr {$bottom + $middle_y - $y}]
+    }
+    puts "stray register [$load getName]: moved [expr {(abs($x - $middle_x) + abs($y - $middle_y)) / $dbu}] um with [llength $followers] cells"
+    incr strays
+  }
+}
+puts "stray registers: $strays moved"
+detailed_placement
 
 # SCAN CHAINS
 # Chain 8 runs through the top's clk_core flops. Chain 9 comes out of tile 7's
@@ -368,6 +428,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+puts "dangling buffers: [remove_dangling_buffers] removed"
 detailed_placement
 check_placement -verbose
 

@@ -33,6 +33,7 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_wire_layer M5
 set gate_fanout_limit 32
+set stray_limit 50.0
 set gate_group 24
 set balance_step 25.0
 set balance_limit 12
