@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # The targets that the sign-off command does not measure. Each check reads what the flow has already
 # written and fails when an input is missing, so none of them starts the flow itself.
-CHECKS = check-power check-gating check-slvt check-hop check-four-state check-scan
+CHECKS = check-power check-gating check-slvt check-hop check-four-state check-scan check-flat check-ir
 CHECKS_BUILD = build/checks
 CHECK_THREADS = 4
 VERILATOR ?= verilator
@@ -24,7 +24,7 @@ check_run = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 check_fault = $(1) > $(2) 2>&1; status=$$?; cat $(2); \
     if [ $$status -eq 1 ]; then echo "fault seen: $(3)"; else echo "FAIL: $(3) gave exit $$status, 1 expected"; exit 1; fi
 
-include checks/scan/scan.mk
+include checks/scan/scan.mk checks/flat/flat.mk checks/ir/ir.mk
 
 checks:
 	@status=0; for check in $(CHECKS); do $(check_make) $$check || status=1; done; exit $$status
@@ -135,6 +135,8 @@ check-power:
 checks-faults:
 	@mkdir -p $(CHECKS_BUILD)/faults
 	@$(check_make) check-scan-fault
+	@$(check_make) check-flat-fault
+	@$(check_make) check-ir-fault
 	@$(call check_fault,python3 checks/power/power.py --run fault --table tests/cases/power_over_ratio.csv,\
 	    $(CHECKS_BUILD)/faults/power.log,power table over both ratios)
 	@$(call check_fault,python3 checks/gating/gating.py --run fault --lef $(CHECK_KIT_LEFS) \
