@@ -174,6 +174,30 @@ and ring inputs face upstream.
   all, on M2, M4 and M6 inside
   the spine and M7 above. The first congestion map checks it.
 
+The outlines were frozen with the RTL. From then on they are limits, and the
+floorplan check fails a layout whose die differs from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die width
+     - die height
+     - die area
+   * - ``ord_tile``
+     - 62.640 um
+     - 75.600 um
+     - 4,735.6 um2
+   * - ``paonia_ord``
+     - 281.280 um
+     - 185.760 um
+     - 52,250.6 um2
+
+The tile's die grew from the first outline because the scan flops and the
+kept registers added area, and the floorplan keeps the 68 % utilization and
+the aspect (1:1.21). The top's die follows from the tiles, the 6 um channels
+and the spine.
+
 Inside a tile, eight lane columns each hold the four windows that their lane
 reads and the lane logic. Completions enter from the outer edge, the token
 runs across the lane row, and the queue sits at the inner edge.
