@@ -7,7 +7,7 @@ CHECK_THREADS = 4
 VERILATOR ?= verilator
 OPENROAD ?= openroad
 
-CHECK_STAGE ?= place
+CHECK_STAGE ?= final
 CHECK_TILE_DEF ?= build/ord_tile/$(CHECK_STAGE)/ord_tile.def
 CHECK_TOP_DEF ?= build/paonia_ord/$(CHECK_STAGE)/paonia_ord.def
 CHECK_TILE_VIEWS = build/ord_tile/views
@@ -96,7 +96,7 @@ $(POWER_BENCH): $(CHECK_SIM_FILES) model/ord_ref_model.sv tb/paonia_ord_tb.sv $(
 
 $(POWER_BUILD)/%/window.vcd: $(POWER_BENCH) $(CHECK_TILE_DEF) $(CHECK_TOP_DEF) checks/power/activity.py checks/netlist.py
 	@mkdir -p $(@D)
-	cd $(@D) && $(abspath $(POWER_BENCH)) +test=$* +seed=$(power_seed_$*) +period_ns=0.909 +vcd=activity.vcd > bench.log 2>&1
+	cd $(@D) && $(abspath $(POWER_BENCH)) +test=$* +seed=$(power_seed_$*) +period_ns=0.909 +idle_data=hold +vcd=activity.vcd > bench.log 2>&1
 	python3 checks/power/activity.py --vcd $(@D)/activity.vcd --log $(@D)/bench.log \
 	    --tile $(CHECK_TILE_DEF) --top $(CHECK_TOP_DEF) --lef $(CHECK_KIT_LEFS) $(CHECK_TILE_VIEWS)/ord_tile.lef \
 	    --out $@.part --summary $(@D)/mapping.json

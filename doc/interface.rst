@@ -272,6 +272,16 @@ Dealing a domain's runs against the ring order (run k to cluster 7 - (k mod
 8)) leaves each run waiting most of a lap, which caps the block near 6.6 a
 cycle over 32 domains.
 
+Power
+-----
+
+The power targets assume that every sender holds its data lines while their
+valid is low, as a sender does that drives them from registers (a cluster's
+``cplN_data``, the load balancer's ``disp_req_data``, the ring's
+``ring_in_data``). The block accepts any value there, but data that changes
+every idle cycle switches the port buffers and the wires to the tiles. The
+idle and two-tile ratios are measured with held lines.
+
 Token parity
 ------------
 

@@ -107,7 +107,7 @@ def main():
             f" {1e3 * values['total']:>11.3f} {100 * values['total'] / full:>11.1f}%"
             f" {values['annotated']:>15}")
     lines.append("")
-    lines.append("Standard-cell power at TT from the placed DEFs with placement parasitics. The dump of the RTL")
+    lines.append("Standard-cell power at TT from the DEFs read, with placement parasitics. The dump of the RTL")
     lines.append("annotates flop outputs, clock-gate outputs and ports only, and the rest is propagated.")
     lines.append(f"Pins left to propagation at the workload: {points['workload']['unannotated']}.")
     print()
