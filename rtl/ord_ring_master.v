@@ -131,12 +131,18 @@ module ord_ring_master (
     assign ring_out_data = ring_out_start ? header : data;
 
     // CHECK ARMING
-    // The checks wait for a reset, because a random start state means
-    // nothing until the reset has acted.
-    reg checks_armed = 1'b0;
+    // The checks wait until the reset has been low for 16 cycles. A random
+    // start state means nothing before that, and the reset pipes that feed
+    // this block start random too, so a single low cycle proves nothing.
+    reg [4:0] checks_reset_cycles = 5'd0;
+    reg       checks_armed = 1'b0;
 
     always @(posedge clk_ring) begin
-        if (!rst_ring_n)
+        if (rst_ring_n)
+            checks_reset_cycles <= 5'd0;
+        else if (checks_reset_cycles != 5'd16)
+            checks_reset_cycles <= checks_reset_cycles + 5'd1;
+        if (checks_reset_cycles == 5'd16)
             checks_armed <= 1'b1;
     end
 
