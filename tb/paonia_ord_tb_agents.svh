@@ -10,6 +10,7 @@
   real         ring_start;
   real         core_start;
   int          error_count;
+  bit          hold_idle_data;        // data ports keep their last value while valid is low
   bit          clocks_on = 0;         // kept out of the random start state
   ord_model    model;
 
@@ -159,6 +160,10 @@
   localparam int DealTwo     = 2;
   localparam int DealFixed   = 3;
   localparam int DealHold    = 4;
+  localparam int DealScatter = 5;
+
+  // Completions whose outcome the run reads back through the counters itself
+  localparam byte unsigned OutProbe = 8'h80;
 
   typedef struct packed {
     logic [4:0]  domain;
@@ -182,9 +187,18 @@
   int          cluster_jitter;
   int          cluster_pause_percent;
   longint      completions_transferred;
+  longint      probes_transferred [Tiles];
   longint      cluster_transfers [Tiles];
   bit          cpl_presented [Tiles];
   completion_t cpl_current [Tiles];
+
+  // A hash of domain and number picks the cluster of each scattered number.
+  function automatic int scatter_target(int domain, int unsigned seq);
+    logic [15:0] mix;
+    mix = 16'(seq * 16'h9E37) ^ 16'(domain * 16'h85EB);
+    mix = mix ^ (mix >> 7) ^ (mix >> 11);
+    return mix[2:0];
+  endfunction
 
   function automatic int deal_target(int domain, int unsigned seq);
     int run;
@@ -194,6 +208,7 @@
       DealReverse: return 7 - run;
       DealTwo:     return run & 1;
       DealFixed:   return deal_cluster[domain];
+      DealScatter: return scatter_target(domain, seq);
       default:     return -1;
     endcase
   endfunction
@@ -208,11 +223,12 @@
     cluster_queue[cluster].push_back(entry);
   endfunction
 
-  function automatic void push_completion(int cluster, int domain, int unsigned seq, byte unsigned outcome);
+  function automatic void push_completion(int cluster, int domain, int unsigned seq, byte unsigned outcome,
+                                         int delay = 0);
     completion_t entry;
     entry.domain = domain[4:0];
     entry.seq = seq[11:0];
-    entry.ready_cycle = 32'(core_cycle);
+    entry.ready_cycle = 32'(core_cycle + delay);
     entry.outcome = outcome;
     cluster_queue[cluster].push_back(entry);
   endfunction
@@ -417,9 +433,14 @@
       fail($sformatf("disp_req_ready is %b in core reset", seen_req_ready));
     if (seen_ans_valid !== 1'b0)
       fail($sformatf("disp_ans_valid is %b in core reset", seen_ans_valid));
-    for (int p = 0; p < 2; p++)
+    if (seen_ans_data !== 32'd0)
+      fail($sformatf("disp_ans_data is %08h in core reset", seen_ans_data));
+    for (int p = 0; p < 2; p++) begin
       if (seen_rel_valid[p] !== 1'b0)
         fail($sformatf("rel%0d_valid is %b in core reset", p, seen_rel_valid[p]));
+      if (seen_rel_data[p] !== 32'd0)
+        fail($sformatf("rel%0d_data is %08h in core reset", p, seen_rel_data[p]));
+    end
   endfunction
 
   function automatic void check_ready_rise();
@@ -543,15 +564,19 @@
     string message;
     entry = cpl_current[cluster];
     outcome = entry.outcome;
+    completions_transferred++;
+    cluster_transfers[cluster]++;
+    if (cpl_first_cycle[cluster] < 0)
+      cpl_first_cycle[cluster] = core_cycle;
+    if (outcome == OutProbe) begin
+      probes_transferred[cluster]++;
+      return;
+    end
     if (outcome == 0)
       outcome = model.judge_completion(cluster, entry.domain, entry.seq);
     message = model.record_completion(cluster, entry.domain, entry.seq, outcome);
     if (message != "")
       fail(message);
-    completions_transferred++;
-    cluster_transfers[cluster]++;
-    if (cpl_first_cycle[cluster] < 0)
-      cpl_first_cycle[cluster] = core_cycle;
   endfunction
 
   function automatic void update_liveness();
@@ -754,18 +779,30 @@
 
   // Outputs are read at the rising edge before its updates land, and inputs
   // change at the falling edge.
+  // The random words are drawn in both idle modes, so that +idle_data=hold
+  // leaves the traffic of the run as it is.
   function automatic void core_drive();
+    logic [31:0] idle_word;
     for (int n = 0; n < Tiles; n++) begin
       logic [14:0] flags;
       flags = 15'(random_word());
       cpl_valid[n] = cpl_presented[n];
-      if (cpl_presented[n])
+      if (cpl_presented[n]) begin
         cpl_data[n] = completion_word(cpl_current[n].domain, cpl_current[n].seq, flags);
-      else
-        cpl_data[n] = random_word();
+      end else begin
+        idle_word = random_word();
+        if (!hold_idle_data)
+          cpl_data[n] = idle_word;
+      end
     end
     disp_req_valid = req_presented;
-    disp_req_data = req_presented ? request_word(req_current.domain, req_current.count) : 10'(random_word());
+    if (req_presented) begin
+      disp_req_data = request_word(req_current.domain, req_current.count);
+    end else begin
+      idle_word = random_word();
+      if (!hold_idle_data)
+        disp_req_data = idle_word[9:0];
+    end
     for (int p = 0; p < 2; p++) begin
       case (egress_mode[p])
         EgressOpen:   rel_ready[p] = 1'b1;
@@ -1019,6 +1056,8 @@
           fail($sformatf("ring_in_ready is %b in ring reset", seen_in_ready));
         if (seen_out_valid !== 1'b0)
           fail($sformatf("ring_out_valid is %b in ring reset", seen_out_valid));
+        if (seen_out_start !== 1'b0 || seen_out_data !== 16'h0000)
+          fail($sformatf("ring_out_start %b ring_out_data %04h in ring reset", seen_out_start, seen_out_data));
       end else begin
         if (!reset_now && !ring_in_up) begin
           if (seen_in_ready === 1'b1) begin
@@ -1089,8 +1128,10 @@
 
   function automatic void ring_drive();
     ring_in_valid = ring_presented && !ring_current.gap;
-    ring_in_start = ring_presented ? ring_current.start : 1'b0;
-    ring_in_data = ring_presented ? ring_current.data : 16'h0000;
+    if (ring_in_valid || !hold_idle_data) begin
+      ring_in_start = ring_presented ? ring_current.start : 1'b0;
+      ring_in_data = ring_presented ? ring_current.data : 16'h0000;
+    end
     ring_out_ready = random_percent(ring_out_percent);
   endfunction
 

@@ -66,6 +66,7 @@
       ready_rise_cycle[n] = -1;
       promised[n] = 0;
       cluster_transfers[n] = 0;
+      probes_transferred[n] = 0;
     end
     for (int d = 0; d < Domains; d++) begin
       deal_mode[d] = DealRing;
@@ -282,6 +283,17 @@
     check_lap(lap);
     if (rate < 2000 || rate > 8000)
       fail($sformatf("%0d completions per 1000 cycles against the ring order", rate));
+
+    // scattered numbers
+    // Ring order gives each tile the same first-sequence bits and fills its
+    // queue eight lanes at a time. Numbers scattered one by one put every
+    // lane at every queue entry, with first sequences of all kinds.
+    lb_auto = 0;
+    quiesce(2000, 1);
+    cluster_jitter = 6;
+    lb_threshold = 32;
+    start_traffic(DealScatter);
+    wait_core(1500);
   endtask
 
   // WINDOW
@@ -571,6 +583,133 @@
       @(posedge clk_core);
   endtask
 
+  // FORWARDED RANGE CHECK
+  // Each event releases one number h of the tile's own domain and sends a
+  // pair a set number of cycles after h: a duplicate of h, then h + 128.
+  // Judged before the release, the pair is a duplicate and a range drop.
+  // Judged after it, h lies behind the kept head and h + 128 is in range,
+  // so it is taken. At most one of the pair is ever out of range, whichever
+  // cycle the release falls in. The pair's delay steps through more than a
+  // lap, and every event starts at the same phase of the token.
+  localparam int ProbeEvents = 54;
+  int probes_done;
+
+  task automatic forward_probe(int tile, int domain, longint phase_cycle);
+    for (int k = 1; k <= ProbeEvents; k++) begin
+      int unsigned first;
+      longint start;
+      get_numbers(domain, 1, first);
+      model.deal(domain, first, tile);
+      start = phase_cycle + LapCycles * ((core_cycle - phase_cycle) / LapCycles + 1);
+      push_completion(tile, domain, first, 0, int'(start - core_cycle));
+      push_completion(tile, domain, first, OutProbe, int'(start - core_cycle) + k);
+      push_completion(tile, domain, seq_add(first, AcceptRange), OutProbe, int'(start - core_cycle) + k + 1);
+      wait_released(domain, first);
+      while (cluster_queue[tile].size() != 0 || cpl_presented[tile])
+        @(posedge clk_core);
+      wait_core(4);
+    end
+    probes_done++;
+  endtask
+
+  task automatic read_tile_counts(output int unsigned counts [Tiles][3]);
+    int tickets [$];
+    byte unsigned addresses [3];
+    addresses = '{RegCplAccepted, RegCplRangeDrops, RegCplDupDrops};
+    for (int n = 0; n < Tiles; n++)
+      for (int a = 0; a < 3; a++)
+        tickets.push_back(ring_post(n, 0, addresses[a], 0));
+    wait_tickets(tickets);
+    foreach (tickets[i]) begin
+      if (ticket_status[tickets[i]] != TicketDone || ticket_error[tickets[i]])
+        fail($sformatf("counter read %04h failed", ticket_header[tickets[i]]));
+      counts[i / 3][i % 3] = ticket_data[tickets[i]];
+    end
+  endtask
+
+  // A domain of beat 1 for each tile, so that its h + 64 is never granted
+  // before the core reset that ends the run clears the slots these set.
+  task automatic forward_probes();
+    int unsigned counts_start [Tiles][3];
+    int unsigned counts_end [Tiles][3];
+    int unsigned model_before [Tiles][3];
+    longint phase_cycle;
+    lb_auto = 0;
+    quiesce(2000, 1);
+    read_tile_counts(counts_start);
+    for (int n = 0; n < Tiles; n++) begin
+      model_before[n] = '{model.accepted[n], model.range_drops[n], model.dup_drops[n]};
+      probes_transferred[n] = 0;
+    end
+    phase_cycle = core_cycle;
+    probes_done = 0;
+    for (int n = 0; n < Tiles; n++) begin
+      automatic int tile = n;
+      fork
+        forward_probe(tile, 8 + tile, phase_cycle);
+      join_none
+    end
+    while (probes_done < Tiles)
+      @(posedge clk_core);
+    read_tile_counts(counts_end);
+    for (int n = 0; n < Tiles; n++) begin
+      int unsigned taken;
+      int unsigned ranges;
+      int unsigned duplicates;
+      taken = counts_end[n][0] - counts_start[n][0] - (model.accepted[n] - model_before[n][0]);
+      ranges = counts_end[n][1] - counts_start[n][1] - (model.range_drops[n] - model_before[n][1]);
+      duplicates = counts_end[n][2] - counts_start[n][2] - (model.dup_drops[n] - model_before[n][2]);
+      note($sformatf("tile %0d: %0d probe pairs, %0d taken, %0d range drops, %0d duplicates", n, ProbeEvents, taken,
+                     ranges, duplicates));
+      if (probes_transferred[n] != 2 * ProbeEvents || taken + ranges + duplicates != 2 * ProbeEvents)
+        fail($sformatf("tile %0d: %0d probe completions counted of %0d sent", n, taken + ranges + duplicates,
+                       probes_transferred[n]));
+      if (ranges > ProbeEvents || duplicates > ProbeEvents || taken > ProbeEvents)
+        fail($sformatf("tile %0d: %0d range drops in %0d pairs, so both of one pair were out of range", n,
+                       ranges, ProbeEvents));
+      model.accepted[n] = saturate(model.accepted[n] + taken);
+      model.range_drops[n] = saturate(model.range_drops[n] + ranges);
+      model.dup_drops[n] = saturate(model.dup_drops[n] + duplicates);
+    end
+    lb_auto = 1;
+  endtask
+
+  // Both drop counters of every tile start a few counts short of 65535
+  // before the range sweep, which carries them into saturation.
+  task automatic set_drop_counters(int unsigned base);
+    int tickets [$];
+    int unsigned values [$];
+    for (int n = 0; n < Tiles; n++)
+      for (int a = 0; a < 2; a++) begin
+        values.push_back(base + ((base != 0) ? random_below(8) : 0));
+        tickets.push_back(ring_post(n, 1, RegCplRangeDrops + a, values[values.size() - 1]));
+      end
+    wait_tickets(tickets);
+    foreach (tickets[i]) begin
+      if (ticket_error[tickets[i]] || ticket_data[tickets[i]] != values[i])
+        fail($sformatf("write of %04h to node %0d register %02h answered %04h", values[i], i / 2,
+                       RegCplRangeDrops + i % 2, ticket_data[tickets[i]]));
+      model.write_register(i / 2, RegCplRangeDrops + i % 2, values[i]);
+    end
+  endtask
+
+  task automatic check_drop_counters();
+    int tickets [$];
+    for (int n = 0; n < Tiles; n++)
+      for (int a = 0; a < 2; a++)
+        tickets.push_back(ring_post(n, 0, RegCplRangeDrops + a, 0));
+    wait_tickets(tickets);
+    foreach (tickets[i]) begin
+      string message;
+      if (ticket_error[tickets[i]] || ticket_data[tickets[i]] != CounterMax)
+        fail($sformatf("node %0d register %02h reads %04h after the range sweep, not saturated", i / 2,
+                       RegCplRangeDrops + i % 2, ticket_data[tickets[i]]));
+      message = model.check_register(i / 2, RegCplRangeDrops + i % 2, ticket_data[tickets[i]]);
+      if (message != "")
+        fail(message);
+    end
+  endtask
+
   task automatic test_completions();
     int unsigned first;
     int unsigned head;
@@ -610,12 +749,28 @@
     push_completion(3, 1, seq_add(head, 126), OutAccept);
     push_completion(3, 1, seq_add(head, 3000), OutRange);
 
-    // The range edge of the stalled domain is judged in every cycle of a
-    // lap, so some of these meet the pass of its beat through the tile.
-    for (int i = 0; i < LapCycles + 8; i++) begin
-      push_completion(2 + (i & 1), 1, seq_add(head, 128 + (i >> 1) % 8), OutRange);
-      push_completion(2 + (i & 1), 1, seq_add(head, 127 - (i & 1)), OutDup);
+    // Every tile judges the range edge of the stalled domain in every cycle
+    // of two laps, so that some of these meet the pass of its beat. Range and
+    // duplicate alternate, so each two-cycle step of the pass sees an offset
+    // of 128 to 131 in the first lap and of 128 to 135 in the second.
+    lb_auto = 0;
+    wait_clusters_idle();
+    set_drop_counters(16'hFFE0);
+    for (int n = 0; n < Tiles; n++) begin
+      int unsigned taken;
+      taken = (n == 3) ? 126 : 127;
+      if (n != 2 && n != 3)
+        push_completion(n, 1, seq_add(head, 127), OutAccept);
+      for (int i = 0; i < LapCycles; i++) begin
+        push_completion(n, 1, seq_add(head, 128 + ((i < LapCycles / 2) ? i % 4 : i % 8)), OutRange);
+        push_completion(n, 1, seq_add(head, taken), OutDup);
+      end
     end
+    wait_clusters_idle();
+    wait_core(8);
+    check_drop_counters();
+    set_drop_counters(0);
+    lb_auto = 1;
 
     // resends of released numbers
     get_numbers(2, 16, first);
@@ -660,6 +815,8 @@
       wait_released(4, seq_add(model.tail[4], 4095));
       wait_released(7, seq_add(model.tail[7], 4095));
     end
+
+    forward_probes();
 
     // counts before a core reset clears them
     quiesce();
@@ -806,6 +963,31 @@
     foreach (tickets[i])
       if (ticket_data[tickets[i]] != model.scratch[i])
         fail($sformatf("SCRATCH of node %0d reads %04h after misplaced words", i, ticket_data[tickets[i]]));
+
+    // counters a few counts short of 65535, so that the traffic below saturates them
+    tickets.delete();
+    nodes.delete();
+    addresses.delete();
+    written.delete();
+    for (int node = 0; node < Nodes; node++) begin
+      byte unsigned near_full [$];
+      near_full = (node < TopNode) ? '{RegCplAccepted, RegDescQueued} : '{RegAllocGrants, RegRel0Issued, RegRel1Issued};
+      foreach (near_full[k]) begin
+        int unsigned value;
+        value = 16'hFFF0 + random_below(12);
+        tickets.push_back(ring_post(node, 1, near_full[k], value));
+        nodes.push_back(node);
+        addresses.push_back(near_full[k]);
+        written.push_back(value);
+      end
+    end
+    wait_tickets(tickets);
+    foreach (tickets[i]) begin
+      if (ticket_error[tickets[i]] || ticket_data[tickets[i]] != written[i])
+        fail($sformatf("write of %04h to node %0d register %02h answered %04h", written[i], nodes[i], addresses[i],
+                       ticket_data[tickets[i]]));
+      model.write_register(nodes[i], addresses[i], written[i]);
+    end
 
     // ring reset in the middle of a frame, with core traffic running
     start_traffic(DealRing);
@@ -1070,6 +1252,7 @@
   // MAIN
   initial begin : main
     int unsigned watchdog_us;
+    string idle_data;
     drive_idle();
     bench_defaults();
     model = new();
@@ -1079,6 +1262,9 @@
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.909;
+    if (!$value$plusargs("idle_data=%s", idle_data))
+      idle_data = "random";
+    hold_idle_data = (idle_data == "hold");
     random_state = 32'h9E3779B9 ^ (seed * 32'h01000193);
     if (random_state == 0)
       random_state = 1;
@@ -1094,7 +1280,10 @@
       "workload", "idle", "two_tiles", "reverse", "parity": watchdog_us = 15;
       default: watchdog_us = 60;
     endcase
-    $display("test %s seed %0d core period %0.3f ns ring phase %0.3f ns", test_name, seed, core_period, ring_start);
+    $display("test %s seed %0d core period %0.3f ns ring phase %0.3f ns idle data %s", test_name, seed, core_period,
+             ring_start, idle_data);
+    if (idle_data != "random" && idle_data != "hold")
+      fail($sformatf("unknown idle_data %s", idle_data));
     fork
       begin
         #(watchdog_us * 1000.0);
