@@ -87,7 +87,7 @@ place early check-floorplan layout:
 endif
 
 # CI
-# Two groups run side by side, each in order: the bench runs, and the layout with the checks on its results.
+# Two groups run side by side, each in order (-j 1 inside a group): the bench runs, and the layout with the checks on its results.
 # The routed levels must pass the gate and the equivalence of their last netlists, and the scan chains shift.
 CI_SIM = bench coverage mutants-paonia_ord equiv
 CI_LAYOUT = layout gate gate-fault equiv-final early check-floorplan check-floorplan-fault check-scan check-scan-fault
@@ -96,10 +96,10 @@ ci:
 	$(MAKE) -j 2 --output-sync=recurse ci-sim ci-layout
 
 ci-sim:
-	$(MAKE) $(CI_SIM)
+	$(MAKE) -j 1 $(CI_SIM)
 
 ci-layout:
-	$(MAKE) $(CI_LAYOUT)
+	$(MAKE) -j 1 $(CI_LAYOUT)
 
 # SIGN-OFF
 # The top is judged after the tile, whose run it reads. SIGNOFF_CHECKS names the project's own checks that run after.
