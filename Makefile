@@ -103,6 +103,8 @@ ci-layout:
 
 # SIGN-OFF
 # The top is judged after the tile, whose run it reads. SIGNOFF_CHECKS names the project's own checks that run after.
+SIGNOFF_CHECKS = checks checks-faults
+
 signoff: $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_CHECKS)
 
 signoff-paonia_ord: signoff-ord_tile
