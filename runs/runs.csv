@@ -18,3 +18,6 @@ place_tile_reset,paonia_ord,place,0.033,0.000,,0,,,ideal clocks; global route wi
 05_partial_signoff,paonia_ord,route,0.018,0.000,0.012,0,0,42781,
 05_partial_signoff,paonia_ord,final,0.018,0.000,0.013,0,0,42783,ECO repaired hold only; 80 nets routed again
 05_partial_signoff,ord_tile,final,0.040,0.000,0.014,0,0,3327,tree builder without a skew bound
+06_full_signoff,paonia_ord,final,0.0064,0.000,0.0124,0,0,,gates split above 32 loads; clock slew 151.2 ps on 2 pins
+06_full_signoff,paonia_ord,final,0.0027,0.000,0.0139,0,0,,stray limit 50 um alone; 61 registers moved
+06_full_signoff,paonia_ord,final,0.0208,0.000,0.0139,0,0,,stray registers by spread (2 moved); dangling buffer removed; clocks pass
