@@ -60,6 +60,33 @@ Flat timing of the last build (``check-flat``) gives +22.8 ps of
 register-to-register setup slack at SS and +13.5 ps of hold at FF, with
 ``clk_core`` at 522 ps of insertion and 53 ps of skew.
 
+Recorded runs
+-------------
+
+Both levels were then run in full on the routed build of the RTL freeze,
+with ``--record``, which wrote their figures to ``runs/signoff.csv``. The
+tile signed off::
+
+    SIGNOFF PASS ord_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+with 41 ps of setup slack at SS, 12 ps of hold slack at FF, 8000
+completions a kilocycle and a lap of 44 cycles. The top passed 28 checks,
+with 15 ps of setup slack, 13 ps of hold slack, gate-level runs, mutants,
+DRC and LVS among them, and failed one::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ord_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL paonia_ord (not signed off): 28 passed; failed: levels
+
+The top's run was started while the tile's was still running, so the
+tile's report was not yet there. ``--only levels`` run afterwards passed.
+The next sign-off runs the levels one after the other, as ``make signoff``
+does.
+
+Static IR drop from these runs, scaled by ``check-ir`` to full load: tile
+0.32 % (VDD) and 0.37 % (VSS), top 1.03 % and 0.89 %, and 1.68 % and 1.57 %
+summed at 1.25 times full load, against 0.6 %, 1.8 % and 3 %.
+
 Still open
 ----------
 
