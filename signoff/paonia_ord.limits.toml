@@ -66,3 +66,7 @@ min = 8000
 [[goal]]
 figure = "bench_max_token_lap_cycles"
 max = 44
+
+[[goal]]
+figure = "die_area_um2"
+max = 52250.6
