@@ -10,6 +10,8 @@ OPENROAD ?= openroad
 CHECK_STAGE ?= final
 CHECK_TILE_DEF ?= build/ord_tile/$(CHECK_STAGE)/ord_tile.def
 CHECK_TOP_DEF ?= build/paonia_ord/$(CHECK_STAGE)/paonia_ord.def
+CHECK_TILE_SPEF ?= build/ord_tile/final/ord_tile_TT.spef
+CHECK_TOP_SPEF ?= build/paonia_ord/final/paonia_ord_TT.spef
 CHECK_TILE_VIEWS = build/ord_tile/views
 CHECK_KIT_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 CHECK_SIM_FILES = tb/kit/ICGx1_ASAP7_75t_R.v $(RTL)
@@ -85,6 +87,7 @@ power_seed_workload = 1
 power_seed_idle = 2
 power_seed_two_tiles = 3
 power_tables = $(foreach point,$(POWER_POINTS),$(POWER_BUILD)/ord_tile_$(point).csv) $(POWER_BUILD)/paonia_ord.csv
+power_parts = $(foreach point,$(POWER_POINTS),$(POWER_BUILD)/ord_tile_$(point)_parts.csv) $(POWER_BUILD)/paonia_ord_parts.csv
 power_env = env PLATFORM_DIR=$(PLATFORM_DIR) POWER_THREADS=1 POWER_VCD_DIR=$(POWER_BUILD)
 
 $(POWER_BENCH): $(CHECK_SIM_FILES) model/ord_ref_model.sv tb/paonia_ord_tb.sv $(wildcard tb/*.svh) checks/power/paonia_ord_power.sv
@@ -103,16 +106,18 @@ $(POWER_BUILD)/%/window.vcd: $(POWER_BENCH) $(CHECK_TILE_DEF) $(CHECK_TOP_DEF) c
 	rm -f $(@D)/activity.vcd
 	mv $@.part $@
 
-$(POWER_BUILD)/ord_tile_%.csv: $(POWER_BUILD)/%/window.vcd $(CHECK_TILE_DEF) checks/power/power.tcl flow/kit.tcl
+$(POWER_BUILD)/ord_tile_%.csv: $(POWER_BUILD)/%/window.vcd $(CHECK_TILE_DEF) $(CHECK_TILE_SPEF) checks/power/power.tcl flow/kit.tcl
 	$(power_env) POWER_LEVEL=ord_tile POWER_DEF=$(CHECK_TILE_DEF) POWER_SDC=constraints/ord_tile_func.sdc \
+	    POWER_SPEF=$(CHECK_TILE_SPEF) POWER_PARTS_OUT=$(POWER_BUILD)/ord_tile_$*_parts.csv \
 	    POWER_POINTS=$* POWER_SCOPES="$(foreach tile,0 1 2 3 4 5 6 7,$(POWER_DUT)/u_tile$(tile))" POWER_OUT=$@.part \
 	    $(OPENROAD) -no_init -exit checks/power/power.tcl > $(POWER_BUILD)/ord_tile_$*.log 2>&1 \
 	    || { grep -v STA-1212 $(POWER_BUILD)/ord_tile_$*.log | tail -20; exit 2; }
 	mv $@.part $@
 
 $(POWER_BUILD)/paonia_ord.csv: $(foreach point,$(POWER_POINTS),$(POWER_BUILD)/$(point)/window.vcd) $(CHECK_TOP_DEF) \
-    $(CHECK_TILE_VIEWS)/ord_tile.lef $(CHECK_TILE_VIEWS)/ord_tile_TT.lib checks/power/power.tcl flow/kit.tcl
+    $(CHECK_TOP_SPEF) $(CHECK_TILE_VIEWS)/ord_tile.lef $(CHECK_TILE_VIEWS)/ord_tile_TT.lib checks/power/power.tcl flow/kit.tcl
 	$(power_env) POWER_LEVEL=paonia_ord POWER_DEF=$(CHECK_TOP_DEF) POWER_SDC=constraints/paonia_ord_func.sdc \
+	    POWER_SPEF=$(CHECK_TOP_SPEF) POWER_PARTS_OUT=$(POWER_BUILD)/paonia_ord_parts.csv \
 	    POWER_TILE_LEF=$(CHECK_TILE_VIEWS)/ord_tile.lef POWER_TILE_LIB=$(CHECK_TILE_VIEWS)/ord_tile_TT.lib \
 	    POWER_POINTS="$(POWER_POINTS)" POWER_SCOPES=$(POWER_DUT) POWER_OUT=$@.part \
 	    $(OPENROAD) -no_init -exit checks/power/power.tcl > $(POWER_BUILD)/paonia_ord.log 2>&1 \
@@ -128,7 +133,7 @@ check-power:
 	@$(check_make) power-tables || { echo "FAIL: the power tables could not be made"; exit 2; }
 	@$(call check_run,python3 checks/power/power.py --run "$(CHECK_STAGE) DEF at TT" --table $(power_tables) \
 	    --mapping $(foreach point,$(POWER_POINTS),$(point)=$(POWER_BUILD)/$(point)/mapping.json) \
-	    --report $(POWER_BUILD)/power.rpt,$(POWER_BUILD)/check.log)
+	    --parts $(power_parts) --report $(POWER_BUILD)/power.rpt,$(POWER_BUILD)/check.log)
 
 # FAULT CASES
 # Each check is run once on a bad input of its own and must report the miss.

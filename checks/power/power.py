@@ -8,6 +8,16 @@ import sys
 MAX_IDLE = 0.15
 MAX_TWO_TILES = 0.40
 POINTS = ("workload", "idle", "two_tiles")
+CLASSES = (
+    ("clock_trunk", "clock trunk, port to tile pins"),
+    ("clock_above_gates", "clock tree above the first gates"),
+    ("clock_between", "clock gates and tree between gates"),
+    ("clock_leaf", "leaf clock gates and their trees"),
+    ("clock_ring", "clk_ring network"),
+    ("register", "registers"),
+    ("logic", "combinational logic"),
+    ("leakage", "leakage"),
+)
 
 
 class TableError(Exception):
@@ -60,6 +70,48 @@ def totals(rows, tiles):
     return points
 
 
+def read_parts(paths):
+    parts = {}
+    for row in read_rows(paths):
+        key = (row["level"], row["point"], row["scope"])
+        value = number(row, "dynamic_w") + number(row, "leakage_w")
+        parts.setdefault(key, {})[row["class"]] = value
+    return parts
+
+
+def breakdown(parts, points, busy_tile, idle_tile):
+    """Table of the top's own power and of single tile copies by class, in mW and as a share of full load."""
+    full = points["workload"]["total"]
+    columns = []
+    for point in POINTS:
+        columns.append((f"top {point}", ("paonia_ord", point, None)))
+    columns.append(("tile workload", ("ord_tile", "workload", busy_tile)))
+    columns.append(("tile idle", ("ord_tile", "idle", busy_tile)))
+    columns.append(("busy tile two_tiles", ("ord_tile", "two_tiles", busy_tile)))
+    columns.append(("idle tile two_tiles", ("ord_tile", "two_tiles", idle_tile)))
+    found = []
+    for title, (level, point, tile) in columns:
+        match = [value for (row_level, row_point, scope), value in parts.items()
+                 if row_level == level and row_point == point and (tile is None or scope.endswith(f"/u_tile{tile}"))]
+        if len(match) != 1:
+            raise TableError(f"breakdown: {len(match)} rows for {title}, 1 needed")
+        for name, _ in CLASSES:
+            if name not in match[0]:
+                raise TableError(f"breakdown: no {name} row for {title}")
+        found.append((title, match[0]))
+    lines = [f"{'class':<40}" + "".join(f" {title:>20}" for title, _ in found)]
+    for name, text in CLASSES + (("total", "total"),):
+        cells = []
+        for _, values in found:
+            value = sum(values.values()) if name == "total" else values[name]
+            cells.append(f"{1e3 * value:>9.3f} {100 * value / full:>5.2f} % ")
+        lines.append(f"{text:<40}" + "".join(f" {cell:>20}" for cell in cells))
+    lines.append("")
+    lines.append(f"mW and share of the block's full-load power ({1e3 * full:.3f} mW); tile {busy_tile} is busy"
+                 f" at two_tiles and tile {idle_tile} idle.")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power of the block at the three load points")
     parser.add_argument("--table", nargs="+", required=True, help="rows from the power script")
@@ -67,6 +119,9 @@ def main():
     parser.add_argument("--mapping", nargs="*", default=[], help="mapping summaries of the dumps, POINT=FILE")
     parser.add_argument("--report", help="results table to write")
     parser.add_argument("--run", default="")
+    parser.add_argument("--parts", nargs="*", default=[], help="power by class of cell from the power script")
+    parser.add_argument("--busy-tile", type=int, default=0)
+    parser.add_argument("--idle-tile", type=int, default=7)
     args = parser.parse_args()
 
     print(f"power at three load points: {args.run}")
@@ -107,9 +162,16 @@ def main():
             f" {1e3 * values['total']:>11.3f} {100 * values['total'] / full:>11.1f}%"
             f" {values['annotated']:>15}")
     lines.append("")
-    lines.append("Standard-cell power at TT from the DEFs read, with placement parasitics. The dump of the RTL")
+    lines.append("Standard-cell power at TT from the DEFs read, with the routed SPEF of each level. The dump of the RTL")
     lines.append("annotates flop outputs, clock-gate outputs and ports only, and the rest is propagated.")
     lines.append(f"Pins left to propagation at the workload: {points['workload']['unannotated']}.")
+    if args.parts:
+        try:
+            lines.append("")
+            lines.extend(breakdown(read_parts(args.parts), points, args.busy_tile, args.idle_tile))
+        except TableError as error:
+            print(f"FAIL: {error}")
+            return 2
     print()
     print("\n".join(lines))
     if args.report:
