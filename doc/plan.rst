@@ -217,23 +217,91 @@ pins of that column (middle of the inner edge) and the local spine flops.
      - insertion
      - skew
    * - top tree, port to tile pin
-     - 300 ps
+     - 260 ps
      - 30 ps between tile pins
-   * - tile tree, pin to flop, with its root gates
-     - 200 ps
+   * - tile tree, pin to flop, with its gates
+     - 250 ps
      - 50 ps inside a tile
    * - margin
-     - 150 ps
+     - 140 ps
      - 40 ps
    * - limit
      - 650 ps
      - 120 ps
 
-Clock gates come in levels: a root gate per tile that opens only while a
-beat, a completion, a queued descriptor or a register access is in the tile,
-region gates below it, and leaf gates for each window, lane stage and queue
-group. Every gate's enable includes its domain's synchronized reset, so a
-synchronous reset reaches every flop (design review, R1).
+The tile's budget was first set at 200 ps, before its gates were placed. Its
+deepest branch has three gate levels (main root, region and leaf gate) at
+about 40 ps each, and the tree builder measured 235 ps at the RTL freeze,
+with the tile pins 240 ps behind the port. The split above follows those
+measured trees, and the margin still covers the flat spread of the top's
+own registers around the tiles' mean (the table of runs gives the flat
+insertion and skew of each build).
+
+Clock gates come in levels, and the enable of every gate that has gates
+below it is the OR of their enables, formed in the same cycle. A gate below
+therefore gets an edge exactly when its own enable asks for one, as it would
+hanging from the free clock, and a region adds no cycle of latency. The first
+edge after a region wakes is the edge on which its first leaf enable is high.
+Every enable includes its domain's synchronized reset, so a synchronous reset
+reaches every flop (design review, R1), and ``scan_en`` opens every level in
+shift.
+
+In a tile, two root gates hang from the clock pin:
+
+* the token root opens while a beat is in the tile (the input valid and the
+  five hop cycles) and feeds the hop register, S1, the parity check and
+  count, the kept heads and the lanes' gate, below which each lane has its
+  S2 to S5 gates;
+* the main root opens for a completion in flight, a queued descriptor, a
+  register access or a ring reset, and in the write cycle of a pass that
+  releases a run. It feeds the completion, queue, register and bank gates.
+
+An idle pass therefore clocks the token root's tree alone, and a completion
+clocks the main root's tree alone. Only the core reset register and the
+two synchronizers run on the free clock.
+
+In the top, each region of the spine has a region gate on the spine net of
+its column, so that the tree below a region stops with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - gates below
+     - opens for
+   * - merge FIFOs of tile u (8)
+     - 16 entry gates (both ports)
+     - a transfer on link u, a pop of either FIFO
+   * - merge port p (2)
+     - 16 next-expected gates, output and skid
+     - an issue on port p, a held skid entry
+   * - allocator
+     - the valid-bit gate, with the stage, tail and answer gates below it
+     - a request, a stage in flight, an answer
+   * - origin
+     - the control gate, with the return, output and lap gates below it
+     - a beat in the origin
+   * - relay stage (12)
+     - the control gate, with the main and skid gates below it
+     - a valid input, a held entry, ready low
+   * - top registers
+     - capture, counter and response gates
+     - a register access, a count step, a reset
+
+In the allocator, the origin and the relay stages the existing control gate
+already opens for every load of its block, so it becomes the region gate.
+The origin's start gate, which runs only in the first beats after a reset,
+hangs from the spine net beside it.
+
+The merge's control gate (eligibility, FIFO counts, ready) hangs straight
+from the spine net, because it opens whenever any region of the merge does.
+The reset synchronizers and pipes run on the free clock. Idle tiles leave
+their merge FIFOs and relay stages still, so the top's power falls with the
+number of busy tiles.
+
+Each gate level adds one ICG delay, about 40 ps at SS. The top's registers
+sit one region gate and one leaf gate below the spine nets and are balanced
+to the mean arrival of the tiles' registers, as before.
 
 ``clk_ring`` enters on the west edge and has its own small tree through the
 ring nodes.
@@ -241,11 +309,68 @@ ring nodes.
 Power
 -----
 
-Idle budget per tile and lap: four beat passes clock S1, S5 and the kept
-heads, about 4 x 310 = 1240 flop clocks, against roughly 11,700 at full load,
-about 11 % before the clock trunk, the gate cells and leakage. The trunk and
-root gates run in both states and are kept small, and SLVT stays out of the
-tile flops, windows and token path.
+The specification bounds idle power at 15 % and two busy tiles at 40 % of
+full load. The first budget counted flop clocks alone (about 11 % at idle)
+and missed by about 2.5 times, because the clock network above the gates
+runs in every cycle. The budget below is split by component instead, from
+the breakdown of the routed build at the RTL freeze (TT, routed parasitics,
+mW). That build drew 14.95 mW at full load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - component at idle
+     - RTL freeze
+     - budget
+   * - top, trunk from the port to the tile pins
+     - 0.15
+     - 0.12
+   * - top, tree above the first gates
+     - 1.88
+     - 0.25
+   * - top, region and leaf gates and their trees
+     - 0.18
+     - 0.12
+   * - top, registers, logic, ``clk_ring`` network and leakage
+     - 0.19
+     - 0.19
+   * - tile, tree above the root gates
+     - 0.031
+     - 0.020
+   * - tile, root and region gates and the tree between them
+     - 0.080
+     - 0.030
+   * - tile, leaf gates and their trees
+     - 0.024
+     - 0.020
+   * - tile, registers and logic
+     - 0.094
+     - 0.085
+   * - tile, ``clk_ring`` network and leakage
+     - 0.016
+     - 0.016
+   * - block (top and eight tiles)
+     - 4.34
+     - 2.05
+
+The budget of 2.05 mW is 15 % of about 13.7 mW, the full load that the
+smaller clock trees leave. It takes three changes:
+
+* region gates in the top, so that the 135 buffers above its 253 gates
+  become a tree to some 26 region gates;
+* two root gates in each tile, so that an idle pass leaves the main root's
+  tree still;
+* clock buffers of at most eight times drive below the roots, since the
+  tree builder otherwise takes 12-times buffers for leaves of three to five
+  gates, and the trunk on fewer and smaller buffers.
+
+With two tiles busy, the budget is two tiles at 1.25 mW, six idle tiles at
+0.18 mW and a top of 1.6 mW (trunk and tree as at idle, the merge FIFOs and
+relays of two tiles, the allocator and the merge ports at full rate), 5.3 mW
+or 39 % of full load. The registers and logic of an idle tile (the hop
+register's fan-out to the lanes, and S1 and S5 loading each beat) are the
+part that the clock structure does not reach. The trunk and root gates are
+kept small, and SLVT stays out of the tile flops, windows and token path.
 
 The specification bounds static IR drop at 3 % at 1.25 times the full-load
 power, which is 3 / 1.25 = 2.4 % at the workload's power. Drops of the two
