@@ -24,6 +24,7 @@ module ord_alloc #(
     // answer register only delay.
 
     wire accept;
+    wire clk_control;
 
     assign accept = disp_req_valid & disp_req_ready;
 
@@ -39,7 +40,7 @@ module ord_alloc #(
     wire       clk_a;
 
     ord_clock_gate u_gate_a (
-        .clk        (clk_core),
+        .clk        (clk_control),
         .enable     (accept | ~rst_n),
         .test_enable(scan_en),
         .clk_gated  (clk_a)
@@ -114,7 +115,7 @@ module ord_alloc #(
     assign a_fits = a_same ? (b_grant ? a_fits_moved : a_fits_kept) : a_fits_plain;
 
     ord_clock_gate u_gate_b (
-        .clk        (clk_core),
+        .clk        (clk_control),
         .enable     (a_valid | ~rst_n),
         .test_enable(scan_en),
         .clk_gated  (clk_b)
@@ -147,7 +148,7 @@ module ord_alloc #(
             assign write = b_grant & (b_domain == DOMAIN);
 
             ord_clock_gate u_gate_tail (
-                .clk        (clk_core),
+                .clk        (clk_control),
                 .enable     (write | ~rst_n),
                 .test_enable(scan_en),
                 .clk_gated  (clk_tail)
@@ -174,7 +175,7 @@ module ord_alloc #(
     wire       clk_c;
 
     ord_clock_gate u_gate_c (
-        .clk        (clk_core),
+        .clk        (clk_control),
         .enable     (b_valid | ~rst_n),
         .test_enable(scan_en),
         .clk_gated  (clk_c)
@@ -201,7 +202,7 @@ module ord_alloc #(
     wire clk_answer;
 
     ord_clock_gate u_gate_answer (
-        .clk        (clk_core),
+        .clk        (clk_control),
         .enable     (c_valid | ~rst_n),
         .test_enable(scan_en),
         .clk_gated  (clk_answer)
@@ -216,7 +217,8 @@ module ord_alloc #(
     end
 
     // VALID BITS
-    wire clk_control;
+    // The valid bits' gate opens for every load of the allocator, so the stage, tail and
+    // answer gates hang below it.
 
     ord_clock_gate u_gate_control (
         .clk        (clk_core),

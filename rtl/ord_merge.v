@@ -67,10 +67,26 @@ module ord_merge (
             checks_armed <= 1'b1;
     end
 
-    // INPUT FIFOS
+    // TILE FIFO REGIONS
+    // Both FIFOs of a tile sit behind one gate, which opens for a transfer on the tile's
+    // link or a pop of either FIFO, so an idle tile leaves its FIFOs still.
+    wire [7:0] clk_tile_fifos;
+
     genvar gp;
     genvar gu;
     genvar gi;
+    generate
+        for (gu = 0; gu < 8; gu = gu + 1) begin : g_tile_region
+            ord_clock_gate u_gate_region (
+                .clk        (clk_core),
+                .enable     ((link_valid[2*gu] & link_ready[gu]) | pop_all[gu] | pop_all[8+gu] | ~rst_n),
+                .test_enable(scan_en),
+                .clk_gated  (clk_tile_fifos[gu])
+            );
+        end
+    endgenerate
+
+    // INPUT FIFOS
     generate
         for (gp = 0; gp < 2; gp = gp + 1) begin : g_port_fifo
             for (gu = 0; gu < 8; gu = gu + 1) begin : g_fifo
@@ -122,7 +138,7 @@ module ord_merge (
                     assign take_second = (write_count == 2'd2) & (kept + 4'd1 == PLACE);
 
                     ord_clock_gate u_gate_entry (
-                        .clk        (clk_core),
+                        .clk        (clk_tile_fifos[gu]),
                         .enable     (shift | take_first | take_second | ~rst_n),
                         .test_enable(scan_en),
                         .clk_gated  (clk_entry)
@@ -293,6 +309,7 @@ module ord_merge (
             reg  [7:0]  next_mask;
             reg         can_issue;
             reg         port_issued;
+            wire        clk_port;
             integer     t;
 
             // Round robin as one 16-bit lowest-first pick: the requests
@@ -357,7 +374,7 @@ module ord_merge (
                 assign advance = issue & (winner_domain == INDEX);
 
                 ord_clock_gate u_gate_expected (
-                    .clk        (clk_core),
+                    .clk        (clk_port),
                     .enable     (advance | ~rst_n),
                     .test_enable(scan_en),
                     .clk_gated  (clk_expected)
@@ -395,6 +412,14 @@ module ord_merge (
             wire        clk_out;
             wire        clk_skid;
 
+            // PORT REGION
+            ord_clock_gate u_gate_region (
+                .clk        (clk_core),
+                .enable     (issue | skid_valid | ~rst_n),
+                .test_enable(scan_en),
+                .clk_gated  (clk_port)
+            );
+
             assign port_ready = (gp == 0) ? rel0_ready : rel1_ready;
             assign issue_data = {7'd0, winner_entry[20], winner_tile, winner_entry[19:16], winner_entry[15:4], winner_entry[3:0], gp[0]};
             assign out_free = ~out_valid | port_ready;
@@ -417,7 +442,7 @@ module ord_merge (
             end
 
             ord_clock_gate u_gate_out (
-                .clk        (clk_core),
+                .clk        (clk_port),
                 .enable     (out_load | ~rst_n),
                 .test_enable(scan_en),
                 .clk_gated  (clk_out)
@@ -434,7 +459,7 @@ module ord_merge (
             end
 
             ord_clock_gate u_gate_skid (
-                .clk        (clk_core),
+                .clk        (clk_port),
                 .enable     (skid_load | ~rst_n),
                 .test_enable(scan_en),
                 .clk_gated  (clk_skid)

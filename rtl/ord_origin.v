@@ -22,6 +22,8 @@ module ord_origin (
 
     integer lane;
 
+    wire clk_control;
+
     // RETURN REGISTER
     // The returning beat is held here until the next one arrives, 11 cycles
     // later, so the two delay stages behind it carry the valid bit alone.
@@ -32,7 +34,7 @@ module ord_origin (
     wire        clk_return;
 
     ord_clock_gate u_gate_return (
-        .clk        (clk_core),
+        .clk        (clk_control),
         .enable     (tok_in_valid | ~rst_n),
         .test_enable(scan_en),
         .clk_gated  (clk_return)
@@ -105,7 +107,7 @@ module ord_origin (
     assign inject_mask = inject_here ? (8'd1 << inject_domain[2:0]) : 8'd0;
 
     ord_clock_gate u_gate_out (
-        .clk        (clk_core),
+        .clk        (clk_control),
         .enable     (out_load | ~rst_n),
         .test_enable(scan_en),
         .clk_gated  (clk_out)
@@ -128,7 +130,8 @@ module ord_origin (
     end
 
     // BEAT CONTROL
-    wire clk_control;
+    // The control gate opens for every beat that the origin takes or sends, so the return,
+    // output and lap gates hang below it.
 
     ord_clock_gate u_gate_control (
         .clk        (clk_core),
@@ -170,7 +173,7 @@ module ord_origin (
     end
 
     ord_clock_gate u_gate_lap (
-        .clk        (clk_core),
+        .clk        (clk_control),
         .enable     (lap_mark | ~rst_n),
         .test_enable(scan_en),
         .clk_gated  (clk_lap)

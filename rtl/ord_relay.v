@@ -34,6 +34,7 @@ module ord_relay (
     assign out_data = main_data;
 
     // CONTROL
+    // The control gate opens for every load of the stage, so the entry gates hang below it.
     wire clk_control;
 
     ord_clock_gate u_gate_control (
@@ -59,7 +60,7 @@ module ord_relay (
     wire clk_main;
 
     ord_clock_gate u_gate_main (
-        .clk        (clk_core),
+        .clk        (clk_control),
         .enable     (main_load | ~rst_n),
         .test_enable(scan_en),
         .clk_gated  (clk_main)
@@ -82,7 +83,7 @@ module ord_relay (
     wire clk_skid;
 
     ord_clock_gate u_gate_skid (
-        .clk        (clk_core),
+        .clk        (clk_control),
         .enable     (skid_load | ~rst_n),
         .test_enable(scan_en),
         .clk_gated  (clk_skid)

@@ -127,12 +127,14 @@ module ord_tile #(
 
     wire core_reset = ~core_rst_n;
 
-    // Each term is a register or a port, so the root enable is a single OR.
+    // The token root opens while a beat is in the tile. The main root's enable is the OR of
+    // the enables of every gate below it, so an idle pass leaves its tree still.
     wire completion_enable = core_reset | cpl_valid | completion_busy;
     wire token_enable = core_reset | tok_in_valid | (|hop);
     wire queue_enable = core_reset | ((hop[3] | hop[4]) & (|lane_has_run)) | queue_busy;
     wire registers_enable = core_reset | request_seen | ~ring_running | registers_busy | cpl_judged | wrong_counted | desc_queued_any;
-    wire root_enable = completion_enable | token_enable | queue_busy | request_seen | ~ring_running | registers_busy;
+    wire banks_enable = set_valid | (|lane_write);
+    wire root_enable = completion_enable | queue_enable | registers_enable | banks_enable;
 
     wire clk_root;
     wire clk_completion;
@@ -156,7 +158,7 @@ module ord_tile #(
     );
 
     ord_clock_gate u_gate_token (
-        .clk        (clk_root),
+        .clk        (clk_core),
         .enable     (token_enable),
         .test_enable(scan_en),
         .clk_gated  (clk_token)

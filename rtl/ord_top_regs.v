@@ -89,8 +89,10 @@ module ord_top_regs (
     end
 
     // ACCESS CAPTURE
+    wire clk_region;
+
     ord_clock_gate u_gate_capture (
-        .clk        (clk_core),
+        .clk        (clk_region),
         .enable     (start | ~port_reset_n),
         .test_enable(scan_en),
         .clk_gated  (clk_capture)
@@ -114,6 +116,16 @@ module ord_top_regs (
                          origin_parity_errors};
     wire [79:0] counts;
 
+    // REGION GATE
+    // It opens for an access, a count step, a reset or a response, the OR of the enables
+    // of every gate of the block.
+    ord_clock_gate u_gate_region (
+        .clk        (clk_core),
+        .enable     (start | write_phase | read_phase | (|steps) | ~port_reset_n | ~ring_running),
+        .test_enable(scan_en),
+        .clk_gated  (clk_region)
+    );
+
     genvar i;
     generate
         for (i = 0; i < 5; i = i + 1) begin : g_counter
@@ -124,7 +136,7 @@ module ord_top_regs (
             wire [16:0] sum = {1'b0, value} + {13'd0, step};
 
             ord_clock_gate u_gate (
-                .clk        (clk_core),
+                .clk        (clk_region),
                 .enable     (load | (|step) | ~rst_core_n),
                 .test_enable(scan_en),
                 .clk_gated  (clk_count)
@@ -189,7 +201,7 @@ module ord_top_regs (
     // Only a ring reset clears the response: a core reset can drop the
     // acknowledge while the node samples these bits, so they must hold.
     ord_clock_gate u_gate_response (
-        .clk        (clk_core),
+        .clk        (clk_region),
         .enable     (read_phase | ~ring_running),
         .test_enable(scan_en),
         .clk_gated  (clk_response)
