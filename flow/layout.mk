@@ -223,3 +223,12 @@ check-floorplan-fault:
 	@cat build/paonia_ord/place/check_floorplan_fault.log
 	@grep -q "^FAIL orientation u_tile5:" build/paonia_ord/place/check_floorplan_fault.log
 	@echo "check-floorplan-fault: the bad floorplan failed on the turned tile, as it should"
+
+# PIN ORDER
+# doc/pin_order.rst is written from the routed top and tile.
+.PHONY: pin-order
+
+pin_order_inputs = build/paonia_ord/final/paonia_ord.def build/ord_tile/final/ord_tile.def
+
+pin-order:
+	python3 flow/pin_order.py $(pin_order_inputs) --out doc/pin_order.rst
