@@ -90,7 +90,8 @@ endif
 # Two groups run side by side, each in order (-j 1 inside a group): the bench runs, and the layout with the checks on its results.
 # The routed levels must pass the gate and the equivalence of their last netlists, and the scan chains shift.
 CI_SIM = bench coverage mutants-paonia_ord equiv
-CI_LAYOUT = layout gate gate-fault equiv-final early check-floorplan check-floorplan-fault check-scan check-scan-fault
+CI_LAYOUT = layout gate gate-fault equiv-final early check-floorplan check-floorplan-fault check-scan check-scan-fault \
+    check-pin-order check-pin-order-fault
 
 ci:
 	$(MAKE) -j 2 --output-sync=recurse ci-sim ci-layout

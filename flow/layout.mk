@@ -225,10 +225,28 @@ check-floorplan-fault:
 	@echo "check-floorplan-fault: the bad floorplan failed on the turned tile, as it should"
 
 # PIN ORDER
-# doc/pin_order.rst is written from the routed top and tile.
-.PHONY: pin-order
+# doc/pin_order.rst is written from the routed top and tile. The check writes the note again into build/ and
+# compares it line by line with the committed one. The script ends 1 on a difference and 2 when it cannot run.
+.PHONY: pin-order check-pin-order check-pin-order-fault
 
 pin_order_inputs = build/paonia_ord/final/paonia_ord.def build/ord_tile/final/ord_tile.def
 
 pin-order:
 	python3 flow/pin_order.py $(pin_order_inputs) --out doc/pin_order.rst
+
+check-pin-order:
+	@mkdir -p build/pin_order
+	python3 flow/pin_order.py $(pin_order_inputs) --out build/pin_order/pin_order.rst --against doc/pin_order.rst
+
+# Two data bits of cluster 5 trade places in a cut-down copy of the routed pins, made by
+# tests/cases/pin_order_swapped.py. The check must end as a miss on that cluster, not as one that could not run.
+pin_order_case = tests/cases/pin_order_swapped
+
+check-pin-order-fault:
+	@mkdir -p build/pin_order
+	@python3 flow/pin_order.py $(pin_order_case).def $(pin_order_case)_tile.def --out build/pin_order/fault.rst \
+	    --against doc/pin_order.rst > build/pin_order/fault.log 2>&1; status=$$?; cat build/pin_order/fault.log; \
+	    if [ $$status -ne 1 ]; then echo "check-pin-order-fault: exit $$status, 1 expected" >&2; exit 1; fi
+	@grep -q "^FAIL pin order: .* (Cluster 5) differs" build/pin_order/fault.log || \
+	    { echo "check-pin-order-fault: the difference is not in cluster 5" >&2; exit 1; }
+	@echo "check-pin-order-fault: the swapped pins failed the check, as they should"
