@@ -77,6 +77,11 @@ class Design:
         self.path = path
         self.cells = {}
         self.nets = {}
+        self.aliases = {}
+
+    def net(self, name):
+        """The net that a name stands for once assigns have joined nets."""
+        return self.aliases.get(name, name)
 
     def add_pin(self, net, instance, pin):
         self.nets.setdefault(net, []).append((instance, pin))
@@ -135,14 +140,40 @@ def read_def(path, with_nets=True):
 
 
 def verilog_tokens(text):
-    pattern = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
+    pattern = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[bBhHoOdD][0-9a-fA-FxXzZ_]+|\d+|\S")
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
     return pattern.findall(text)
 
 
+def constant_bits(literal):
+    """The bits of a sized constant, most significant first, as names of their own (1'b0, 1'bx)."""
+    width, base, digits = re.match(r"(\d*)'([bBhHoOdD])(.+)", literal).groups()
+    digits = digits.replace("_", "").lower()
+    base = base.lower()
+    if base == "d":
+        bits = list(bin(int(digits))[2:]) if digits.isdigit() else ["x"]
+    else:
+        size = {"b": 1, "o": 3, "h": 4}[base]
+        bits = []
+        for digit in digits:
+            if digit in "xz":
+                bits += [digit] * size
+            else:
+                bits += list(format(int(digit, 16), f"0{size}b"))
+    width = int(width) if width else 32
+    padding = bits[0] if bits and bits[0] in "xz" else "0"
+    bits = ([padding] * width + bits)[-width:]
+    return [f"1'b{bit}" for bit in bits]
+
+
 def read_verilog(path, module):
-    """A flat gate-level module, as synthesis writes it: instances with named pins and assigns."""
+    """A flat gate-level module, as synthesis writes it: instances with named pins and assigns.
+
+    Buses, part selects and concatenations are split into bits, so a net is
+    one bit ("bus[3]") and a bus pin of an instance is named by bit
+    ("scan_in[0]"), counted from the last element of its expression.
+    """
     with open_text(path) as handle:
         tokens = verilog_tokens(handle.read())
     design = Design(module, path)
@@ -156,29 +187,75 @@ def read_verilog(path, module):
     if not found:
         raise CheckError(f"{path}: no module {module}")
 
-    # Net expressions are kept as text, so one bit of a bus is "bus[3]".
+    buses = {}
+
+    def bit_range(high, low):
+        step = -1 if high >= low else 1
+        return range(high, low + step, step)
+
+    def element_bits(words):
+        if len(words) == 1 and "'" in words[0]:
+            return constant_bits(words[0])
+        name = plain_name(words[0])
+        if len(words) == 1:
+            if name in buses:
+                return [f"{name}[{bit}]" for bit in bit_range(*buses[name])]
+            return [name]
+        if len(words) == 4 and words[1] == "[" and words[2].isdigit() and words[3] == "]":
+            return [f"{name}[{words[2]}]"]
+        if len(words) == 6 and words[1] == "[" and words[3] == ":" and words[5] == "]" \
+                and words[2].isdigit() and words[4].isdigit():
+            return [f"{name}[{bit}]" for bit in bit_range(int(words[2]), int(words[4]))]
+        raise CheckError(f"{path}: cannot parse net {' '.join(words)}")
+
+    def expression_bits(words):
+        """The bits of a net expression, most significant first, and whether it was a concatenation."""
+        if not words:
+            return [], False
+        if words[0] != "{":
+            return element_bits(words), False
+        if words[-1] != "}" or "{" in words[1:]:
+            raise CheckError(f"{path}: cannot parse concatenation {' '.join(words[:8])}")
+        bits = []
+        element = []
+        for word in words[1:-1] + [","]:
+            if word == ",":
+                bits += element_bits(element)
+                element = []
+            else:
+                element.append(word)
+        return bits, True
+
     def net_expression(position):
-        parts = []
+        words = []
         while tokens[position] != ")":
-            parts.append(plain_name(tokens[position]))
+            words.append(tokens[position])
             position += 1
-        return "".join(parts), position
+        return words, position
 
     aliases = []
     declarations = {"input", "output", "inout", "wire", "reg", "supply0", "supply1"}
     while index < len(tokens) and tokens[index] != "endmodule":
         word = tokens[index]
         if word in declarations or word == "module":
-            while tokens[index] != ";":
-                index += 1
-            index += 1
+            end = tokens.index(";", index)
+            words = tokens[index + 1:end]
+            if word != "module" and words[:1] == ["["] and len(words) > 5 and words[4] == "]":
+                if not (words[1].isdigit() and words[3].isdigit()):
+                    raise CheckError(f"{path}: cannot parse range of {' '.join(words[:8])}")
+                for name in words[5:]:
+                    if name != ",":
+                        buses[plain_name(name)] = (int(words[1]), int(words[3]))
+            index = end + 1
             continue
         if word == "assign":
             end = tokens.index(";", index)
             equal = tokens.index("=", index)
-            left = "".join(plain_name(t) for t in tokens[index + 1:equal])
-            right = "".join(plain_name(t) for t in tokens[equal + 1:end])
-            aliases.append((left, right))
+            left, _ = expression_bits(tokens[index + 1:equal])
+            right, _ = expression_bits(tokens[equal + 1:end])
+            if len(left) != len(right):
+                raise CheckError(f"{path}: assign of {len(right)} bits to {len(left)}")
+            aliases += zip(left, right)
             index = end + 1
             continue
         cell = word
@@ -210,9 +287,13 @@ def read_verilog(path, module):
             pin = tokens[index + 1]
             if tokens[index + 2] != "(":
                 raise CheckError(f"{path}: cannot parse pin {pin} of {instance}")
-            net, index = net_expression(index + 3)
-            if net:
-                design.add_pin(net, instance, pin)
+            words, index = net_expression(index + 3)
+            bits, joined = expression_bits(words)
+            if len(bits) == 1 and not joined:
+                design.add_pin(bits[0], instance, pin)
+            else:
+                for position, net in enumerate(bits):
+                    design.add_pin(net, instance, f"{pin}[{len(bits) - 1 - position}]")
             index += 1
         index += 1
         if tokens[index] != ";":
@@ -229,6 +310,7 @@ def read_verilog(path, module):
 
     for left, right in aliases:
         parent[root(left)] = root(right)
+    design.aliases = {name: root(name) for name in parent}
     merged = {}
     for net, pins in design.nets.items():
         merged.setdefault(root(net), []).extend(pins)
