@@ -1,6 +1,7 @@
 # SCAN SHIFT
-# Each level's chains are shifted in its routed netlist, the top with the tile's netlist in all
-# eight copies. The bench is written from the chain lists of the clock tree stage.
+# Each level's chains are traced through its routed netlist and compared with the chain lists of the
+# clock tree stage. The bench then shifts them in the traced order, the top with the tile's netlist
+# in all eight copies.
 SCAN_BUILD = $(CHECKS_BUILD)/scan
 SCAN_TILE = build/ord_tile/final/ord_tile.v build/ord_tile/cts/scan_chains.txt
 SCAN_TOP = build/paonia_ord/final/paonia_ord.v build/paonia_ord/cts/scan_chains.txt
@@ -11,7 +12,7 @@ SCAN_TIME_LIMIT_S = 600
 
 # The bench step starts the log, so that its own failure ends the run as one that could not run,
 # and no earlier log is ever judged.
-scan_shift = python3 checks/scan/scan.py bench --level $(2) $(3) --models $(SCAN_MODELS) \
+scan_shift = python3 checks/scan/scan.py bench --level $(2) $(3) --lef $(CHECK_KIT_LEFS) --models $(SCAN_MODELS) \
     --clock-gate tb/kit/ICGx1_ASAP7_75t_R.v --out $(1) > $(1)/$(2)/sim.log 2>&1 \
     && timeout $(SCAN_TIME_LIMIT_S) $(SIM) -f $(1)/$(2)/files.f --top scan_tb >> $(1)/$(2)/sim.log 2>&1; \
     echo "simulator exit $$?" >> $(1)/$(2)/sim.log
@@ -21,7 +22,7 @@ check-scan:
 	@mkdir -p $(SCAN_BUILD)/tile $(SCAN_BUILD)/top
 	@$(call scan_shift,$(SCAN_BUILD),tile,--tile $(SCAN_TILE))
 	@$(call scan_shift,$(SCAN_BUILD),top,--tile $(SCAN_TILE) --top $(SCAN_TOP))
-	@$(call check_run,python3 checks/scan/scan.py judge --run "routed netlists" \
+	@$(call check_run,python3 checks/scan/scan.py judge --run "routed netlists" --lef $(CHECK_KIT_LEFS) \
 	    --tile $(SCAN_TILE) --top $(SCAN_TOP) --out $(SCAN_BUILD),$(SCAN_BUILD)/scan.log)
 
 # FAULT CASE
@@ -29,6 +30,6 @@ check-scan-fault:
 	@rm -rf $(SCAN_BUILD)/fault
 	@mkdir -p $(SCAN_BUILD)/fault/tile
 	@$(call scan_shift,$(SCAN_BUILD)/fault,tile,--tile tests/cases/scan_misordered.v tests/cases/scan_misordered_chains.txt)
-	@$(call check_fault,python3 checks/scan/scan.py judge --run fault \
+	@$(call check_fault,python3 checks/scan/scan.py judge --run fault --lef $(CHECK_KIT_LEFS) \
 	    --tile tests/cases/scan_misordered.v tests/cases/scan_misordered_chains.txt --out $(SCAN_BUILD)/fault,\
 	    $(SCAN_BUILD)/fault/scan.log,tile netlist with two flops stitched out of order)

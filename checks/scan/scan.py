@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-from netlist import CheckError, describe, open_text, read_design  # noqa: E402
+from netlist import CheckError, describe, open_text, read_design, read_lef_pins  # noqa: E402
 
 TILES = 8
 EXTRA_SHIFTS = 64
@@ -19,9 +19,15 @@ KIT_FILES = [
     "empty.v",
 ]
 KIT_CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
+SCAN_FLOP = re.compile(r"^SDF")
+BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
+PORT_BIT = re.compile(r"^(\w+)(?:\[(\d+)\])?$")
 
-# Clock of each tile chain, as the flow stitches them
+# Clock of each chain, as the flow stitches them
 TILE_CLOCKS = {0: "clk_core", 1: "clk_ring"}
+TOP_CLOCKS = {**{chain: "clk_core" for chain in range(9)}, 9: "clk_ring"}
 CLOCKS = ("clk_core", "clk_ring")
 
 # Both clocks run at the shift mode's 100 MHz. The ring clock is set off by
@@ -31,10 +37,20 @@ RING_OFFSET_NS = 5.5
 
 
 class Chain:
+    """One chain as the netlist wires it, from scan_in to scan_out."""
+
     def __init__(self, index, clock):
         self.index = index
         self.clock = clock
         self.flops = []  # (scope, instance) from scan_in to scan_out
+        self.outputs = []  # the output pin of each flop
+        self.shown = []  # inversions from scan_in to each flop's output, modulo 2
+        self.route = []  # own flops and tile chains, as the lists name them
+        self.tiles = []
+        self.buffers = 0
+        self.inverters = 0
+        self.inversions = 0
+        self.broken = None
 
 
 # INPUTS
@@ -90,67 +106,273 @@ def read_ports(path, module):
     return ports
 
 
+def port_bits(ports, direction):
+    bits = set()
+    for name, (port_direction, width) in ports.items():
+        if port_direction == direction:
+            bits |= {name} if width == 1 else {f"{name}[{bit}]" for bit in range(width)}
+    return bits
+
+
+# TRACE
+class Wiring:
+    """The scan paths of one level's netlist, traced from each scan_in to its scan_out.
+
+    At the top, a chain enters a tile copy at its scan_in[k] pin and goes on
+    from its scan_out[k] pin, through the tile's own traced chain k.
+    """
+
+    def __init__(self, path, lef_pins, clocks, tile=None):
+        self.path = path
+        self.module = netlist_module(path)
+        self.ports = read_ports(path, self.module)
+        self.design = read_design(path, self.module)
+        self.tile = tile
+        self.drivers = {}
+        self.loads = {}
+        self.pin_nets = {}
+        self.outputs = {}
+        self.clock_roots = {}
+        self.visited = {}
+        self.faults = []
+
+        for net, pins in self.design.nets.items():
+            for instance, pin in pins:
+                direction = self.direction(instance, pin, lef_pins)
+                self.pin_nets[(instance, pin)] = net
+                if direction == "OUTPUT":
+                    self.drivers[net] = (instance, pin)
+                    self.outputs.setdefault(instance, []).append((pin, net))
+                elif direction == "INPUT":
+                    self.loads.setdefault(net, []).append((instance, pin))
+        self.inputs = {self.design.net(bit) for bit in port_bits(self.ports, "input")}
+        self.scan_outs = {}
+        for bit in range(self.ports["scan_out"][1]):
+            self.scan_outs[self.design.net(self.port_name("scan_out", bit))] = bit
+
+        self.chains = {}
+        for index in range(self.ports["scan_in"][1]):
+            if index not in clocks:
+                raise CheckError(f"{path}: scan_in[{index}] has no chain of the {self.level_name()}")
+            self.chains[index] = self.trace(index, clocks[index])
+        self.find_unchained()
+
+    def level_name(self):
+        return "top" if self.tile else "tile"
+
+    def port_name(self, port, bit):
+        return f"{port}[{bit}]" if self.ports[port][1] > 1 else port
+
+    def direction(self, instance, pin, lef_pins):
+        cell = self.design.cells.get(instance)
+        if cell is None:
+            raise CheckError(f"{self.path}: a net names the unknown instance {instance}")
+        if self.tile and cell == self.tile.module:
+            port = PORT_BIT.match(pin)
+            if not port or port.group(1) not in self.tile.ports:
+                raise CheckError(f"{self.path}: {instance} has no port {pin}")
+            return self.tile.ports[port.group(1)][0].upper()
+        if cell not in lef_pins:
+            raise CheckError(f"{self.path}: no LEF macro for {cell} ({instance})")
+        return lef_pins[cell].get(pin)
+
+    def clock_of(self, net):
+        """The port that a clock net comes from, through buffers, inverters and clock gates."""
+        path = []
+        root = None
+        while root is None:
+            if net in self.clock_roots:
+                root = self.clock_roots[net]
+                break
+            if net in self.inputs:
+                root = net
+                break
+            if net in path or len(path) > 1000:
+                root = "a loop"
+                break
+            path.append(net)
+            driver = self.drivers.get(net)
+            if driver is None:
+                root = f"undriven net {net}"
+                break
+            instance, pin = driver
+            cell = self.design.cells[instance]
+            if CLOCK_GATE.match(cell) and pin == "GCLK":
+                net = self.pin_nets.get((instance, "CLK"))
+            elif BUFFER.match(cell) or INVERTER.match(cell):
+                net = self.pin_nets.get((instance, "A"))
+            else:
+                root = f"{instance} ({cell})"
+            if net is None and root is None:
+                root = f"{instance} with its input open"
+        for seen in path:
+            self.clock_roots[seen] = root
+        return root
+
+    def scan_ends(self, net):
+        """Scan inputs, tile scan inputs and scan outputs that a net reaches through buffers and inverters.
+
+        Each end comes with the inversions, buffers and inverters on its way.
+        Functional loads of the net are left aside.
+        """
+        ends = []
+        stack = [(net, 0, 0)]
+        seen = set()
+        while stack:
+            net, buffers, inverters = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in self.scan_outs:
+                ends.append((("port", self.scan_outs[net]), buffers, inverters))
+            for instance, pin in self.loads.get(net, ()):
+                cell = self.design.cells[instance]
+                if self.tile and cell == self.tile.module:
+                    match = re.fullmatch(r"scan_in\[(\d+)\]", pin)
+                    if match:
+                        ends.append((("tile", (instance, int(match.group(1)))), buffers, inverters))
+                elif SCAN_FLOP.match(cell) and pin == "SI":
+                    ends.append((("flop", instance), buffers, inverters))
+                elif (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A":
+                    inverting = INVERTER.match(cell) is not None
+                    for _, output in self.outputs.get(instance, ()):
+                        stack.append((output, buffers + (not inverting), inverters + inverting))
+        return sorted(ends, key=lambda end: str(end[0]))
+
+    def trace(self, index, clock):
+        chain = Chain(index, clock)
+        start = self.port_name("scan_in", index)
+        net = self.design.net(start)
+        where = start
+        inversions = 0
+        while True:
+            ends = self.scan_ends(net)
+            if not ends:
+                return self.broken(chain, f"ends on no port after {where}")
+            if len(ends) > 1:
+                reached = ", ".join(self.end_name(end) for end, _, _ in ends[:4])
+                return self.broken(chain, f"branches after {where} to {reached}")
+            (kind, name), buffers, inverters = ends[0]
+            chain.buffers += buffers
+            chain.inverters += inverters
+            inversions += inverters
+            if kind == "port":
+                if name != index:
+                    return self.broken(chain, f"ends on scan_out[{name}] after {where}")
+                chain.inversions = inversions
+                return chain
+
+            if kind == "flop":
+                if ("", name) in self.visited:
+                    return self.broken(chain, f"reaches {name} a second time after {where}, "
+                                              f"first in chain {self.visited[('', name)]}")
+                self.visited[("", name)] = index
+                flop_clock = self.clock_of(self.pin_nets.get((name, "CLK")))
+                if flop_clock != clock:
+                    return self.broken(chain, f"reaches {name} after {where}, clocked by {flop_clock}")
+                outputs = self.outputs.get(name, [])
+                if len(outputs) != 1:
+                    return self.broken(chain, f"ends at {name}, which drives {len(outputs)} nets")
+                pin, net = outputs[0]
+                inversions += pin.startswith("QN")
+                chain.flops.append(("", name))
+                chain.outputs.append(pin)
+                chain.shown.append(inversions & 1)
+                chain.route.append(name)
+                where = name
+                continue
+
+            instance, inner = name
+            segment = self.tile.chains.get(inner)
+            if segment is None or segment.broken:
+                return self.broken(chain, f"enters {instance} at scan_in[{inner}], whose chain is broken")
+            if (instance, inner) in self.visited:
+                return self.broken(chain, f"enters {instance} at scan_in[{inner}] a second time after {where}, "
+                                          f"first in chain {self.visited[(instance, inner)]}")
+            self.visited[(instance, inner)] = index
+            tile_clock = self.clock_of(self.pin_nets.get((instance, segment.clock)))
+            if tile_clock != clock:
+                return self.broken(chain, f"enters {instance} at scan_in[{inner}] after {where}, "
+                                          f"its chain clocked by {tile_clock}")
+            for (scope, flop), pin, shown in zip(segment.flops, segment.outputs, segment.shown):
+                chain.flops.append((instance + ("." + scope if scope else ""), flop))
+                chain.outputs.append(pin)
+                chain.shown.append((inversions + shown) & 1)
+            inversions += segment.inversions
+            chain.buffers += segment.buffers
+            chain.inverters += segment.inverters
+            chain.route.append(f"{instance} chain {inner}")
+            chain.tiles.append(instance)
+            where = f"{instance}.scan_out[{inner}]"
+            net = self.pin_nets.get((instance, f"scan_out[{inner}]"))
+            if net is None:
+                return self.broken(chain, f"ends at {where}, which is open")
+
+    def end_name(self, end):
+        kind, name = end
+        if kind == "port":
+            return f"scan_out[{name}]"
+        if kind == "tile":
+            return f"{name[0]}.scan_in[{name[1]}]"
+        return name
+
+    def broken(self, chain, where):
+        chain.broken = where
+        self.faults.append(f"chain {chain.index} {where}")
+        return chain
+
+    def find_unchained(self):
+        if any(chain.broken for chain in self.chains.values()):
+            return
+        left = sorted(name for name, cell in self.design.cells.items()
+                      if SCAN_FLOP.match(cell) and ("", name) not in self.visited)
+        self.faults += [f"scan flop in no chain: {name}" for name in left[:10]]
+        if len(left) > 10:
+            self.faults.append(f"and {len(left) - 10} more scan flops in no chain")
+        if not self.tile:
+            return
+        for instance, cell in sorted(self.design.cells.items()):
+            if cell != self.tile.module:
+                continue
+            for inner, segment in self.tile.chains.items():
+                if (instance, inner) not in self.visited:
+                    self.faults.append(f"tile chain in no chain: {instance} chain {inner}, {len(segment.flops)} flops")
+
+    def compare(self, expected, label):
+        """Adds a fault for each chain whose traced order differs from the expected one."""
+        for index in sorted(set(expected) - set(self.chains)):
+            self.faults.append(f"chain {index} is in the {label} but has no scan_in port")
+        for index, chain in self.chains.items():
+            if chain.broken:
+                continue
+            listed = expected.get(index, [])
+            if chain.route == listed:
+                continue
+            positions = [position for position in range(max(len(listed), len(chain.route)))
+                         if position >= len(listed) or position >= len(chain.route)
+                         or listed[position] != chain.route[position]]
+            first = positions[0]
+            traced = chain.route[first] if first < len(chain.route) else "the chain's end"
+            named = listed[first] if first < len(listed) else "the list's end"
+            self.faults.append(f"chain {index} differs from the {label} at position {first}: traced {traced}, "
+                               f"{label} {named} ({len(positions)} of {len(listed)} positions differ)")
+
+    def broken_chains(self):
+        return [chain for chain in self.chains.values() if chain.broken]
+
+
 class Level:
     """The chains that one level must shift, flop by flop, and what its netlists hold."""
 
-    def __init__(self, name, tile_files, top_files=None):
+    def __init__(self, name, tile, top=None):
         self.name = name
-        self.inputs = [("tile netlist", tile_files[0]), ("tile chain list", tile_files[1])]
-        self.missing = []
-        self.unlisted = []
-        self.chains = {}
-        tile_module = netlist_module(tile_files[0])
-        tile_design = read_design(tile_files[0], tile_module, with_nets=False)
-        tile_listed = read_chain_file(tile_files[1])
-        self.cells = set(tile_design.cells.values())
-
-        if name == "tile":
-            self.netlists = [tile_files[0]]
-            self.module = tile_module
-            self.ports = read_ports(tile_files[0], tile_module)
-            for index, instances in tile_listed.items():
-                if index not in TILE_CLOCKS:
-                    raise CheckError(f"{tile_files[1]}: chain {index} is no chain of the tile")
-                self.chains[index] = Chain(index, TILE_CLOCKS[index])
-                self.chains[index].flops = [("", instance) for instance in instances]
-            self.compare(tile_design, tile_listed, "")
-            return
-
-        self.inputs += [("top netlist", top_files[0]), ("top chain list", top_files[1])]
-        self.netlists = [tile_files[0], top_files[0]]
-        self.module = netlist_module(top_files[0])
-        self.ports = read_ports(top_files[0], self.module)
-        design = read_design(top_files[0], self.module, with_nets=False)
-        listed = read_chain_file(top_files[1])
-        self.cells |= set(design.cells.values())
-        tiles = sorted(name for name, cell in design.cells.items() if cell == tile_module)
-        if tiles != [f"u_tile{tile}" for tile in range(TILES)]:
-            raise CheckError(f"{top_files[0]}: tile instances {tiles}, u_tile0 to u_tile{TILES - 1} expected")
-        if sorted(tile_listed) != [0, 1] or sorted(listed) != [8, 9]:
-            raise CheckError("the tile's list must hold chains 0 and 1, and the top's list chains 8 and 9")
-
-        # Chains 0 to 7 of the top are the tiles' core chains on ports of
-        # their own. Chain 8 holds the top's own core flops. Chain 9 runs from
-        # scan_in[9] through the tiles' ring chains in ring order and on
-        # through the top's own ring flops.
-        for tile in range(TILES):
-            self.chains[tile] = Chain(tile, "clk_core")
-            self.chains[tile].flops = [(f"u_tile{tile}", instance) for instance in tile_listed[0]]
-            self.compare(tile_design, tile_listed, f"u_tile{tile}")
-        self.chains[8] = Chain(8, "clk_core")
-        self.chains[8].flops = [("", instance) for instance in listed[8]]
-        ring = self.chains[9] = Chain(9, "clk_ring")
-        for tile in range(TILES):
-            ring.flops += [(f"u_tile{tile}", instance) for instance in tile_listed[1]]
-        ring.flops += [("", instance) for instance in listed[9]]
-        self.compare(design, listed, "")
-
-    def compare(self, design, listed, scope):
-        """Flops that a list names and the netlist lacks, and scan flops that no list names."""
-        flops = {name for name, cell in design.cells.items() if cell.startswith("SDF")}
-        named = {instance for instances in listed.values() for instance in instances}
-        self.missing += [(scope, name) for name in sorted(named - flops)]
-        self.unlisted += [(scope, name) for name in sorted(flops - named)]
+        self.wiring = top or tile
+        self.module = self.wiring.module
+        self.ports = self.wiring.ports
+        self.chains = self.wiring.chains
+        self.netlists = [tile.path] + ([top.path] if top else [])
+        self.cells = set(tile.design.cells.values()) | (set(top.design.cells.values()) if top else set())
+        self.cells.discard(tile.module)
 
     def clocked(self, clock):
         return [chain for chain in self.chains.values() if chain.clock == clock]
@@ -175,16 +397,69 @@ class Level:
         return bits
 
 
-def read_levels(args, levels):
-    built = {}
-    for name in levels:
-        built[name] = Level(name, args.tile, args.top if name == "top" else None)
-    return built
+def read_lists(args):
+    lists = {"tile": read_chain_file(args.tile[1])}
+    if args.top:
+        lists["top"] = read_chain_file(args.top[1])
+    return lists
+
+
+def trace_levels(args, names):
+    """Traces the tile, and the top through it, and compares both with the chain lists.
+
+    The top's list holds its own flops only. Chains 0 to 7 of the top must
+    run through chain 0 of tile 0 to 7 and nothing else, and chain 9 through
+    chain 1 of every tile in ring order before the top's own ring flops.
+    """
+    lef_pins = read_lef_pins(args.lef)
+    lists = read_lists(args)
+    tile = Wiring(args.tile[0], lef_pins, TILE_CLOCKS)
+    tile.compare(lists["tile"], "list")
+    levels = {"tile": Level("tile", tile)}
+    if "top" not in names:
+        return levels
+
+    top = Wiring(args.top[0], lef_pins, TOP_CLOCKS, tile)
+    tiles = sorted(name for name, cell in top.design.cells.items() if cell == tile.module)
+    if tiles != [f"u_tile{copy}" for copy in range(TILES)]:
+        raise CheckError(f"{args.top[0]}: tile instances {tiles}, u_tile0 to u_tile{TILES - 1} expected")
+    listed = lists["top"]
+    if sorted(listed) != [8, 9]:
+        raise CheckError(f"{args.top[1]}: chains {sorted(listed)} listed, 8 and 9 expected")
+    expected = {copy: [f"u_tile{copy} chain 0"] for copy in range(TILES)}
+    expected[8] = listed[8]
+    expected[9] = [f"u_tile{copy} chain 1" for copy in range(TILES)] + listed[9]
+    top.compare(expected, "list")
+    levels["top"] = Level("top", tile, top)
+    return levels
+
+
+def print_trace(level):
+    wiring = level.wiring
+    print(f"{level.name} ({level.module}) as wired in {wiring.path}")
+    print(f"  {'chain':>5} {'clock':<9} {'flops':>6} {'own':>6} {'tiles':>5} {'buffers':>7} {'inverters':>9} "
+          f"{'inversions':>10}  route")
+    for chain in level.chains.values():
+        own = sum(1 for scope, _ in chain.flops if not scope)
+        if chain.broken:
+            route = "broken"
+        elif chain.tiles:
+            route = " ".join(chain.tiles) + (" and own flops" if own else "")
+        else:
+            route = "own flops"
+        inversions = "-" if chain.broken else str(chain.inversions)
+        print(f"  {chain.index:>5} {chain.clock:<9} {len(chain.flops):>6} {own:>6} {len(chain.tiles):>5} "
+              f"{chain.buffers:>7} {chain.inverters:>9} {inversions:>10}  {route}")
+    for fault in wiring.faults:
+        print("  " + fault)
+    print(f"FIGURE scan_{level.name}_traced_flops {sum(len(chain.flops) for chain in level.chains.values())}")
+    print(f"FIGURE scan_{level.name}_trace_faults {len(wiring.faults)}")
+    print()
 
 
 # BENCH
-def flop_reference(scope, instance):
-    return "dut." + (scope + "." if scope else "") + "\\" + instance + " .QN"
+def flop_reference(scope, instance, pin):
+    return "dut." + (scope + "." if scope else "") + "\\" + instance + " ." + pin
 
 
 def read_kit_ports(models):
@@ -222,7 +497,6 @@ def write_cells(level, models, path):
 
 
 def write_bench(level, path):
-    missing = set(level.missing)
     lines = ["`timescale 1ns/1ps", "", "module scan_tb;", ""]
     lines.append(f"  localparam int CoreShifts = {level.shifts('clk_core')};")
     lines.append(f"  localparam int RingShifts = {level.shifts('clk_ring')};")
@@ -260,9 +534,8 @@ def write_bench(level, path):
         lines.append(f"  // {clock.upper()} SHIFT")
         lines.append(f"  task automatic read_{clock}(input int shift);")
         for chain in chains:
-            for position, flop in enumerate(chain.flops):
-                reference = "'z" if flop in missing else flop_reference(*flop)
-                lines.append(f"    flops{chain.index}[{position}] = {reference};")
+            for position, (flop, pin) in enumerate(zip(chain.flops, chain.outputs)):
+                lines.append(f"    flops{chain.index}[{position}] = {flop_reference(*flop, pin)};")
             lines.append(f'    $display("SCAN FLOPS {chain.index} %0d %b", shift, flops{chain.index});')
         lines.append("  endtask")
         lines.append("")
@@ -302,7 +575,12 @@ def write_bench(level, path):
 
 
 def bench(args):
-    level = read_levels(args, [args.level])[args.level]
+    level = trace_levels(args, ["tile", args.level])[args.level]
+    print_trace(level)
+    broken = level.wiring.broken_chains()
+    if broken:
+        print(f"FAIL: no bench for the {level.name}, since chain {broken[0].index} {broken[0].broken}")
+        return 1
     for clock in CLOCKS:
         if not level.clocked(clock):
             raise CheckError(f"the {level.name} has no chain on {clock}")
@@ -356,7 +634,7 @@ def judge_chain(level, chain, streams, reads):
         raise CheckError(f"chain {chain.index}: results missing or cut short in the log")
 
     # After shift s the output shows the bit shifted in at s - length + 1,
-    # inverted once for each flop passed. Before that it must be unknown.
+    # inverted once for each flop and inverter passed. Before that it must be unknown.
     known = [shift for shift, bit in enumerate(stream, 1) if bit in "01"]
     measured = known[0] if known else None
     wrong_out = 0
@@ -365,14 +643,14 @@ def judge_chain(level, chain, streams, reads):
         if shift < length:
             wrong_out += seen in "01"
         else:
-            wrong_out += seen != str(bits[shift - length] ^ (length & 1))
+            wrong_out += seen != str(bits[shift - length] ^ (chain.inversions & 1))
 
-    # After shift s the flop at position p shows on QN the bit shifted in at
-    # s - p, inverted p + 1 times.
+    # After shift s the flop at position p shows the bit shifted in at s - p,
+    # inverted as often as the trace counts up to its output.
     signatures = set()
     wrong_flops = []
     for position in range(length):
-        expected = "".join(str(bits[shift - position - 1] ^ ((position + 1) & 1)) for shift in read_shifts)
+        expected = "".join(str(bits[shift - position - 1] ^ chain.shown[position]) for shift in read_shifts)
         signatures.add(expected)
         if "".join(chain_reads[shift][position] for shift in read_shifts) != expected:
             wrong_flops.append(position)
@@ -386,8 +664,8 @@ def flop_name(scope, instance):
 
 
 def judge_level(level, log):
-    """Prints the level's table and figures, and returns its mismatches."""
-    print(f"{level.name} ({level.module}), log {log}")
+    """Prints the level's shift table and figures, and returns its mismatches."""
+    print(f"{level.name} ({level.module}) shifted, log {log}")
     streams, reads = read_log(log)
     print(f"  {'chain':>5} {'clock':<9} {'flops':>6} {'length':>6} {'out bits':>8} {'wrong':>5} {'flops wrong':>11}")
     mismatches = 0
@@ -403,9 +681,6 @@ def judge_level(level, log):
               f"{len(wrong_flops):>11}")
         notes += [f"chain {chain.index} position {position}: {flop_name(*chain.flops[position])}"
                   for position in wrong_flops[:5]]
-    notes += [f"listed but not in the netlist: {flop_name(*flop)}" for flop in level.missing[:10]]
-    notes += [f"scan flop in no chain: {flop_name(*flop)}" for flop in level.unlisted[:10]]
-    mismatches += len(level.unlisted)
     for note in notes:
         print("  " + note)
     print(f"FIGURE scan_{level.name}_chains {len(level.chains)}")
@@ -415,25 +690,64 @@ def judge_level(level, log):
     return mismatches
 
 
+def print_inputs(args):
+    inputs = [("tile netlist", args.tile[0]), ("tile chain list", args.tile[1])]
+    if args.top:
+        inputs += [("top netlist", args.top[0]), ("top chain list", args.top[1])]
+    inputs += [("kit LEF", path) for path in args.lef]
+    for label, path in inputs:
+        print(f"  {label}: {describe(path)}")
+
+
+def trace(args):
+    print(f"scan trace: {args.run}")
+    names = ["tile", "top"] if args.top else ["tile"]
+    try:
+        print_inputs(args)
+        print()
+        levels = trace_levels(args, names)
+    except CheckError as error:
+        print(f"FAIL: {error}")
+        return 2
+    for name in names:
+        print_trace(levels[name])
+    faulty = [name for name in names if levels[name].wiring.faults]
+    if faulty:
+        print(f"FAIL: the chains of the {' and the '.join(faulty)} are not wired as listed")
+        return 1
+    total = sum(len(level.chains) for level in levels.values())
+    print(f"PASS: all {total} chains wired from scan_in to scan_out as listed, at {' and '.join(names)} level")
+    return 0
+
+
 def judge(args):
     print(f"scan shift: {args.run}")
     names = ["tile", "top"] if args.top else ["tile"]
     try:
-        levels = read_levels(args, names)
-        for label, path in levels[names[-1]].inputs:
-            print(f"  {label}: {describe(path)}")
+        print_inputs(args)
+        print()
+        levels = trace_levels(args, names)
     except CheckError as error:
         print(f"FAIL: {error}")
         return 2
+    for name in names:
+        print_trace(levels[name])
     print("  A chain's length is the number of shifts until its scan output first carries a known bit.")
     print()
 
-    missed = []
+    unwired = [name for name in names if levels[name].wiring.faults]
+    unshifted = []
     failed = []
     for name in names:
+        level = levels[name]
+        broken = level.wiring.broken_chains()
+        if broken:
+            print(f"{name} not shifted, since chain {broken[0].index} {broken[0].broken}")
+            print()
+            continue
         try:
-            if judge_level(levels[name], os.path.join(args.out, name, "sim.log")):
-                missed.append(name)
+            if judge_level(level, os.path.join(args.out, name, "sim.log")):
+                unshifted.append(name)
         except CheckError as error:
             print(f"  {error}")
             print()
@@ -441,25 +755,33 @@ def judge(args):
     if failed:
         print(f"FAIL: the {' and the '.join(failed)} could not be checked")
         return 2
-    if missed:
-        print(f"FAIL: chains of the {' and the '.join(missed)} do not shift as listed")
+    if unwired or unshifted:
+        reasons = [f"the chains of the {name} are not wired as listed" for name in unwired]
+        reasons += [f"the chains of the {name} do not shift as traced" for name in unshifted]
+        print(f"FAIL: {', and '.join(reasons)}")
         return 1
     total = sum(len(level.chains) for level in levels.values())
-    print(f"PASS: all {total} chains shift as listed, flop by flop, at {' and '.join(names)} level")
+    print(f"PASS: all {total} chains wired as listed and shifting as traced, flop by flop, "
+          f"at {' and '.join(names)} level")
     return 0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Scan shift of the routed netlists, bench and judgement")
-    parser.add_argument("step", choices=["bench", "judge"])
+    parser = argparse.ArgumentParser(description="Scan chains of the routed netlists: trace, bench and judgement")
+    parser.add_argument("step", choices=["trace", "bench", "judge"])
     parser.add_argument("--tile", nargs=2, metavar=("NETLIST", "CHAINS"), required=True)
     parser.add_argument("--top", nargs=2, metavar=("NETLIST", "CHAINS"))
+    parser.add_argument("--lef", nargs="+", required=True, help="the kit's LEFs, for pin directions")
     parser.add_argument("--level", choices=["tile", "top"], default="tile", help="bench: the level to write")
     parser.add_argument("--models", help="bench: folder of the kit's cell models")
     parser.add_argument("--clock-gate", help="bench: the project's clock gate model")
-    parser.add_argument("--out", required=True, help="folder of the bench, one below it per level")
+    parser.add_argument("--out", help="judge and bench: folder of the bench, one below it per level")
     parser.add_argument("--run", default="")
     args = parser.parse_args()
+    if args.step == "trace":
+        return trace(args)
+    if not args.out:
+        parser.error("the bench and the judgement need --out")
     if args.step == "bench":
         if args.level == "top" and not args.top:
             parser.error("the top's bench needs --top")
