@@ -7,6 +7,8 @@ SCAN_TILE = build/ord_tile/final/ord_tile.v build/ord_tile/cts/scan_chains.txt
 SCAN_TOP = build/paonia_ord/final/paonia_ord.v build/paonia_ord/cts/scan_chains.txt
 SCAN_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SCAN_TIME_LIMIT_S = 600
+SCAN_FAULT_TILE = tests/cases/scan_swapped.v tests/cases/scan_swapped_chains.txt
+SCAN_VARIANTS = $(SCAN_BUILD)/fault/variants
 
 .PHONY: check-scan check-scan-fault
 
@@ -25,11 +27,23 @@ check-scan:
 	@$(call check_run,python3 checks/scan/scan.py judge --run "routed netlists" --lef $(CHECK_KIT_LEFS) \
 	    --tile $(SCAN_TILE) --top $(SCAN_TOP) --out $(SCAN_BUILD),$(SCAN_BUILD)/scan.log)
 
-# FAULT CASE
+# FAULT CASES
+# The swapped tile shifts as traced and must fail on its list alone. The derived cases are traced only,
+# and each must give its status and its line, the clean tile and top included.
 check-scan-fault:
 	@rm -rf $(SCAN_BUILD)/fault
 	@mkdir -p $(SCAN_BUILD)/fault/tile
-	@$(call scan_shift,$(SCAN_BUILD)/fault,tile,--tile tests/cases/scan_misordered.v tests/cases/scan_misordered_chains.txt)
+	@$(call scan_shift,$(SCAN_BUILD)/fault,tile,--tile $(SCAN_FAULT_TILE))
 	@$(call check_fault,python3 checks/scan/scan.py judge --run fault --lef $(CHECK_KIT_LEFS) \
-	    --tile tests/cases/scan_misordered.v tests/cases/scan_misordered_chains.txt --out $(SCAN_BUILD)/fault,\
-	    $(SCAN_BUILD)/fault/scan.log,tile netlist with two flops stitched out of order)
+	    --tile $(SCAN_FAULT_TILE) --out $(SCAN_BUILD)/fault,\
+	    $(SCAN_BUILD)/fault/scan.log,tile netlist with two flops stitched out of list order)
+	@python3 tests/cases/scan_variants.py $(SCAN_VARIANTS)
+	@status=0; while IFS='	' read -r name expected line inputs; do \
+	    python3 checks/scan/scan.py trace --run "$$name" --lef $(CHECK_KIT_LEFS) $$inputs \
+	        > $(SCAN_VARIANTS)/$$name.log 2>&1; seen=$$?; \
+	    if [ $$seen -eq $$expected ] && grep -qF -- "$$line" $(SCAN_VARIANTS)/$$name.log; then \
+	        echo "$$name: exit $$seen, $$line"; \
+	    else \
+	        echo "FAIL: $$name gave exit $$seen, $$expected expected with '$$line'"; status=1; \
+	    fi; \
+	done < $(SCAN_VARIANTS)/cases.tsv; exit $$status
