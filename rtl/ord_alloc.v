@@ -137,7 +137,20 @@ module ord_alloc #(
 
     // Tail write, one gate per domain
     genvar gd;
+    // Each half of the tails has a region gate of its own, which opens for a grant in its
+    // half, so that no gate drives more than 16 tail gates.
+    wire [1:0] clk_tail_half;
+
     generate
+        for (gd = 0; gd < 2; gd = gd + 1) begin : g_tail_region
+            ord_clock_gate u_gate_region (
+                .clk        (clk_core),
+                .enable     ((b_grant & (b_domain[4] == gd[0])) | ~rst_n),
+                .test_enable(scan_en),
+                .clk_gated  (clk_tail_half[gd])
+            );
+        end
+
         for (gd = 0; gd < 32; gd = gd + 1) begin : g_tail
             localparam [4:0] DOMAIN = gd;
 
@@ -148,7 +161,7 @@ module ord_alloc #(
             assign write = b_grant & (b_domain == DOMAIN);
 
             ord_clock_gate u_gate_tail (
-                .clk        (clk_control),
+                .clk        (clk_tail_half[gd / 16]),
                 .enable     (write | ~rst_n),
                 .test_enable(scan_en),
                 .clk_gated  (clk_tail)
@@ -217,8 +230,8 @@ module ord_alloc #(
     end
 
     // VALID BITS
-    // The valid bits' gate opens for every load of the allocator, so the stage, tail and
-    // answer gates hang below it.
+    // The valid bits' gate opens for every load of the stages, so the stage and answer
+    // gates hang below it.
 
     ord_clock_gate u_gate_control (
         .clk        (clk_core),
