@@ -13,7 +13,9 @@ set clock_layers M4-M6
 set placement_density 0.76
 # From the clock tree on, the clock gates may be sized up. At ICGx1 every
 # gate needs a buffer behind it, and the tree took 450 ps against 200.
-set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* *_ASAP7_75t_SL}
+# The DC clock gates load their clock pin with 6.2 fF against 2.3 fF, and
+# sized up to them, the gates were most of the load of the clock trees.
+set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* *_ASAP7_75t_SL ICGx*DC_ASAP7_75t_*}
 set scan_band_rows 8
 set setup_margin 10
 

@@ -21,7 +21,9 @@ set signal_layers M2-M7
 # the two thickest signal layers.
 set clock_layers M6-M7
 set placement_density 0.6
-set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* *_ASAP7_75t_SL}
+# The DC clock gates load their clock pin with 6.2 fF against 2.3 fF, and
+# sized up to them, the gates were most of the load of the clock trees.
+set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* *_ASAP7_75t_SL ICGx*DC_ASAP7_75t_*}
 set scan_band_rows 8
 set setup_margin 10
 
