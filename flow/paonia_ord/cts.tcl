@@ -342,11 +342,12 @@ proc split_gate_loads {limit group buffer} {
 split_gate_loads $gate_fanout_limit $gate_group [lindex $clock_buffers 1]
 
 # BALANCE
-# The tiles' registers lie a tile tree behind the tile pins, while the
-# spine's trees are short. Each column's spine net gets buffers ahead of its
-# tree until its registers meet, at SS, the mean of the tiles' registers: the
-# tile pin's arrival and the middle of the tile's own insertion delay, which
-# its timing view gives.
+# The tiles' registers lie a tile tree behind the tile pins. The top's
+# registers sit behind one or two gates, or none, and the tree builder
+# balances only up to the first gate. Every net that clocks registers of the
+# top gets buffers ahead of those registers until their mean arrival at SS
+# meets the mean of the tiles' registers: the tile pin's arrival and the
+# middle of the tile's own insertion delay, which its timing view gives.
 proc tile_insertion {lib_file} {
   set text [read [open $lib_file]]
   set start [string first {pin("clk_core")} $text]
@@ -359,37 +360,36 @@ proc tile_insertion {lib_file} {
   return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
 }
 
-proc clock_registers {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match SDF* [[$inst getMaster] getName]]} {
-        lappend found [$inst getName]
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
+}
+
+# Register clock pins of each clk_core net, with their centre
+proc register_groups {} {
+  set groups {}
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match SDF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lappend names "[$inst getName]/CLK"
+      lassign [inst_centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {[llength $names]} {
+      lappend groups [list [$net getName] $names [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]]
+    }
+  }
+  return $groups
 }
 
 set ::clock_tree_built 1
@@ -399,20 +399,42 @@ estimate_parasitics -placement
 set tile_pins [lmap index {0 1 2 3 4 5 6 7} { get_pins u_tile$index/clk_core }]
 set target [expr {[mean_arrival $tile_pins] + [tile_insertion $views_dir/ord_tile_SS.lib]}]
 set balance_buffer [lindex $clock_buffers 0]
-for {set column 0} {$column < 4} {incr column} {
-  set net [lindex $spine_nets $column]
-  set pins [lmap name [clock_registers $net] { get_pins $name/CLK }]
-  set driver [lindex $trunk_cells [lsearch -exact [lmap inst $trunk_cells { $inst getName }] clock_spine_tap${column}_1]]
-  set added 0
-  while {[mean_arrival $pins] < $target - $balance_step / 2 && $added < $balance_limit} {
-    set buffer [insert_buffer -buffer_cell $balance_buffer -net [$net getName] -location [lmap value [inst_centre $driver] { expr {double($value) / $dbu} }] \
-      -buffer_name clock_balance$column -net_name clock_balance$column]
+set added 0
+for {set pass 0} {$pass < $balance_limit} {incr pass} {
+  set inserted 0
+  foreach group [register_groups] {
+    lassign $group net_name names x y
+    set pins [get_pins $names]
+    if {"clk_core" ni [lmap clock [get_property [lindex $pins 0] clocks] { get_name $clock }]} {
+      continue
+    }
+    if {[mean_arrival $pins] >= $target - $balance_step / 2} {
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell $balance_buffer -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_balance -net_name clock_balance]
     set_dont_touch $buffer
-    estimate_parasitics -placement
-    incr added
+    incr inserted
   }
-  puts [format "clock balance: column %d, %d buffers, registers at %.1f ps against %.1f" $column $added [mean_arrival $pins] $target]
+  if {!$inserted} {
+    break
+  }
+  incr added $inserted
+  estimate_parasitics -placement
 }
+set late 0.0
+set early 1e9
+foreach group [register_groups] {
+  set pins [get_pins [lindex $group 1]]
+  if {"clk_core" ni [lmap clock [get_property [lindex $pins 0] clocks] { get_name $clock }]} {
+    continue
+  }
+  set mean [mean_arrival $pins]
+  set late [expr {max($late, $mean)}]
+  set early [expr {min($early, $mean)}]
+}
+puts [format "clock balance: %d buffers in %d passes, register groups at %.1f to %.1f ps against %.1f" $added $pass $early $late $target]
 
 set_dont_touch [lmap inst $trunk_cells { $inst getName }]
 set_dont_touch [lmap net $trunk_nets { $net getName }]
