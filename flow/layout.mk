@@ -10,17 +10,17 @@ LAYOUT_COMMON = flow/kit.tcl flow/scan.tcl flow/pins.tcl flow/reports.tcl flow/e
 layout_netlist = build/$(1)/synth/$(1).v
 layout_sdc = constraints/$(1)_func.sdc
 tile_views = build/ord_tile/views/ord_tile.lef build/ord_tile/views/ord_tile_SS.lib build/ord_tile/views/ord_tile_FF.lib
+views_corners = SS TT FF
+views_modes = func shift
 
 .PHONY: $(foreach stage,floorplan pdn place cts route eco final gds picture early,$(addprefix $(stage)-,$(LEVELS)))
 .PHONY: gate gate-fault $(foreach level,$(LEVELS),gate-$(level) gate-$(level)-SS gate-$(level)-FF)
-.PHONY: views-ord_tile $(addprefix views-ord_tile-,SS TT FF) check-floorplan-fault power-sources views pictures
+.PHONY: $(foreach level,$(LEVELS),views-$(level) views-copies-$(level) $(addprefix views-$(level)-,$(views_corners)))
+.PHONY: check-floorplan-fault power-sources views views-fault pictures
 
 place: place-ord_tile place-paonia_ord
 
 layout: $(addprefix gds-,$(LEVELS))
-
-# Hand-off views: the tile's abstract and timing views, and each level's GDS, netlist, parasitics and constraints
-views: views-ord_tile layout
 
 # FLOORPLAN
 floorplan-ord_tile: synth-ord_tile
@@ -31,7 +31,7 @@ floorplan-ord_tile: synth-ord_tile
 	    -- $(LAYOUT_ENV) LAYOUT_NETLIST=$(call layout_netlist,ord_tile) \
 	    $(PNR) -log build/ord_tile/floorplan/floorplan.log flow/ord_tile/floorplan.tcl
 
-floorplan-paonia_ord: synth-paonia_ord views-ord_tile
+floorplan-paonia_ord: synth-paonia_ord $(addprefix views-ord_tile-,$(views_corners))
 	@mkdir -p build/paonia_ord/floorplan
 	scripts/stage floorplan-paonia_ord \
 	    --in $(LAYOUT_COMMON) flow/paonia_ord/settings.tcl flow/paonia_ord/floorplan.tcl \
@@ -158,11 +158,11 @@ $(addprefix gds-,$(LEVELS)): gds-%: final-%
 	    -rd top=$* -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lef_files="$(gds_lefs_$*)" -rd cell_gds_files="$(gds_cells_$*)"
 
-# TILE VIEWS
-# One corner a session, or every view gets the slow corner's clock to output.
-views_corners = SS TT FF
-
-views-ord_tile: $(addprefix views-ord_tile-,$(views_corners))
+# HAND-OFF VIEWS
+# Every view of a level goes to build/LEVEL/views with a manifest. The abstract and the timing views are
+# written one corner a session, or every view gets the slow corner's clock to output. The top's view of a
+# corner reads the tile's view of the same corner.
+views: $(addprefix views-,$(LEVELS))
 
 $(addprefix views-ord_tile-,$(views_corners)): views-ord_tile-%: final-ord_tile
 	@mkdir -p build/ord_tile/views
@@ -172,6 +172,56 @@ $(addprefix views-ord_tile-,$(views_corners)): views-ord_tile-%: final-ord_tile
 	    --out build/ord_tile/views/ord_tile_$*.lib $(if $(filter SS,$*),build/ord_tile/views/ord_tile.lef) \
 	    -- $(LAYOUT_ENV) LAYOUT_SDC=$(call layout_sdc,ord_tile) LAYOUT_CORNER=$* \
 	    $(PNR) -log build/ord_tile/views/views_$*.log flow/ord_tile/views.tcl
+
+$(addprefix views-paonia_ord-,$(views_corners)): views-paonia_ord-%: final-paonia_ord views-ord_tile-%
+	@mkdir -p build/paonia_ord/views
+	scripts/stage views-paonia_ord-$* \
+	    --in $(LAYOUT_COMMON) flow/paonia_ord/views.tcl build/paonia_ord/final/paonia_ord.odb \
+	    build/paonia_ord/final/paonia_ord_$*.spef build/ord_tile/views/ord_tile_$*.lib $(call layout_sdc,paonia_ord) \
+	    --out build/paonia_ord/views/paonia_ord_$*.lib $(if $(filter SS,$*),build/paonia_ord/views/paonia_ord.lef) \
+	    -- $(LAYOUT_ENV) LAYOUT_SDC=$(call layout_sdc,paonia_ord) LAYOUT_CORNER=$* \
+	    $(PNR) -log build/paonia_ord/views/views_$*.log flow/paonia_ord/views.tcl
+
+# Each entry: the file in the views folder, the stage that made it, the file that it copies (- for a view
+# written in place) and its corner, mode or all. The constraints are the files that sign-off reads.
+views_table = \
+    --view $(1).gds gds-$(1) build/$(1)/final/$(1).gds all \
+    --view $(1).lef views-$(1)-SS - all \
+    $(foreach corner,$(views_corners),--view $(1)_$(corner).lib views-$(1)-$(corner) - $(corner)) \
+    --view $(1).v final-$(1) build/$(1)/final/$(1).v all \
+    $(foreach corner,$(views_corners),--view $(1)_$(corner).spef final-$(1) build/$(1)/final/$(1)_$(corner).spef $(corner)) \
+    $(foreach mode,$(views_modes),--view $(1)_$(mode).sdc constraints constraints/$(1)_$(mode).sdc $(mode)) \
+    --view $(1).odb final-$(1) build/$(1)/final/$(1).odb all
+views_sources = $(filter build/$(1)/final/% constraints/%,$(call views_table,$(1)))
+views_files = $(addprefix build/$(1)/views/,$(filter $(1)%,$(call views_table,$(1))))
+
+# Copies, not links, so that a later run of the flow cannot change a view under its manifest
+$(addprefix views-copies-,$(LEVELS)): views-copies-%: gds-%
+	@mkdir -p build/$*/views
+	scripts/stage views-copies-$* --in $(call views_sources,$*) \
+	    --out $(addprefix build/$*/views/,$(notdir $(call views_sources,$*))) \
+	    -- cp -f $(call views_sources,$*) build/$*/views/
+
+$(addprefix views-,$(LEVELS)): views-%: views-copies-% $(addprefix views-%-,$(views_corners))
+	scripts/stage views-$* --in flow/manifest.py signoff/$*.toml $(call views_files,$*) $(call views_sources,$*) \
+	    --out build/$*/views/MANIFEST.txt \
+	    -- python3 flow/manifest.py --level $* --folder build/$*/views --signoff signoff/$*.toml \
+	    --out build/$*/views/MANIFEST.txt $(call views_table,$*)
+
+# A stale copy of the tile's functional constraints, and timing views whose fast corner has the slow
+# corner's clock to output, must both be reported.
+views_fault_case = tests/cases/views_fault
+
+views-fault:
+	@mkdir -p build/views-fault
+	@python3 flow/manifest.py --level ord_tile --folder $(views_fault_case) --signoff signoff/ord_tile.toml \
+	    --view ord_tile_func.sdc constraints constraints/ord_tile_func.sdc func \
+	    $(foreach corner,$(views_corners),--view ord_tile_$(corner).lib views-ord_tile-$(corner) - $(corner)) \
+	    > build/views-fault/manifest.log 2>&1; status=$$?; cat build/views-fault/manifest.log; \
+	    if [ $$status -ne 1 ]; then echo "views-fault: exit $$status, 1 expected" >&2; exit 1; fi; \
+	    grep -q "^FAIL ord_tile_func.sdc differs from its source" build/views-fault/manifest.log && \
+	    grep -q "^FAIL cpl_ready from clk_core: .* is not faster" build/views-fault/manifest.log && \
+	    echo "views-fault: the stale copy and the slow fast view were both reported, as they should be"
 
 # PICTURES
 $(addprefix picture-,$(LEVELS)): picture-%: place-%
