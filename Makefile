@@ -77,21 +77,23 @@ $(addprefix coverage-,$(LEVELS)): coverage-%:
 	    -- $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff-coverage/$*
 
 # LAYOUT HOOKS
-# flow/layout.mk provides place (the flow as far as it goes), early (signoff --early on each level), check-floorplan
-# and layout (every level to GDS). Without that file these targets fail, because a check that cannot run fails.
-.PHONY: place early check-floorplan layout
+# flow/layout.mk provides place (the flow as far as it goes), early (signoff --early on each level), check-floorplan,
+# layout (every level to GDS) and views (the hand-off views of every level). Without that file these targets fail,
+# because a check that cannot run fails.
+.PHONY: place early check-floorplan layout views
 ifeq ($(wildcard flow/layout.mk),)
-place early check-floorplan layout:
+place early check-floorplan layout views:
 	@echo "make $@: flow/layout.mk is missing, so there is no layout to run" >&2
 	@exit 1
 endif
 
 # CI
 # Two groups run side by side, each in order (-j 1 inside a group): the bench runs, and the layout with the checks on its results.
-# The routed levels must pass the gate and the equivalence of their last netlists, and the scan chains shift.
+# The routed levels must pass the gate and the equivalence of their last netlists, the scan chains shift, and every
+# hand-off view is written.
 CI_SIM = bench coverage mutants-paonia_ord equiv
-CI_LAYOUT = layout gate gate-fault equiv-final early check-floorplan check-floorplan-fault check-scan check-scan-fault \
-    check-pin-order check-pin-order-fault
+CI_LAYOUT = layout views views-fault gate gate-fault equiv-final early check-floorplan check-floorplan-fault \
+    check-scan check-scan-fault check-pin-order check-pin-order-fault
 
 ci:
 	$(MAKE) -j 2 --output-sync=recurse ci-sim ci-layout
