@@ -191,9 +191,10 @@ views_table = \
     --view $(1).v final-$(1) build/$(1)/final/$(1).v all \
     $(foreach corner,$(views_corners),--view $(1)_$(corner).spef final-$(1) build/$(1)/final/$(1)_$(corner).spef $(corner)) \
     $(foreach mode,$(views_modes),--view $(1)_$(mode).sdc constraints constraints/$(1)_$(mode).sdc $(mode)) \
-    --view $(1).odb final-$(1) build/$(1)/final/$(1).odb all
-views_sources = $(filter build/$(1)/final/% constraints/%,$(call views_table,$(1)))
-views_files = $(addprefix build/$(1)/views/,$(filter $(1)%,$(call views_table,$(1))))
+    --view $(1).odb final-$(1) build/$(1)/final/$(1).odb all \
+    --view scan_chains.txt cts-$(1) build/$(1)/cts/scan_chains.txt all
+views_sources = $(filter build/$(1)/final/% build/$(1)/cts/% constraints/%,$(call views_table,$(1)))
+views_files = $(addprefix build/$(1)/views/,$(filter $(1)% scan_chains.txt,$(call views_table,$(1))))
 
 # Copies, not links, so that a later run of the flow cannot change a view under its manifest
 $(addprefix views-copies-,$(LEVELS)): views-copies-%: gds-%
