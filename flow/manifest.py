@@ -212,6 +212,9 @@ def main():
                              "and its corner, mode or 'all'")
     args = parser.parse_args()
 
+    # A manifest left from an earlier run must not outlive a failed one.
+    if args.out:
+        Path(args.out).unlink(missing_ok=True)
     folder = Path(args.folder)
     views = {file: (stage, source, scope) for file, stage, source, scope in args.view}
     print(f"Hand-off views of {args.level} in {folder}")
