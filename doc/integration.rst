@@ -187,7 +187,7 @@ over the block. Sign-off holds the top to M7 for signals and M9 for supply
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``, with no power switch. Its bumps
+The block has one supply pair (``VDD`` and ``VSS``) and no power switch. Its bumps
 stand on a 50 um grid (``bump_pitch`` in ``flow/paonia_ord/settings.tcl``),
 six columns by four rows, centred on the die:
 
@@ -229,13 +229,13 @@ differs from this one must be judged again.
      - 0.288
      - 0.096
      - 5.4
-     - the top's rows, and the tiles' supply pins
+     - the top's rows
    * - M7
      - vertical
      - 0.544
      - 0.48
      - 10.8
-     - the whole die, joining the tiles' M6 pins
+     - the whole die, meeting the tiles' M6 supply pins
    * - M8
      - horizontal
      - 1.6
