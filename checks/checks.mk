@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # The targets that the sign-off command does not measure. Each check reads what the flow has already
 # written and fails when an input is missing, so none of them starts the flow itself.
-CHECKS = check-power check-gating check-slvt check-hop check-four-state check-scan check-flat check-ir
+CHECKS = check-power check-gating check-slvt check-hop check-four-state check-regions-open check-scan check-flat check-ir
 CHECKS_BUILD = build/checks
 CHECK_THREADS = 4
 VERILATOR ?= verilator
@@ -15,9 +15,10 @@ CHECK_TOP_SPEF ?= build/paonia_ord/final/paonia_ord_TT.spef
 CHECK_TILE_VIEWS = build/ord_tile/views
 CHECK_KIT_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 CHECK_SIM_FILES = tb/kit/ICGx1_ASAP7_75t_R.v $(RTL)
+comma := ,
 check_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: checks checks-faults $(CHECKS) power-tables
+.PHONY: checks checks-faults $(CHECKS) power-tables regions-open-runs
 
 # A check's exit status is kept through the copy of its log to the terminal.
 check_run = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
@@ -74,6 +75,35 @@ check-four-state:
 	    echo "simulator exit $$?" >> $(CHECKS_BUILD)/four_state/smoke.log
 	@$(call check_run,python3 checks/four_state/four_state.py --smoke --run "RTL in Verilator" \
 	    $(CHECKS_BUILD)/four_state/smoke.log,$(CHECKS_BUILD)/four_state/smoke_check.log)
+
+# REGION GATES OPEN
+# Each run goes twice, once with every gate at work and once with every region and root gate open, and the ports must
+# show the same values on every core edge.
+REGIONS_BUILD = $(CHECKS_BUILD)/regions_open
+REGIONS_BENCH = $(REGIONS_BUILD)/obj/Vpaonia_ord_tb
+# Each run with the seed that the sign-off bench gives it
+REGIONS_RUNS = workload:1 idle:2 two_tiles:3 reset_core:4 reset_ring:5 window:7 backpressure:8 completions:11 ring:12
+
+$(REGIONS_BENCH): $(CHECK_SIM_FILES) model/ord_ref_model.sv tb/paonia_ord_tb.sv $(wildcard tb/*.svh)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module paonia_ord_tb \
+	    -Itb -Mdir $(@D) $(CHECK_SIM_FILES) model/ord_ref_model.sv tb/paonia_ord_tb.sv \
+	    > $(REGIONS_BUILD)/verilator.log 2>&1 || { tail -20 $(REGIONS_BUILD)/verilator.log; exit 2; }
+
+regions-open-runs: $(REGIONS_BENCH)
+	@for pair in $(REGIONS_RUNS); do \
+	    run=$${pair%:*}; seed=$${pair#*:}; \
+	    $(REGIONS_BENCH) +test=$$run +seed=$$seed > $(REGIONS_BUILD)/$$run.gated.log 2>&1; \
+	    $(REGIONS_BENCH) +test=$$run +seed=$$seed +regions_open > $(REGIONS_BUILD)/$$run.open.log 2>&1; \
+	done; true
+
+regions_logs = $(1)=$(REGIONS_BUILD)/$(1).gated.log$(comma)$(REGIONS_BUILD)/$(1).open.log
+
+check-regions-open:
+	@$(check_make) regions-open-runs || { echo "FAIL: the bench could not be built"; exit 2; }
+	@$(call check_run,python3 checks/regions_open/regions_open.py --run "RTL in Verilator" \
+	    $(foreach pair,$(REGIONS_RUNS),$(call regions_logs,$(firstword $(subst :, ,$(pair))))),\
+	    $(REGIONS_BUILD)/check.log)
 
 # POWER AT THREE LOAD POINTS
 # The bench runs under a wrapper that dumps the design, and each run's steady window is renamed
@@ -140,6 +170,9 @@ check-power:
 checks-faults:
 	@mkdir -p $(CHECKS_BUILD)/faults
 	@$(check_make) check-scan-fault
+	@$(call check_fault,python3 checks/regions_open/regions_open.py --run fault \
+	    idle=tests/cases/regions_open_gated.log$(comma)tests/cases/regions_open_open.log,\
+	    $(CHECKS_BUILD)/faults/regions_open.log,port digests that differ with the region gates open)
 	@$(check_make) check-flat-fault
 	@$(check_make) check-ir-fault
 	@$(call check_fault,python3 checks/power/power.py --run fault --table tests/cases/power_over_ratio.csv,\
