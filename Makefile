@@ -105,19 +105,28 @@ ci-layout:
 	$(MAKE) -j 1 $(CI_LAYOUT)
 
 # SIGN-OFF
-# The top is judged after the tile, whose run it reads. SIGNOFF_CHECKS names the project's own checks that run after.
+# The levels run strictly one after the other, since the top's run reads the tile's report, and the project's own
+# checks (SIGNOFF_CHECKS) follow. SIGNOFF_ARGS passes options such as --record to both runs.
 SIGNOFF_CHECKS = checks checks-faults
+SIGNOFF_ARGS =
 
-signoff: $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_CHECKS)
-
-signoff-paonia_ord: signoff-ord_tile
+signoff:
+	$(MAKE) signoff-ord_tile
+	$(MAKE) signoff-paonia_ord
+	$(MAKE) $(SIGNOFF_CHECKS)
 
 layout_ord_tile = build/ord_tile
 layout_paonia_ord = build/ord_tile build/signoff/ord_tile/report.json build/paonia_ord
 
-$(addprefix signoff-,$(LEVELS)): signoff-%: layout
-	scripts/stage signoff-$* --in $(SIGNOFF_SOURCES) $(layout_$*) --out build/signoff/$*/report.json \
-	    -- $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+signoff-ord_tile: layout views
+	scripts/stage signoff-ord_tile --in $(SIGNOFF_SOURCES) $(layout_ord_tile) --out build/signoff/ord_tile/report.json \
+	    -- $(SIGNOFF) run signoff/ord_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-paonia_ord: layout views
+	@test -s build/signoff/ord_tile/report.json \
+	    || { echo "signoff-paonia_ord: the tile's sign-off report is missing; run make signoff-ord_tile first" >&2; exit 2; }
+	scripts/stage signoff-paonia_ord --in $(SIGNOFF_SOURCES) $(layout_paonia_ord) --out build/signoff/paonia_ord/report.json \
+	    -- $(SIGNOFF) run signoff/paonia_ord.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf build/*

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by reviewers who had no part
 in it, working concrete cases through it. A second reading of the plan added
-cases S1 to S4. Each row gives the failing case, its severity, the fix now in
+cases S1 to S4, and a reading of the revised clock and power sections, with
+the requirements alone, added C1 to C12. Each row gives the failing case, its severity, the fix now in
 the plan and the specification, and the bench run or layout run that covers
 it. Bench runs are named by their ``+test`` argument (testbench README).
 
@@ -135,3 +136,99 @@ it. Bench runs are named by their ``+test`` argument (testbench README).
      - A start-of-frame marker on the ring ports. Every node restarts its
        frame at the marker and drops words until the next one after a reset.
      - ``ring``, ``reset_ring``
+   * - C1
+     - A single descriptor written into an idle merge is never judged
+       eligible, because eligibility is prepared a cycle ahead and the
+       merge's gates close behind the transfer.
+     - high
+     - The merge's control gate opens while any head is fresh or eligible
+       or any link is valid. A head written into an empty FIFO is marked
+       fresh on its transfer edge and judged on the next, as at the RTL
+       freeze. The plan now gives the control gate's full enable.
+     - ``workload``, ``window``, ``backpressure``; gate-level run of the
+       routed top
+   * - C2
+     - With egress ready low, the port region closes while the output
+       register holds a descriptor, which is then sent twice or lost.
+     - high
+     - The output and skid valid bits are registers of the merge's control
+       gate, which stays open while an entry is held. The port region
+       clocks only the output data, skid data and next-expected registers,
+       which load on an issue or a skid move.
+     - ``backpressure``
+   * - C3
+     - The allocator's free count, prepared from the merge's heads while
+       the allocator is closed, is stale when the next request arrives.
+     - high
+     - Stage A reads the heads in the cycle of the request, so no free
+       count is held across a closed gate. The plan's table names each
+       gate's registers.
+     - ``window``, ``workload``
+   * - C4
+     - The top's register-request synchronizer, under the top registers'
+       region gate, gets no edge at idle, so a ring access hangs.
+     - high
+     - Both synchronizers of the top registers and their handshake run on
+       the free clock, as the tile's do. The plan says so.
+     - ``ring``, ``reset_ring``
+   * - C5
+     - A lane that was occupied in one pass and is empty in the next keeps
+       its S2 to S4 registers, which then move a head or queue a
+       descriptor again.
+     - high
+     - A lane loads S2 only when its window is occupied, and the lane's
+       valid bit travels with the pass and opens S3 and S4. An empty lane
+       has no run, and S5 and the kept head take the head from S1. This is
+       the RTL freeze's rule and is unchanged.
+     - ``completions``, ``workload``; the pipeline model
+   * - C6
+     - A lap counter below the origin's control gate counts only the
+       cycles in which a beat is in the origin, about 20 of 44.
+     - medium
+     - The lap counter runs on the free clock, and only the measured value
+       loads behind the lap gate.
+     - ``workload`` (``LAP_CYCLES`` reads 44)
+   * - C7
+     - The flag that records the request seen low after a reset gets no
+       edge once the register gate closes, so every later access is
+       refused.
+     - medium
+     - In the top the flag is on the free clock. In a tile the register
+       block is busy until the flag is set, and busy is a term of the main
+       root and of the register gate.
+     - ``reset_core``, ``reset_ring`` (an access in the first cycles after
+       each reset)
+   * - C8
+     - The idle budget meets 15 % only with a cut in the tiles' registers
+       and logic that no change provides.
+     - high
+     - The budget is now set from the measured breakdown of the revised
+       build, and the idle point stays open in the specification's pending
+       list with its best figure and cause.
+     - ``check-power`` on the routed build (idle, two tiles, workload)
+   * - C9
+     - The full-load figure of the budget (13.7 mW) was not measured.
+     - medium
+     - All three points are measured on one routed build, at TT with the
+       routed parasitics, and the absolute figures are given before and
+       after each change (table of runs).
+     - ``check-power``
+   * - C10
+     - Sums in the budget are off (4.36 mW, 5.18 mW).
+     - low
+     - The budget table was written again from the measured breakdown.
+     - none needed
+   * - C11
+     - The 260 ps and 250 ps budget lines rest on trees that the revision
+       replaces.
+     - low
+     - The lines were derived again from the routed build of the revised
+       structure, with the flat insertion and skew.
+     - ``check-flat`` at SS and FF
+   * - C12
+     - The lists of what opens each gate leave out the reset, so a core
+       reset while no beat is in a tile would leave its kept heads stale.
+     - medium
+     - Every enable includes its domain's reset in the RTL, and the plan's
+       tables now say so. ``scan_en`` opens every gate.
+     - ``reset_core``; the four-state reset simulation

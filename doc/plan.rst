@@ -246,22 +246,32 @@ Every enable includes its domain's synchronized reset, so a synchronous reset
 reaches every flop (design review, R1), and ``scan_en`` opens every level in
 shift.
 
-In a tile, two root gates hang from the clock pin:
+In a tile, two root gates hang from the clock pin. Each opens for the
+terms below or the core reset.
 
-* the token root opens while a beat is in the tile (the input valid and the
-  five hop cycles) and feeds the hop register, S1, the parity check and
-  count, the kept heads and the lanes' gate, below which each lane has its
-  S2 to S5 gates;
-* the main root opens for a completion in flight, a queued descriptor, a
-  register access or a ring reset, and in the write cycle of a pass that
-  releases a run. It feeds the completion, queue, register and bank gates.
+.. list-table::
+   :header-rows: 1
+
+   * - root
+     - gates and registers below
+     - opens for
+   * - token root
+     - the hop register, S1, the parity check and count, the kept heads and
+       the lanes' gate, below which each lane has its S2 to S5 gates
+     - the input valid, any hop cycle
+   * - main root
+     - the completion, queue, register and bank gates
+     - a completion at the port or in flight, a queued descriptor, a run in
+       its write or leave cycle, a bank set or clear, a register request or
+       any handshake or count state of the register block, a ring reset
 
 An idle pass therefore clocks the token root's tree alone, and a completion
-clocks the main root's tree alone. Only the core reset register and the
-two synchronizers run on the free clock.
+clocks the main root's tree alone. Only the core reset register and the two
+synchronizers (register request and ring reset) run on the free clock.
 
 In the top, each region of the spine has a region gate on the spine net of
-its column, so that the tree below a region stops with it.
+its column, so that the tree below a region stops with it. Each opens for
+the terms below or the core reset.
 
 .. list-table::
    :header-rows: 1
@@ -273,35 +283,53 @@ its column, so that the tree below a region stops with it.
      - 16 entry gates (both ports)
      - a transfer on link u, a pop of either FIFO
    * - merge port p (2)
-     - 16 next-expected gates, output and skid
+     - 16 next-expected gates, output data and skid data
      - an issue on port p, a held skid entry
-   * - allocator
-     - the valid-bit gate, with the stage, tail and answer gates below it
-     - a request, a stage in flight, an answer
-   * - origin
-     - the control gate, with the return, output and lap gates below it
-     - a beat in the origin
+   * - allocator valid bits
+     - stage A, B and C gates and the answer gate
+     - an accepted request, a valid stage, a valid answer
+   * - allocator tails (2)
+     - 16 tail gates each
+     - a grant in its half of the domains
+   * - origin control
+     - return, output and lap gates
+     - a returning beat, a beat in the return stages, an output valid, a
+       start beat
    * - relay stage (12)
-     - the control gate, with the main and skid gates below it
+     - main and skid gates
      - a valid input, a held entry, ready low
    * - top registers
      - capture, counter and response gates
-     - a register access, a count step, a reset
+     - an access starting or in its write or read phase, a count step, a
+       ring reset
 
 In the allocator, the origin and the relay stages the existing control gate
-already opens for every load of its block, so it becomes the region gate.
-The origin's start gate, which runs only in the first beats after a reset,
-hangs from the spine net beside it.
+already opens for every load below it, so it becomes the region gate, and
+its own registers (valid bits, ready) sit directly behind it. The origin's
+start gate, which runs only until the four beats have started, hangs from
+the spine net beside it.
 
-The merge's control gate (eligibility, FIFO counts, ready) hangs straight
-from the spine net, because it opens whenever any region of the merge does.
-The reset synchronizers and pipes run on the free clock. Idle tiles leave
-their merge FIFOs and relay stages still, so the top's power falls with the
-number of busy tiles.
+The merge's control gate holds the eligibility, the FIFO counts, the output
+and skid valid bits and the link ready bits. It hangs straight from the
+spine net and opens while any link is valid, any head is fresh or eligible,
+any output or skid entry is held, or any ready is low. A head written into
+an empty FIFO is marked fresh on the edge of its transfer, so its
+eligibility is computed on the next edge.
+
+The reset synchronizers and pipes, the top registers' two synchronizers and
+their handshake, and the origin's lap counter run on the free clock. Idle
+tiles leave their merge FIFOs and relay stages still, so the top's power
+falls with the number of busy tiles.
 
 Each gate level adds one ICG delay, about 40 ps at SS. The top's registers
-sit one region gate and one leaf gate below the spine nets and are balanced
-to the mean arrival of the tiles' registers, as before.
+sit behind none, one or two gates, and the tree builder balances its sinks
+only up to the first gate. The clock-tree stage therefore buffers each net
+that clocks registers of the top until their mean arrival at SS meets the
+mean of the tiles' registers (the tile pins' arrival plus the middle of the
+tile's insertion, from its timing view). Clock gates stay at ICGx5 or
+smaller, because the DC gates take 6.2 fF at their clock pin against
+2.3 fF, and sized up to them the gates were most of the load of the trees
+above.
 
 ``clk_ring`` enters on the west edge and has its own small tree through the
 ring nodes.
