@@ -44,13 +44,13 @@ def main():
                 return 2
         for path, (digest, passed) in zip(paths, results):
             if digest is None:
-                print(f"FAIL: {name}: no port digest in {path}")
-                return 2
-            if not passed:
+                print(f"FAIL: {name}: the run stopped before its end, with no port digest, in {path}")
+                status = 1
+            elif not passed:
                 print(f"FAIL: {name}: the bench did not pass in {path}")
                 status = 1
         gated, opened = results[0][0], results[1][0]
-        same = gated == opened
+        same = gated is not None and gated == opened
         print(f"  {name:<14} gated {gated}  open {opened}  {'same' if same else 'DIFFERENT'}")
         if not same:
             differing += 1
