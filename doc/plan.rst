@@ -217,25 +217,43 @@ pins of that column (middle of the inner edge) and the local spine flops.
      - insertion
      - skew
    * - top tree, port to tile pin
-     - 260 ps
+     - 240 ps
      - 30 ps between tile pins
    * - tile tree, pin to flop, with its gates
-     - 250 ps
-     - 50 ps inside a tile
+     - 310 ps
+     - 80 ps inside a tile
    * - margin
-     - 140 ps
-     - 40 ps
+     - 100 ps
+     - 10 ps
    * - limit
      - 650 ps
      - 120 ps
 
 The tile's budget was first set at 200 ps, before its gates were placed. Its
-deepest branch has three gate levels (main root, region and leaf gate) at
-about 40 ps each, and the tree builder measured 235 ps at the RTL freeze,
-with the tile pins 240 ps behind the port. The split above follows those
-measured trees, and the margin still covers the flat spread of the top's
-own registers around the tiles' mean (the table of runs gives the flat
-insertion and skew of each build).
+deepest branches pass three gates (main root, region and leaf gate, or token
+root, lanes gate and stage gate) at about 40 ps each, and its clock gates
+are held at ICGx5 or smaller for power, so the split follows the routed
+trees of the revised structure instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measured, routed build
+     - SS
+     - FF
+   * - top tree, port to tile pin
+     - 226 ps
+     - 130 ps
+   * - tile tree, pin to flop (earliest to latest)
+     - 227 to 303 ps
+     - 123 to 168 ps
+   * - flat ``clk_core`` insertion and skew, every register
+     - 560 ps, 65 ps
+     - 317 ps, 45 ps
+
+The tile figures are the flow's clock report of the routed tile and the top
+figure that of the routed top. The flat figures come from the project's flat
+timing check, which reads both routed netlists with their parasitics.
 
 Clock gates come in levels, and the enable of every gate that has gates
 below it is the OR of their enables, formed in the same cycle. A gate below
