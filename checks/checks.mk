@@ -80,14 +80,15 @@ check-four-state:
 # Each run goes twice, once with every gate at work and once with every region and root gate open, and the ports must
 # show the same values on every core edge.
 REGIONS_BUILD = $(CHECKS_BUILD)/regions_open
-REGIONS_BENCH = $(REGIONS_BUILD)/obj/Vpaonia_ord_tb
+REGIONS_BENCH = $(REGIONS_BUILD)/obj/Vpaonia_ord_regions
 # Each run with the seed that the sign-off bench gives it
 REGIONS_RUNS = workload:1 idle:2 two_tiles:3 reset_core:4 reset_ring:5 window:7 backpressure:8 completions:11 ring:12
 
-$(REGIONS_BENCH): $(CHECK_SIM_FILES) model/ord_ref_model.sv tb/paonia_ord_tb.sv $(wildcard tb/*.svh)
+$(REGIONS_BENCH): $(CHECK_SIM_FILES) model/ord_ref_model.sv tb/paonia_ord_tb.sv $(wildcard tb/*.svh) \
+    checks/regions_open/paonia_ord_regions.sv
 	@mkdir -p $(@D)
-	$(VERILATOR) --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module paonia_ord_tb \
-	    -Itb -Mdir $(@D) $(CHECK_SIM_FILES) model/ord_ref_model.sv tb/paonia_ord_tb.sv \
+	$(VERILATOR) --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module paonia_ord_regions \
+	    -Itb -Mdir $(@D) $(CHECK_SIM_FILES) model/ord_ref_model.sv tb/paonia_ord_tb.sv checks/regions_open/paonia_ord_regions.sv \
 	    > $(REGIONS_BUILD)/verilator.log 2>&1 || { tail -20 $(REGIONS_BUILD)/verilator.log; exit 2; }
 
 regions-open-runs: $(REGIONS_BENCH)

@@ -1,0 +1,58 @@
+`timescale 1ns/1ps
+
+module paonia_ord_regions;
+
+  paonia_ord_tb bench ();
+
+  // With +regions_open every region gate of the top and both root gates of each tile pass
+  // every edge. Their enables are the OR of the enables below them, so the ports must show
+  // exactly what they show with those gates at work.
+  initial begin
+    if ($test$plusargs("regions_open")) begin
+      force bench.dut.u_merge.g_tile_region[0].u_gate_region.enable = 1'b1;
+      force bench.dut.u_merge.g_tile_region[1].u_gate_region.enable = 1'b1;
+      force bench.dut.u_merge.g_tile_region[2].u_gate_region.enable = 1'b1;
+      force bench.dut.u_merge.g_tile_region[3].u_gate_region.enable = 1'b1;
+      force bench.dut.u_merge.g_tile_region[4].u_gate_region.enable = 1'b1;
+      force bench.dut.u_merge.g_tile_region[5].u_gate_region.enable = 1'b1;
+      force bench.dut.u_merge.g_tile_region[6].u_gate_region.enable = 1'b1;
+      force bench.dut.u_merge.g_tile_region[7].u_gate_region.enable = 1'b1;
+      force bench.dut.u_merge.g_port[0].u_gate_region.enable = 1'b1;
+      force bench.dut.u_merge.g_port[1].u_gate_region.enable = 1'b1;
+      force bench.dut.u_alloc.g_tail_region[0].u_gate_region.enable = 1'b1;
+      force bench.dut.u_alloc.g_tail_region[1].u_gate_region.enable = 1'b1;
+      force bench.dut.u_alloc.u_gate_control.enable = 1'b1;
+      force bench.dut.u_origin.u_gate_control.enable = 1'b1;
+      force bench.dut.g_link[0].g_stage[0].u_relay.u_gate_control.enable = 1'b1;
+      force bench.dut.g_link[0].g_stage[1].u_relay.u_gate_control.enable = 1'b1;
+      force bench.dut.g_link[1].g_stage[0].u_relay.u_gate_control.enable = 1'b1;
+      force bench.dut.g_link[1].g_stage[1].u_relay.u_gate_control.enable = 1'b1;
+      force bench.dut.g_link[2].g_stage[0].u_relay.u_gate_control.enable = 1'b1;
+      force bench.dut.g_link[3].g_stage[0].u_relay.u_gate_control.enable = 1'b1;
+      force bench.dut.g_link[4].g_stage[0].u_relay.u_gate_control.enable = 1'b1;
+      force bench.dut.g_link[5].g_stage[0].u_relay.u_gate_control.enable = 1'b1;
+      force bench.dut.g_link[6].g_stage[0].u_relay.u_gate_control.enable = 1'b1;
+      force bench.dut.g_link[6].g_stage[1].u_relay.u_gate_control.enable = 1'b1;
+      force bench.dut.g_link[7].g_stage[0].u_relay.u_gate_control.enable = 1'b1;
+      force bench.dut.g_link[7].g_stage[1].u_relay.u_gate_control.enable = 1'b1;
+      force bench.dut.u_top_regs.u_gate_region.enable = 1'b1;
+      force bench.dut.u_tile0.u_gate_root.enable = 1'b1;
+      force bench.dut.u_tile0.u_gate_token.enable = 1'b1;
+      force bench.dut.u_tile1.u_gate_root.enable = 1'b1;
+      force bench.dut.u_tile1.u_gate_token.enable = 1'b1;
+      force bench.dut.u_tile2.u_gate_root.enable = 1'b1;
+      force bench.dut.u_tile2.u_gate_token.enable = 1'b1;
+      force bench.dut.u_tile3.u_gate_root.enable = 1'b1;
+      force bench.dut.u_tile3.u_gate_token.enable = 1'b1;
+      force bench.dut.u_tile4.u_gate_root.enable = 1'b1;
+      force bench.dut.u_tile4.u_gate_token.enable = 1'b1;
+      force bench.dut.u_tile5.u_gate_root.enable = 1'b1;
+      force bench.dut.u_tile5.u_gate_token.enable = 1'b1;
+      force bench.dut.u_tile6.u_gate_root.enable = 1'b1;
+      force bench.dut.u_tile6.u_gate_token.enable = 1'b1;
+      force bench.dut.u_tile7.u_gate_root.enable = 1'b1;
+      force bench.dut.u_tile7.u_gate_token.enable = 1'b1;
+    end
+  end
+
+endmodule
