@@ -161,6 +161,7 @@
   localparam int DealFixed   = 3;
   localparam int DealHold    = 4;
   localparam int DealScatter = 5;
+  localparam int DealSpread  = 6;        // number s to cluster s mod 8
 
   // Completions whose outcome the run reads back through the counters itself
   localparam byte unsigned OutProbe = 8'h80;
@@ -209,6 +210,7 @@
       DealTwo:     return run & 1;
       DealFixed:   return deal_cluster[domain];
       DealScatter: return scatter_target(domain, seq);
+      DealSpread:  return seq & 7;
       default:     return -1;
     endcase
   endfunction
@@ -317,10 +319,16 @@
   localparam int EgressOpen   = 0;
   localparam int EgressRandom = 1;
   localparam int EgressHeld   = 2;
+  localparam int EgressPulse  = 3;       // both ready for egress_open cycles, every egress_period +- egress_spread
 
   longint domain_descriptors [Domains];
   int     egress_mode [2];
   int     egress_percent;
+  int     egress_period;
+  int     egress_open;
+  int     egress_spread;
+  int     pulse_phase;
+  int     pulse_length;
   longint rel_transfers [2];
   bit     rel_waiting [2];
   logic [31:0] rel_last_data [2];
@@ -803,10 +811,18 @@
       if (!hold_idle_data)
         disp_req_data = idle_word[9:0];
     end
+    if (egress_mode[0] == EgressPulse || egress_mode[1] == EgressPulse) begin
+      pulse_phase++;
+      if (pulse_phase >= pulse_length) begin
+        pulse_phase = 0;
+        pulse_length = egress_period + int'(random_below(2 * egress_spread + 1)) - egress_spread;
+      end
+    end
     for (int p = 0; p < 2; p++) begin
       case (egress_mode[p])
         EgressOpen:   rel_ready[p] = 1'b1;
         EgressRandom: rel_ready[p] = random_percent(egress_percent);
+        EgressPulse:  rel_ready[p] = pulse_phase < egress_open;
         default:      rel_ready[p] = 1'b0;
       endcase
     end

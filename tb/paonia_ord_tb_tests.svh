@@ -37,6 +37,11 @@
     egress_mode[0] = EgressOpen;
     egress_mode[1] = EgressOpen;
     egress_percent = 100;
+    egress_period = 12;
+    egress_open = 3;
+    egress_spread = 1;
+    pulse_phase = 0;
+    pulse_length = 12;
     live_enable = 1;
     live_own_port = 0;
     live_worst = 0;
@@ -406,6 +411,34 @@
   endtask
 
   // BACKPRESSURE
+  localparam int DrainSweepCycles = 600;
+
+  // Every domain is dealt to one cluster and requested one number at a time,
+  // so that the tile's shared queue fills with runs of all 32 domains. Both
+  // ports then accept for 3 cycles every 11 to 13 cycles, while a beat passes
+  // the tile every 11, so the queue leaves full in every cycle of each pass.
+  task automatic drain_sweep(int tile);
+    for (int d = 0; d < Domains; d++) begin
+      deal_mode[d] = DealFixed;
+      deal_cluster[d] = tile;
+      lb_domain_on[d] = 1;
+    end
+    lb_count = 1;
+    cluster_latency = 2;
+    lb_auto = 1;
+    wait_core(100);
+    live_enable = 0;
+    egress_mode[0] = EgressPulse;
+    egress_mode[1] = EgressPulse;
+    wait_core(DrainSweepCycles);
+    egress_mode[0] = EgressOpen;
+    egress_mode[1] = EgressOpen;
+    lb_auto = 0;
+    wait_core(LivenessCycles);
+    live_enable = 1;
+    quiesce(2000, 1);
+  endtask
+
   task automatic test_backpressure();
     longint port1_before;
     longint port0_before;
@@ -478,6 +511,14 @@
     wait_core(700);
     egress_mode[0] = EgressOpen;
     egress_mode[1] = EgressOpen;
+
+    // each tile's queue leaving full at every cycle of a beat's pass
+    lb_auto = 0;
+    quiesce(2000, 1);
+    for (int n = 0; n < Tiles; n++)
+      drain_sweep(n);
+    lb_count = MaxRequest;
+    cluster_latency = 12;
   endtask
 
   // PARITY
@@ -1227,10 +1268,73 @@
     wait_core_ready();
   endtask
 
+  // Each domain's head stands away from 0 when the reset comes, so that none
+  // of the numbers 0 to 7 lies in range of a kept head left from before it.
+  // One request of eight numbers for each domain waits through the reset, in
+  // domain order, and every number completes at its own cluster in the cycle
+  // after its answer. Every tile then judges a completion of every domain
+  // before the token's first pass after the reset can load its kept head.
+  task automatic kept_heads_reset(bit ring);
+    int ids [Domains];
+    int latency;
+    int jitter;
+    real assert_time;
+    lb_auto = 0;
+    quiesce(2000, 1);
+    for (int d = 0; d < Domains; d++) begin
+      deal_mode[d] = DealRing;
+      while (model.next_expected[d] < MaxRun || model.next_expected[d] > SeqSpace - AcceptRange) begin
+        int unsigned first;
+        bit granted;
+        request_wait(d, MaxRequest, granted, first);
+        if (!granted) begin
+          fail($sformatf("domain %0d count %0d refused before the reset", d, MaxRequest));
+          break;
+        end
+        wait_released(d, seq_add(first, MaxRequest - 1));
+      end
+    end
+    quiesce();
+
+    latency = cluster_latency;
+    jitter = cluster_jitter;
+    assert_resets(1, ring);
+    assert_time = $realtime;
+    wait_core(ResetFallCycles + 3);
+    for (int d = 0; d < Domains; d++) begin
+      deal_mode[d] = DealSpread;
+      ids[d] = post_request(d, MaxRun);
+    end
+    cluster_latency = 0;
+    cluster_jitter = 0;
+    #(minimum_reset_ns() - ($realtime - assert_time));
+    release_resets(1, ring);
+    wait_core_ready();
+    if (ring)
+      wait_ring_ready();
+
+    foreach (ids[d]) begin
+      wait_answer(ids[d]);
+      if (!answer_granted[ids[d]] || answer_first[ids[d]] != 0)
+        fail($sformatf("domain %0d after core reset: granted %0d first %0d", d, answer_granted[ids[d]],
+                       answer_first[ids[d]]));
+      if (request_cycle[ids[d]] != ((d == 0) ? req_rise_cycle : request_cycle[ids[d - 1]] + 1))
+        fail($sformatf("request of domain %0d waiting through the reset taken in cycle %0d", d, request_cycle[ids[d]]));
+    end
+    foreach (ids[d])
+      wait_released(d, MaxRun - 1);
+    for (int d = 0; d < Domains; d++)
+      deal_mode[d] = DealRing;
+    cluster_latency = latency;
+    cluster_jitter = jitter;
+  endtask
+
   task automatic test_resets(bit core, bit ring);
     reset_in_traffic(core, ring);
     if (core && !ring)
       long_core_reset();
+    if (core)
+      kept_heads_reset(ring);
     reset_sweep(core, ring, (core && !ring) ? 1 : 4);
 
     // windows partly full at a second moment
