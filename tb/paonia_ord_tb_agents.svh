@@ -295,7 +295,7 @@
       if (!lb_domain_on[d] || lb_pending[d] != 0 || domain_stalled[d])
         continue;
       count = lb_random_count ? 1 + random_below(MaxRequest) : lb_count;
-      if (model.outstanding(d) + count > WindowSlots - 4)
+      if (model.outstanding(d) + count > WindowSlots)
         continue;
       room = 1;
       for (int i = 0; i < count; i += 8) begin
