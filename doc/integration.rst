@@ -293,7 +293,7 @@ Clocks
 up the west strip to the spine and along it to a root at the middle of the
 spine. A balanced trunk leads from there to a tap under each of the four tile
 columns, and each tap feeds the clock pins of its two tiles and the top's own
-clock gates and registers of that column (plan, Clocks, and
+region gates and registers of that column (plan, Clocks, and
 ``runs/02_top_clock_trunk.rst``). ``clk_ring`` (250 MHz, asynchronous to
 ``clk_core``) enters on the west edge at y = 87.420 um and has its own small
 tree through the ring nodes.
@@ -314,28 +314,28 @@ the latest less the earliest.
      - limit
    * - ``clk_core``
      - SS
-     - 522
-     - 53
+     - 560
+     - 65
      - 650 and 120
    * - ``clk_core``
      - FF
-     - 289
-     - 33
+     - 317
+     - 45
      - 650 and 120
    * - ``clk_ring``
      - SS
-     - 296
-     - 21
+     - 324
+     - 26
      - not judged
    * - ``clk_ring``
      - FF
-     - 173
-     - 19
+     - 182
+     - 20
      - not judged
 
-All four rows come from ``check-flat`` on the routed build of the RTL freeze.
-The ``clk_core`` rows are also recorded in ``runs/06_full_signoff.rst`` (SS)
-and in the README's table of targets (FF).
+All four rows come from ``check-flat`` on the routed build of the revised
+clock structure (``runs/07_clock_power.rst``, build C), which the README's
+table of targets also gives.
 
 The port budgets below count from the mean arrival of each clock at the
 block's registers, not from its pin. The block's registers see ``clk_core``
