@@ -260,8 +260,8 @@ The requirements bound static IR drop at 3 % of the supply at 1.25 times the
 full-load power. The plan (Power) splits the 2.4 % that this leaves at full
 load into 0.6 % for the tile and 1.8 % for the top. The drops are measured
 from the bump feed points to the cells, so the bumps, the package and the
-board ahead of them are not counted. The first full sign-off runs, scaled to
-full load by ``check-ir`` (``runs/06_full_signoff.rst``), gave:
+board ahead of them are not counted. The sign-off runs of commit d0d1746,
+scaled to full load by ``check-ir`` (``runs/08_signoff_release.rst``), gave:
 
 .. list-table::
    :header-rows: 1
@@ -272,15 +272,15 @@ full load by ``check-ir`` (``runs/06_full_signoff.rst``), gave:
      - block at 1.25 times full load
      - left of the 3 %
    * - ``VDD``
-     - 0.32 %
-     - 1.03 %
-     - 1.68 %
-     - 1.32 %
+     - 0.26 %
+     - 0.90 %
+     - 1.45 %
+     - 1.55 %
    * - ``VSS``
-     - 0.37 %
-     - 0.89 %
-     - 1.57 %
-     - 1.43 %
+     - 0.27 %
+     - 0.95 %
+     - 1.52 %
+     - 1.48 %
 
 The scaling takes the run to draw nothing outside the workload's steady
 window and the hungriest tile copy for every tile, so it is an upper bound
@@ -487,22 +487,21 @@ for the block.
 Status
 ------
 
-The block is not signed off. The first full sign-off runs, on the build of the
-RTL freeze (``runs/06_full_signoff.rst``), gave:
+The block is not signed off. The sequential sign-off of commit d0d1746
+(``runs/08_signoff_release.rst``) gave:
 
-* ``ord_tile`` signed off, with 26 checks passed (SIGNOFF PASS).
+* ``ord_tile`` signed off, with 27 checks passed (SIGNOFF PASS).
 * ``paonia_ord`` passed 28 checks, among them timing, the gate-level runs,
-  DRC and LVS. The ``levels`` check failed because the top's run started
-  while the tile's was still writing its report, and passed when run alone
-  afterwards. A sequential ``make signoff`` has not been run since.
+  DRC, LVS and ``levels``, and failed ``clocks``: 157 of its 5451 register
+  clock pins see up to 80 ps of slew at TT against 60.
 
 These stay open (``signoff/pending``):
 
-* Idle power is 27.9 % of full load against 15 %, and two busy tiles 47.6 %
-  against 40 %. The fix adds clock gates at the top's spine taps, so both
-  clock trees, the clock figures above and every timing view will change.
-* The tile's clock insertion is 235 ps at SS against the plan's 200 ps. The
-  flat 650 ps limit holds.
+* Idle power is 18.6 % of full load against 15 %, and two busy tiles 41.7 %
+  against 40 % (``doc/power.rst``).
+* The top's clock slew above. Its repair is expected to move the top's
+  register clocks by a few picoseconds, and with them the timing views and
+  the port budgets' reference.
 
 The top's abstract and timing views are new. Sign-off judges the tile's views
 where the top uses them, but nothing judges the top's own beyond the checks

@@ -3,10 +3,10 @@ Paonia-ord power
 
 The block's power is given at the specification's three load points for the
 routed build, at TT (0.70 V, 25 C) with the routed parasitics of each level.
-All figures on this page come from one run of ``make check-power`` on the
-build of the clock structure recorded in the run records (Idle and two-tile
-power, build C). The IR drop point at 1.25 times full load comes from the
-sign-off runs of that build through ``make check-ir``.
+All figures on this page come from the run of ``make check-power`` and
+``make check-ir`` that followed the sign-off runs of commit d0d1746 (build C
+of the run records, Idle and two-tile power, with the testbench's load
+balancer model asking up to the full window).
 
 Load points
 -----------
@@ -21,27 +21,27 @@ Load points
      - of full load
      - limit
    * - full load (``workload``)
-     - 2.852 mW
-     - 1.152 to 1.192 mW
-     - 12.221 mW
+     - 2.809 mW
+     - 1.089 to 1.170 mW
+     - 11.876 mW
      - 100 %
      -
    * - idle (``idle``)
      - 0.652 mW
      - 0.194 to 0.196 mW
      - 2.211 mW
-     - 18.1 %
+     - 18.6 %
      - 15 %
    * - two tiles busy (``two_tiles``)
      - 1.285 mW
      - 1.111 mW busy, 0.242 mW idle
      - 4.948 mW
-     - 40.5 %
+     - 41.7 %
      - 40 %
    * - IR drop point
-     - 3.565 mW
-     - 1.490 mW
-     - 15.276 mW
+     - 3.511 mW
+     - 1.463 mW
+     - 14.845 mW
      - 125 %
      -
 
@@ -78,16 +78,16 @@ Power). In mW:
      - 0.048
      - 0.048
    * - clock gates and tree between gates
-     - 0.125
+     - 0.123
      - 0.016
      - 0.050
      - 0.136
      - 0.023
    * - leaf clock gates and their trees
-     - 0.315
+     - 0.328
      - 0.022
      - 0.128
-     - 0.161
+     - 0.160
      - 0.017
    * - ``clk_ring`` network
      - 0.049
@@ -96,16 +96,16 @@ Power). In mW:
      - 0.013
      - 0.013
    * - registers
-     - 0.711
+     - 0.713
      - 0.100
      - 0.293
-     - 0.388
+     - 0.381
      - 0.032
    * - combinational logic
-     - 1.203
+     - 1.147
      - 0.015
      - 0.315
-     - 0.400
+     - 0.345
      - 0.056
    * - leakage
      - 0.014
@@ -151,8 +151,34 @@ and the power tables from them. Only the steady window of each run is kept.
 The dump annotates, for each tile copy, the outputs of its 3565 flops, its
 131 clock gates and its 345 ports (4041 pins), and for the top its own flops,
 clock gates and ports and the tiles' port pins (6165 pins). Every other pin,
-about 854,000 at full load over all copies, gets its activity by propagation
+about 856,000 at full load over all copies, gets its activity by propagation
 through the cell functions. Glitches on propagated nets are not counted.
+
+IR drop
+-------
+
+``check-ir`` scales the static drop of each level's sign-off run to full
+load, with the hungriest tile copy for every tile, and adds the levels,
+whose rails are in series. It is an upper bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tile, full load
+     - top, full load
+     - block, 1.25 times full load
+     - limit
+   * - ``VDD``
+     - 0.261 %
+     - 0.900 %
+     - 1.451 %
+     - 3 %
+   * - ``VSS``
+     - 0.270 %
+     - 0.947 %
+     - 1.522 %
+     - 3 %
 
 What was not measured
 ---------------------

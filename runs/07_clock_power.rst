@@ -115,7 +115,9 @@ Build C is the one kept. Its idle breakdown, in mW::
 Still open
 ----------
 
-Idle at 18.1 % and two tiles at 40.5 % stay in ``signoff/pending``. What
+Idle at 18.1 % and two tiles at 40.5 % stay in ``signoff/pending`` (18.6 %
+and 41.7 % in the sign-off run of ``runs/08_signoff_release.rst``, where the
+bench's load balancer fix lowered full load to 11.88 mW). What
 remains runs in every cycle or every beat: the top's trunk and the spine
 trees to the region gates (0.43 mW), each tile's tree above its two roots
 (0.05 mW, most of it delay buffers that hold the free-running reset register

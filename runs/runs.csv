@@ -21,3 +21,8 @@ place_tile_reset,paonia_ord,place,0.033,0.000,,0,,,ideal clocks; global route wi
 06_full_signoff,paonia_ord,final,0.0064,0.000,0.0124,0,0,,gates split above 32 loads; clock slew 151.2 ps on 2 pins
 06_full_signoff,paonia_ord,final,0.0027,0.000,0.0139,0,0,,stray limit 50 um alone; 61 registers moved
 06_full_signoff,paonia_ord,final,0.0208,0.000,0.0139,0,0,,stray registers by spread (2 moved); dangling buffer removed; clocks pass
+07_clock_power,paonia_ord,final,0.0208,0.000,0.0139,0,0,,RTL freeze build; power on routed SPEF: idle 29.0 % two tiles 48.4 % of 14.95 mW
+07_clock_power,paonia_ord,final,-0.0114,,-0.0007,0,0,,A: region gates and token root; idle 17.3 % two tiles 40.2 % of 13.62 mW
+07_clock_power,paonia_ord,final,0.0013,0.000,0.0023,0,0,,B: DC gates out and allocator tail regions; idle 17.9 % two tiles 40.3 % of 12.19 mW; flat skew 169 ps
+07_clock_power,paonia_ord,final,0.0055,0.000,0.0055,0,0,,C: register-net balance; idle 18.1 % two tiles 40.5 % of 12.22 mW; flat 560 ps and 65 ps
+07_clock_power,paonia_ord,final,-0.0012,,0.0049,0,0,,D: spine trees on BUFx4 and BUFx8; no power saved; not kept

@@ -1,39 +1,39 @@
 name,figure,value
 ord_tile,bench_completions_per_kcycle,8000
-ord_tile,bench_reverse_completions_per_kcycle,6771
+ord_tile,bench_reverse_completions_per_kcycle,6828
 ord_tile,bench_steady_end_ns,2564
 ord_tile,bench_steady_start_ns,383
 ord_tile,bench_token_lap_cycles,44
 ord_tile,bench_two_tiles_completions_per_kcycle,2000
-ord_tile,cell_area_um2,3302.94
+ord_tile,cell_area_um2,3235.55
 ord_tile,core_area_um2,4441.65
 ord_tile,die_area_um2,4735.58
 ord_tile,excepted_endpoints,216
 ord_tile,exceptions,14
-ord_tile,hold_slack_ns,0.012174
+ord_tile,hold_slack_ns,0.013038
 ord_tile,max_delays_ns,0.909
 ord_tile,period_ns,0.909
-ord_tile,power_mw,1.15674
-ord_tile,setup_slack_ns,0.041265
-ord_tile,synth_cells,18160
+ord_tile,power_mw,0.97563
+ord_tile,setup_slack_ns,0.052642
+ord_tile,synth_cells,18582
 ord_tile,timed_endpoints,14872
-ord_tile,wire_length_um,164687
+ord_tile,wire_length_um,154395
 paonia_ord,bench_completions_per_kcycle,8000
-paonia_ord,bench_reverse_completions_per_kcycle,6771
+paonia_ord,bench_reverse_completions_per_kcycle,6828
 paonia_ord,bench_steady_end_ns,2564
 paonia_ord,bench_steady_start_ns,383
 paonia_ord,bench_token_lap_cycles,44
 paonia_ord,bench_two_tiles_completions_per_kcycle,2000
-paonia_ord,cell_area_um2,4727.52
+paonia_ord,cell_area_um2,4704.16
 paonia_ord,core_area_um2,51237.6
 paonia_ord,die_area_um2,52250.6
 paonia_ord,excepted_endpoints,224
 paonia_ord,exceptions,14
-paonia_ord,hold_slack_ns,0.013466
+paonia_ord,hold_slack_ns,0.001534
 paonia_ord,max_delays_ns,0.909
 paonia_ord,period_ns,0.909
-paonia_ord,power_mw,4.16691
-paonia_ord,setup_slack_ns,0.014682
-paonia_ord,synth_cells,22007
-paonia_ord,timed_endpoints,24920
-paonia_ord,wire_length_um,240152
+paonia_ord,power_mw,10.3529
+paonia_ord,setup_slack_ns,0.007681
+paonia_ord,synth_cells,22008
+paonia_ord,timed_endpoints,24946
+paonia_ord,wire_length_um,240378
