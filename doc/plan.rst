@@ -360,7 +360,8 @@ full load. The first budget counted flop clocks alone (about 11 % at idle)
 and missed by about 2.5 times, because the clock network above the gates
 runs in every cycle. The budget below is split by component instead, from
 the breakdown of the routed build at the RTL freeze (TT, routed parasitics,
-mW). That build drew 14.95 mW at full load.
+mW), which drew 14.95 mW at full load. The last column is the routed build
+of the revised clock structure (Idle and two-tile power, build C).
 
 .. list-table::
    :header-rows: 1
@@ -368,55 +369,71 @@ mW). That build drew 14.95 mW at full load.
    * - component at idle
      - RTL freeze
      - budget
+     - revised build
    * - top, trunk from the port to the tile pins
      - 0.15
      - 0.12
+     - 0.14
    * - top, tree above the first gates
      - 1.88
      - 0.25
+     - 0.30
    * - top, region and leaf gates and their trees
      - 0.18
      - 0.12
+     - 0.04
    * - top, registers, logic, ``clk_ring`` network and leakage
      - 0.19
      - 0.19
+     - 0.18
    * - tile, tree above the root gates
      - 0.031
      - 0.020
+     - 0.048
    * - tile, root and region gates and the tree between them
      - 0.080
      - 0.030
+     - 0.023
    * - tile, leaf gates and their trees
      - 0.024
      - 0.020
+     - 0.017
    * - tile, registers and logic
      - 0.094
      - 0.085
+     - 0.088
    * - tile, ``clk_ring`` network and leakage
      - 0.016
      - 0.016
+     - 0.020
    * - block (top and eight tiles)
      - 4.34
      - 2.05
+     - 2.21
 
-The budget of 2.05 mW is 15 % of about 13.7 mW, the full load that the
-smaller clock trees leave. It takes three changes:
+The budget of 2.05 mW was set at 15 % of about 13.7 mW. The revised build
+draws 2.21 mW at idle against 11.88 mW at full load (18.6 %), and 4.95 mW
+with two tiles busy (41.7 %), so both points stay open. The changes were:
 
 * region gates in the top, so that the 135 buffers above its 253 gates
-  become a tree to some 26 region gates;
+  became a tree to 27 region and control gates;
 * two root gates in each tile, so that an idle pass leaves the main root's
   tree still;
-* clock buffers of at most eight times drive below the roots, since the
-  tree builder otherwise takes 12-times buffers for leaves of three to five
-  gates, and the trunk on fewer and smaller buffers.
+* clock gates held at ICGx5 or smaller, whose clock pins take 2.3 fF
+  against 6.2 fF for the DC gates that the flow had chosen.
 
-With two tiles busy, the budget is two tiles at 1.25 mW, six idle tiles at
-0.18 mW and a top of 1.6 mW (trunk and tree as at idle, the merge FIFOs and
-relays of two tiles, the allocator and the merge ports at full rate), 5.3 mW
-or 39 % of full load. The registers and logic of an idle tile (the hop
-register's fan-out to the lanes, and S1 and S5 loading each beat) are the
-part that the clock structure does not reach. The trunk and root gates are
-kept small, and SLVT stays out of the tile flops, windows and token path.
+Smaller buffers in the spine trees and the trunk saved nothing, because wire
+is most of their load, and were dropped. What is left at idle runs in every
+cycle or every beat: the top's trunk and spine trees, each tile's tree above
+its roots (mostly delay buffers that hold the free-running reset register
+and synchronizers level with the gated registers) and each tile's registers
+and logic as the beats pass (the hop register's fan-out to the lanes, and S1
+and S5 loading each beat). The trunk and root gates are kept small, and SLVT
+stays out of the tile flops, windows and token path.
+
+Power is read at TT with each level's routed SPEF. The flow writes SPEF for
+SS, TT and FF from one extraction, so no corner has its own RC. That leaves
+out the RC spread between corners, in the timing of every corner as in power.
 
 The specification bounds static IR drop at 3 % at 1.25 times the full-load
 power, which is 3 / 1.25 = 2.4 % at the workload's power. Drops of the two
