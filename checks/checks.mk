@@ -140,6 +140,7 @@ $(POWER_BUILD)/%/window.vcd: $(POWER_BENCH) $(CHECK_TILE_DEF) $(CHECK_TOP_DEF) c
 $(POWER_BUILD)/ord_tile_%.csv: $(POWER_BUILD)/%/window.vcd $(CHECK_TILE_DEF) $(CHECK_TILE_SPEF) checks/power/power.tcl flow/kit.tcl
 	$(power_env) POWER_LEVEL=ord_tile POWER_DEF=$(CHECK_TILE_DEF) POWER_SDC=constraints/ord_tile_func.sdc \
 	    POWER_SPEF=$(CHECK_TILE_SPEF) POWER_PARTS_OUT=$(POWER_BUILD)/ord_tile_$*_parts.csv \
+	    POWER_LARGEST_OUT=$(POWER_BUILD)/ord_tile_$*_largest.csv \
 	    POWER_POINTS=$* POWER_SCOPES="$(foreach tile,0 1 2 3 4 5 6 7,$(POWER_DUT)/u_tile$(tile))" POWER_OUT=$@.part \
 	    $(OPENROAD) -no_init -exit checks/power/power.tcl > $(POWER_BUILD)/ord_tile_$*.log 2>&1 \
 	    || { grep -v STA-1212 $(POWER_BUILD)/ord_tile_$*.log | tail -20; exit 2; }
@@ -149,6 +150,7 @@ $(POWER_BUILD)/paonia_ord.csv: $(foreach point,$(POWER_POINTS),$(POWER_BUILD)/$(
     $(CHECK_TOP_SPEF) $(CHECK_TILE_VIEWS)/ord_tile.lef $(CHECK_TILE_VIEWS)/ord_tile_TT.lib checks/power/power.tcl flow/kit.tcl
 	$(power_env) POWER_LEVEL=paonia_ord POWER_DEF=$(CHECK_TOP_DEF) POWER_SDC=constraints/paonia_ord_func.sdc \
 	    POWER_SPEF=$(CHECK_TOP_SPEF) POWER_PARTS_OUT=$(POWER_BUILD)/paonia_ord_parts.csv \
+	    POWER_LARGEST_OUT=$(POWER_BUILD)/paonia_ord_idle_largest.csv \
 	    POWER_TILE_LEF=$(CHECK_TILE_VIEWS)/ord_tile.lef POWER_TILE_LIB=$(CHECK_TILE_VIEWS)/ord_tile_TT.lib \
 	    POWER_POINTS="$(POWER_POINTS)" POWER_SCOPES=$(POWER_DUT) POWER_OUT=$@.part \
 	    $(OPENROAD) -no_init -exit checks/power/power.tcl > $(POWER_BUILD)/paonia_ord.log 2>&1 \
