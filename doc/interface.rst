@@ -120,6 +120,10 @@ left (the kept head). A completion of domain d and sequence s from cluster N
 is judged in the cycle in which it would set its slot, against tile N's kept
 head h and its window as they stand in that cycle.
 
+A completion that transfers in cycle n is judged in cycle n + 4 and sets its
+slot on the edge at the end of that cycle. The first pass that can release it
+is that of a beat which reaches tile N in cycle n + 4 or later.
+
 .. list-table::
    :header-rows: 1
 

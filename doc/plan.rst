@@ -78,6 +78,36 @@ The hop is a fixed pipeline of five stages.
 Only lanes whose window is occupied clock S2 to S4. An idle pass clocks S1,
 S5 and the kept heads alone.
 
+A completion passes four stages in ``ord_cpl_in``, one a cycle, so one that
+transfers in cycle n is judged in cycle n + 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - port
+     - takes the completion off the port, the valid bit on the free clock and
+       the domain and sequence behind a leaf gate on the clock pin
+   * - C1
+     - holds the completion in the completion region, which the port
+       stage's valid has opened
+   * - C2
+     - reads the domain's kept head and its head in S1 and checks the range
+   * - C3
+     - sets the slot and judges the completion, whose bank hits are
+       registered and counted a cycle later
+
+The port stage keeps every port input off the enables of the root and
+region gates. Their clock pins lie up to 211 ps (SS) ahead of the leaf
+registers from which the port budget counts, and with ``cpl_valid`` feeding
+the main root's enable directly the tile had only +74.9 ps against its
+395 ps input budget, and the top +7.7 ps. The completion gate, and with it
+the main root, now opens from the port stage's valid, a cycle after the
+transfer. The 17 data flops sit behind their own gate instead of on the free
+clock, because eight tiles' worth of free-running data flops would add about
+0.15 mW at idle.
+
 A completion is judged in the cycle in which it would set its slot, against
 the kept head and the slot as they stand in that cycle. S4 clears a run and
 loads the kept head on one edge. A duplicate that arrives while its number is
@@ -279,13 +309,16 @@ terms below or the core reset.
      - the input valid, any hop cycle
    * - main root
      - the completion, queue, register and bank gates
-     - a completion at the port or in flight, a queued descriptor, a run in
+     - a completion in the port stage or in flight, a queued descriptor, a run in
        its write or leave cycle, a bank set or clear, a register request or
        any handshake or count state of the register block, a ring reset
 
 An idle pass therefore clocks the token root's tree alone, and a completion
-clocks the main root's tree alone. Only the core reset register and the two
-synchronizers (register request and ring reset) run on the free clock.
+clocks the main root's tree alone, from the cycle after its transfer. Only the
+core reset register, the completion port's valid bit and the two
+synchronizers (register request and ring reset) run on the free clock. The
+completion port's data gate is a leaf gate that hangs from the clock pin
+beside the two roots.
 
 In the top, each region of the spine has a region gate on the spine net of
 its column, so that the tree below a region stops with it. Each opens for

@@ -1,8 +1,9 @@
-// Completion input: port register, range check against the kept heads, slot set and judgement.
+// Completion input: port stage, range check against the kept heads, slot set and judgement.
 module ord_cpl_in #(
     parameter WINDOW_SLOTS = 64,
     parameter SLOT_BITS    = 6
 ) (
+    input  wire                 clk_port,        // free clock, for the port stage
     input  wire                 clk,             // completion region clock
     input  wire                 clk_token,       // token region clock, for the kept heads
     input  wire                 rst_n,
@@ -11,6 +12,7 @@ module ord_cpl_in #(
     input  wire [4:0]           cpl_domain,
     input  wire [11:0]          cpl_sequence,
     output wire                 cpl_ready,
+    output wire                 captured,        // a completion waits in the port stage
     input  wire                 hop_write,       // the lanes of the beat in S1 write on the next edge
     input  wire                 hop_leave,       // the cycle after hop_write
     input  wire [1:0]           beat,
@@ -45,23 +47,58 @@ module ord_cpl_in #(
 
     assign cpl_ready = ready_q;
 
-    // C1 PORT REGISTER
+    // PORT STAGE
+    // The completion is taken at leaf latency, behind no gate that its own valid must open, so
+    // no port input ends at a root or region enable early in the tree. Those gates open a cycle
+    // later from port_valid.
+    reg         port_valid;
+    reg  [4:0]  port_domain;
+    reg  [11:0] port_sequence;
+    wire        port_clk;
+    wire        take = cpl_valid & ready_q;
+
+    always @(posedge clk_port) begin
+        if (!rst_n)
+            port_valid <= 1'b0;
+        else
+            port_valid <= take;
+    end
+
+    ord_clock_gate u_gate_port (
+        .clk        (clk_port),
+        .enable     (take | ~rst_n),
+        .test_enable(scan_en),
+        .clk_gated  (port_clk)
+    );
+
+    always @(posedge port_clk) begin
+        if (!rst_n) begin
+            port_domain   <= 5'd0;
+            port_sequence <= 12'd0;
+        end else begin
+            port_domain   <= cpl_domain;
+            port_sequence <= cpl_sequence;
+        end
+    end
+
+    assign captured = port_valid;
+
+    // C1 STAGE
     reg         c1_valid;
     reg  [4:0]  c1_domain;
     reg  [11:0] c1_sequence;
     wire        c1_clk;
-    wire        take = cpl_valid & ready_q;
 
     always @(posedge clk) begin
         if (!rst_n)
             c1_valid <= 1'b0;
         else
-            c1_valid <= take;
+            c1_valid <= port_valid;
     end
 
     ord_clock_gate u_gate_c1 (
         .clk        (clk),
-        .enable     (take | ~rst_n),
+        .enable     (port_valid | ~rst_n),
         .test_enable(scan_en),
         .clk_gated  (c1_clk)
     );
@@ -71,8 +108,8 @@ module ord_cpl_in #(
             c1_domain   <= 5'd0;
             c1_sequence <= 12'd0;
         end else begin
-            c1_domain   <= cpl_domain;
-            c1_sequence <= cpl_sequence;
+            c1_domain   <= port_domain;
+            c1_sequence <= port_sequence;
         end
     end
 

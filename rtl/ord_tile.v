@@ -53,6 +53,7 @@ module ord_tile #(
 
     // UNIT CONNECTIONS
     wire                  completion_busy;
+    wire                  cpl_captured;
     wire                  set_valid;
     wire [1:0]            set_bank;
     wire [2:0]            set_window;
@@ -128,8 +129,10 @@ module ord_tile #(
     wire core_reset = ~core_rst_n;
 
     // The token root opens while a beat is in the tile. The main root's enable is the OR of
-    // the enables of every gate below it, so an idle pass leaves its tree still.
-    wire completion_enable = core_reset | cpl_valid | completion_busy;
+    // the enables of every gate below it, so an idle pass leaves its tree still. A completion
+    // opens the main root a cycle after it transfers, from the port stage, because the root's
+    // clock pin is far ahead of the leaf registers that the port budget counts from.
+    wire completion_enable = core_reset | cpl_captured | completion_busy;
     wire token_enable = core_reset | tok_in_valid | (|hop);
     wire queue_enable = core_reset | ((hop[3] | hop[4]) & (|lane_has_run)) | queue_busy;
     wire registers_enable = core_reset | request_seen | ~ring_running | registers_busy | cpl_judged | wrong_counted | desc_queued_any;
@@ -382,6 +385,7 @@ module ord_tile #(
         .WINDOW_SLOTS(WINDOW_SLOTS),
         .SLOT_BITS   (SLOT_BITS)
     ) u_cpl_in (
+        .clk_port    (clk_core),
         .clk         (clk_completion),
         .clk_token   (clk_token),
         .rst_n       (core_rst_n),
@@ -390,6 +394,7 @@ module ord_tile #(
         .cpl_domain  (cpl_data[4:0]),
         .cpl_sequence(cpl_data[16:5]),
         .cpl_ready   (cpl_ready),
+        .captured    (cpl_captured),
         .hop_write   (hop[3]),
         .hop_leave   (hop[4]),
         .beat        (s1_beat),
