@@ -108,6 +108,17 @@ transfer. The 17 data flops sit behind their own gate instead of on the free
 clock, because eight tiles' worth of free-running data flops would add about
 0.15 mW at idle.
 
+S1 loads the one-hot bank select (``s1_select``) only for a beat whose bank
+holds a set slot in some window, and loads zero otherwise. A slot that a
+completion sets on the load edge counts, because S2 reads the windows one
+edge later. An idle pass therefore leaves the select and the select inputs
+of every lane's bank mux (4 x 64 a lane) still. The select holds from S1 to
+S5 like the rest of S1, so an active lane keeps its inputs even when its
+window empties at the write edge. The heads are not isolated. Every head is
+checked for parity in the first cycle and goes to the output of an idle
+lane, and an AND on the rotator's offset would lengthen the S2 path. At the
+idle load point every head is 0, so there would be nothing to save.
+
 A completion is judged in the cycle in which it would set its slot, against
 the kept head and the slot as they stand in that cycle. S4 clears a run and
 loads the kept head on one edge. A duplicate that arrives while its number is

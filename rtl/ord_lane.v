@@ -11,7 +11,7 @@ module ord_lane #(
     input  wire                      hop_write,
     input  wire                      hop_leave,     // S5 loads at the end of this cycle
     input  wire                      hop_out,       // the beat is on the output port
-    input  wire [3:0]                bank_select,   // one-hot, the bank that the beat names
+    input  wire [3:0]                bank_select,   // one-hot bank of the beat, zero when that bank is empty
     input  wire [11:0]               head,
     input  wire                      head_parity,
     input  wire [4*WINDOW_SLOTS-1:0] windows,       // this lane's window in banks 0..3

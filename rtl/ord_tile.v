@@ -216,6 +216,17 @@ module ord_tile #(
         .clk_gated  (clk_s1)
     );
 
+    // The lanes' bank select stays zero for a beat whose bank holds no set slot, so an idle pass
+    // leaves the select and the lanes' bank muxes still. A slot set on the load edge counts,
+    // because S2 reads the windows one edge later.
+    wire [3:0] bank_busy;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_bank_busy
+            assign bank_busy[k] = (|bank_occupied[k]) | (set_valid & (set_bank == k));
+        end
+    endgenerate
+
     always @(posedge clk_s1) begin
         if (!core_rst_n) begin
             s1_beat   <= 2'd0;
@@ -224,7 +235,7 @@ module ord_tile #(
             s1_parity <= 8'd0;
         end else begin
             s1_beat   <= tok_in_beat;
-            s1_select <= 4'd1 << tok_in_beat;
+            s1_select <= (4'd1 << tok_in_beat) & bank_busy;
             s1_head   <= tok_in_head;
             s1_parity <= tok_in_parity;
         end
