@@ -394,7 +394,50 @@ smaller, because the DC gates take 6.2 fF at their clock pin against
 above.
 
 ``clk_ring`` enters on the west edge and has its own small tree through the
-ring nodes.
+ring nodes. Each node has a root gate at the top of its branch, and the ring
+master has one more for its return buffer. Below them the gates follow the
+same rule as on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ring gate
+     - registers and gates below
+     - opens for
+   * - node root (each tile's node and node 8)
+     - frame state, request, frame and scratch gates
+     - a word offered at ``ring_in``, any state but the header wait, a ring
+       reset
+   * - node frame
+     - header and data word
+     - a header or data word taken, a response, a ring reset
+   * - node scratch
+     - ``SCRATCH``
+     - a write to ``SCRATCH``, a ring reset
+   * - master return root
+     - return state, return frame gate
+     - a word from tile 7, any state but the header wait, a ring reset
+   * - master return frame
+     - header and data word of the returning frame
+     - a header or data word taken, a ring reset
+
+An idle node therefore clocks only its two synchronizers (core reset and
+acknowledge), which stay on the free ring clock, as do the ring reset
+synchronizer and pipe in the top. We worked through these cases:
+
+* A word offered on the first edge after a root closes opens it for that
+  edge, because the valid enters the enable directly rather than through a
+  register.
+* A ring reset opens every root for as long as it is low, and the state
+  leaves reset through a state other than the header wait, so the release
+  edge is clocked too.
+* The request, the acknowledge and the core reset are read only in the
+  access state, where the root is open. A core reset or an acknowledge that
+  changes while a node is closed moves only its synchronizers, and the next
+  access reads their current value. An acknowledge left high by a ring reset
+  in mid access is still seen, so the next request waits for it to fall.
+* The request is high only in the access state, so it needs no term.
+* In shift, ``scan_en`` opens every ring gate as it opens the core gates.
 
 Power
 -----
@@ -474,6 +517,9 @@ and synchronizers level with the gated registers) and each tile's registers
 and logic as the beats pass (the hop register's fan-out to the lanes, and S1
 and S5 loading each beat). The trunk and root gates are kept small, and SLVT
 stays out of the tile flops, windows and token path.
+
+The ring root gates were added after the revised build, and their saving on
+the ``clk_ring`` network has not yet been read from a routed build.
 
 Power is read at TT with each level's routed SPEF. The flow writes SPEF for
 SS, TT and FF from one extraction, so no corner has its own RC. That leaves

@@ -66,7 +66,19 @@ module ord_ring_master (
     reg  [2:0]  state;
     reg  [15:0] header;
     reg  [15:0] data;
+    wire        clk_return;
     wire        clk_frame;
+
+    // RETURN ROOT GATE
+    // Opens for a word from tile 7, any state but the header wait, and the ring reset.
+    wire return_enable = tiles_in_valid | (state != WAIT_HEADER) | ~rst_ring_n;
+
+    ord_clock_gate u_gate_root (
+        .clk        (clk_ring),
+        .enable     (return_enable),
+        .test_enable(scan_en),
+        .clk_gated  (clk_return)
+    );
 
     // RETURN FRAME BUFFER
     // A whole frame is held before it leaves, so ring_out never shows a header
@@ -76,7 +88,7 @@ module ord_ring_master (
     wire take_data = in_fire & ~tiles_in_start & (state == WAIT_DATA);
 
     ord_clock_gate u_gate_frame (
-        .clk        (clk_ring),
+        .clk        (clk_return),
         .enable     (take_header | take_data | ~rst_ring_n),
         .test_enable(scan_en),
         .clk_gated  (clk_frame)
@@ -93,7 +105,7 @@ module ord_ring_master (
         end
     end
 
-    always @(posedge clk_ring) begin
+    always @(posedge clk_return) begin
         if (!rst_ring_n) begin
             state <= IN_RESET;
         end else begin

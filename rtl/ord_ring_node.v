@@ -37,6 +37,7 @@ module ord_ring_node (
     reg  [15:0] scratch;
     reg         request;
 
+    wire        clk_node;
     wire        clk_frame;
     wire        clk_scratch;
     wire        core_running;           // core reset released, as seen in clk_ring
@@ -53,6 +54,20 @@ module ord_ring_node (
         .clk     (clk_ring),
         .data_in (reg_ack),
         .data_out(ack_seen)
+    );
+
+    // ROOT GATE
+    // Opens for a word at ring_in, any state but the header wait, and the ring reset. The
+    // request, the acknowledge and the core reset matter only in ACCESS, where it is already
+    // open, so they need no term of their own. The synchronizers stay on the free clock, so
+    // ACCESS always reads their current value.
+    wire node_enable = ring_in_valid | (state != WAIT_HEADER) | ~rst_ring_n;
+
+    ord_clock_gate u_gate_root (
+        .clk        (clk_ring),
+        .enable     (node_enable),
+        .test_enable(scan_en),
+        .clk_gated  (clk_node)
     );
 
     // INPUT WORDS
@@ -95,7 +110,7 @@ module ord_ring_node (
     wire frame_load = take_header | take_data | respond;
 
     ord_clock_gate u_gate_frame (
-        .clk        (clk_ring),
+        .clk        (clk_node),
         .enable     (frame_load | ~rst_ring_n),
         .test_enable(scan_en),
         .clk_gated  (clk_frame)
@@ -123,7 +138,7 @@ module ord_ring_node (
     // FRAME SEQUENCE
     // The reset state keeps both valid and ready low without a path from the
     // reset input to the ring outputs.
-    always @(posedge clk_ring) begin
+    always @(posedge clk_node) begin
         if (!rst_ring_n) begin
             state <= IN_RESET;
         end else begin
@@ -159,7 +174,7 @@ module ord_ring_node (
     end
 
     // HANDSHAKE REQUEST
-    always @(posedge clk_ring) begin
+    always @(posedge clk_node) begin
         if (!rst_ring_n)
             request <= 1'b0;
         else if (raise_request)
@@ -172,7 +187,7 @@ module ord_ring_node (
     wire scratch_write = local_done & is_write & address[0];
 
     ord_clock_gate u_gate_scratch (
-        .clk        (clk_ring),
+        .clk        (clk_node),
         .enable     (scratch_write | ~rst_ring_n),
         .test_enable(scan_en),
         .clk_gated  (clk_scratch)
