@@ -4,7 +4,7 @@ module paonia_ord_regions;
 
   paonia_ord_tb bench ();
 
-  // With +regions_open every region gate of the top and both root gates of each tile pass
+  // With +regions_open every region gate of the top, both root gates of each tile and the ring root gates pass
   // every edge. Their enables are the OR of the enables below them, so the ports must show
   // exactly what they show with those gates at work.
   initial begin
@@ -52,6 +52,16 @@ module paonia_ord_regions;
       force bench.dut.u_tile6.u_gate_token.enable = 1'b1;
       force bench.dut.u_tile7.u_gate_root.enable = 1'b1;
       force bench.dut.u_tile7.u_gate_token.enable = 1'b1;
+      force bench.dut.u_tile0.u_ring_node.u_gate_root.enable = 1'b1;
+      force bench.dut.u_tile1.u_ring_node.u_gate_root.enable = 1'b1;
+      force bench.dut.u_tile2.u_ring_node.u_gate_root.enable = 1'b1;
+      force bench.dut.u_tile3.u_ring_node.u_gate_root.enable = 1'b1;
+      force bench.dut.u_tile4.u_ring_node.u_gate_root.enable = 1'b1;
+      force bench.dut.u_tile5.u_ring_node.u_gate_root.enable = 1'b1;
+      force bench.dut.u_tile6.u_ring_node.u_gate_root.enable = 1'b1;
+      force bench.dut.u_tile7.u_ring_node.u_gate_root.enable = 1'b1;
+      force bench.dut.u_ring_master.u_node.u_gate_root.enable = 1'b1;
+      force bench.dut.u_ring_master.u_gate_root.enable = 1'b1;
     end
   end
 
