@@ -5,7 +5,7 @@ LAYOUT_THREADS = 8
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 LAYOUT_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_BUILD=build LAYOUT_THREADS=$(LAYOUT_THREADS)
-LAYOUT_COMMON = flow/kit.tcl flow/scan.tcl flow/pins.tcl flow/reports.tcl flow/eco.tcl /opt/signoff/sdc.tcl
+LAYOUT_COMMON = flow/kit.tcl flow/scan.tcl flow/pins.tcl flow/reports.tcl flow/eco.tcl flow/clock.tcl /opt/signoff/sdc.tcl
 
 layout_netlist = build/$(1)/synth/$(1).v
 layout_sdc = constraints/$(1)_func.sdc

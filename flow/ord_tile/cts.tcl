@@ -2,6 +2,8 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/kit.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/eco.tcl
+source $flow_dir/clock.tcl
 source $flow_dir/ord_tile/settings.tcl
 
 set out_dir $::env(LAYOUT_BUILD)/ord_tile/cts
@@ -54,11 +56,70 @@ read_sdc $::env(LAYOUT_SDC)
 free_scan_enable
 set_propagated_clock [all_clocks]
 
+# ROOT BUFFERS
+# Above the root gates the tree builder put BUFx12f and BUFx8 on loads of a
+# few fF, each drawing 6 to 11 uW in every cycle.
+estimate_parasitics -placement
+shrink_light_clock_buffers {clk_core clk_ring} $light_buffer $light_buffer_load
+
+# FREE BRANCH
+# The few sinks on the ungated clk_core (the core reset register, the
+# synchronizers, the completion port) must meet the gated registers, which
+# lie two or three gates down. The tree builder held them level with a chain
+# of about ten BUFx4, which ran in every cycle and drew a third of the
+# tile's idle clock power. They hang on a delay line from the net of the
+# root gates instead. The registers' target is the gated registers' mean,
+# and a gate's is that less its own insertion.
+set port_net [[$block findBTerm clk_core] getNet]
+set root_names {u_gate_root.u_icg u_gate_token.u_icg}
+set root_net [[[$block findInst [lindex $root_names 0]] findITerm CLK] getNet]
+estimate_parasitics -placement
+
+set free_regs {}
+set free_gates {}
+foreach iterm [clock_sinks_free $port_net] {
+  set inst [$iterm getInst]
+  if {[lsearch -exact $root_names [$inst getName]] >= 0} {
+    continue
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend free_gates $iterm
+  } else {
+    lappend free_regs $iterm
+  }
+}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [lsearch -exact $free_regs [$inst findITerm CLK]] >= 0} {
+    continue
+  }
+  if {"clk_core" in [lmap clock [get_property [get_pins "[$inst getName]/CLK"] clocks] { get_name $clock }]} {
+    lappend gated [$inst findITerm CLK]
+  }
+}
+set register_target [mean_iterm_arrival $gated]
+set groups {}
+if {[llength $free_regs]} {
+  lappend groups [list $free_regs $register_target]
+}
+foreach iterm $free_gates {
+  set gate [$iterm getInst]
+  set below [lmap load [[[$gate findITerm GCLK] getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+  lappend groups [list [list $iterm] [expr {$register_target - ([mean_iterm_arrival $below] - [mean_iterm_arrival [list $iterm]])}]]
+}
+puts [format "free branch: %d registers and %d gates, register target %.1f ps" [llength $free_regs] [llength $free_gates] $register_target]
+
+if {[llength $groups]} {
+  hang_free_groups clock_free $root_net $groups
+}
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+margin_port_hold $port_hold_margins
 repair_timing -hold -hold_margin $hold_margin
+margin_port_hold $port_hold_margins 0
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,7 @@ source $flow_dir/kit.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/eco.tcl
+source $flow_dir/clock.tcl
 source $flow_dir/paonia_ord/settings.tcl
 
 set out_dir $::env(LAYOUT_BUILD)/paonia_ord/cts
@@ -341,6 +342,11 @@ proc split_gate_loads {limit group buffer} {
 
 split_gate_loads $gate_fanout_limit $gate_group [lindex $clock_buffers 1]
 
+# LIGHT BUFFERS
+# The spine trees and the clk_ring tree carry BUFx12f on loads of a few fF.
+estimate_parasitics -placement
+puts "light clock buffers: [shrink_light_clock_buffers {clk_core clk_ring} $light_buffer $light_buffer_load] swapped"
+
 # BALANCE
 # The tiles' registers lie a tile tree behind the tile pins. The top's
 # registers sit behind one or two gates, or none, and the tree builder
@@ -368,28 +374,40 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Register clock pins of each clk_core net, with their centre
+# Register clock pins of each net, each with its place
 proc register_groups {} {
   set groups {}
   foreach net [[ord::get_db_block] getNets] {
-    set names {}
-    set sum_x 0
-    set sum_y 0
+    set members {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match SDF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
         continue
       }
-      lappend names "[$inst getName]/CLK"
       lassign [inst_centre $inst] x y
-      incr sum_x $x
-      incr sum_y $y
+      lappend members [list "[$inst getName]/CLK" $x $y]
     }
-    if {[llength $names]} {
-      lappend groups [list [$net getName] $names [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]]
+    if {[llength $members]} {
+      lappend groups [list [$net getName] $members]
     }
   }
   return $groups
+}
+
+# Members cut into clusters of at most limit, along the longer side of their box
+proc register_clusters {members limit} {
+  set xs [lmap member $members { lindex $member 1 }]
+  set ys [lmap member $members { lindex $member 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set members [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
+  set count [expr {int(ceil([llength $members] / double($limit)))}]
+  set size [expr {int(ceil([llength $members] / double($count)))}]
+  set clusters {}
+  for {set first 0} {$first < [llength $members]} {incr first $size} {
+    lappend clusters [lrange $members $first [expr {$first + $size - 1}]]
+  }
+  return $clusters
 }
 
 set ::clock_tree_built 1
@@ -398,21 +416,56 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set tile_pins [lmap index {0 1 2 3 4 5 6 7} { get_pins u_tile$index/clk_core }]
 set target [expr {[mean_arrival $tile_pins] + [tile_insertion $views_dir/ord_tile_SS.lib]}]
+# FREE REGISTERS
+# The top's registers on the free clock (reset synchronizers and pipes, the
+# top registers' synchronizers and handshake, the origin's lap counter) are
+# few, but the tree builder and the balance chains held them level with the
+# tiles' registers by trees of BUFx8 and BUFx12f along the spine that ran in
+# every cycle. Each column's are cut into clusters by place and hung on a
+# delay line from the spine net instead, to the same target.
+for {set column 0} {$column < 4} {incr column} {
+  set spine_net [lindex $spine_nets $column]
+  set members {}
+  foreach iterm [clock_sinks_free $spine_net] {
+    set inst [$iterm getInst]
+    if {[$inst isBlock] || ![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [inst_centre $inst] x y
+    lappend members [list $iterm $x $y]
+  }
+  if {![llength $members]} {
+    continue
+  }
+  set groups {}
+  foreach cluster [register_clusters $members $balance_cluster] {
+    lappend groups [list [lmap member $cluster { lindex $member 0 }] $target]
+  }
+  hang_free_groups clock_free$column $spine_net $groups
+}
+estimate_parasitics -placement
+
 set balance_buffer [lindex $clock_buffers 0]
 set added 0
 for {set pass 0} {$pass < $balance_limit} {incr pass} {
   set inserted 0
   foreach group [register_groups] {
-    lassign $group net_name names x y
-    set pins [get_pins $names]
+    lassign $group net_name members
+    set pins [get_pins [lmap member $members { lindex $member 0 }]]
     if {"clk_core" ni [lmap clock [get_property [lindex $pins 0] clocks] { get_name $clock }]} {
       continue
     }
     if {[mean_arrival $pins] >= $target - $balance_step / 2} {
       continue
     }
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
     set buffer [insert_buffer -buffer_cell $balance_buffer -load_pins $pins \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -location [list [expr {double($sum_x) / [llength $members] / $dbu}] [expr {double($sum_y) / [llength $members] / $dbu}]] \
       -buffer_name clock_balance -net_name clock_balance]
     set_dont_touch $buffer
     incr inserted
@@ -423,10 +476,54 @@ for {set pass 0} {$pass < $balance_limit} {incr pass} {
   incr added $inserted
   estimate_parasitics -placement
 }
+
+# The last buffer ahead of more than balance_cluster registers is cloned,
+# one copy for each cluster of them by place, so the chain above stays one.
+set clones 0
+foreach group [register_groups] {
+  lassign $group net_name members
+  if {[llength $members] <= $balance_cluster} {
+    continue
+  }
+  set net [$block findNet $net_name]
+  set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set input_net [[$driver findITerm A] getNet]
+  set clusters [register_clusters $members $balance_cluster]
+  foreach cluster [lrange $clusters 1 end] {
+    set sum_x 0
+    set sum_y 0
+    foreach member $cluster {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set clone [odb::dbInst_create $block [$driver getMaster] clock_cluster_$clones]
+    $clone setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect $input_net
+    set clone_net [odb::dbNet_create $block clock_cluster_net_$clones]
+    $clone_net setSigType CLOCK
+    [$clone findITerm Y] connect $clone_net
+    foreach member $cluster {
+      set pin_name [lindex $member 0]
+      set slash [string last / $pin_name]
+      set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    set_dont_touch clock_cluster_$clones
+    incr clones
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "clock balance: $clones cluster buffers cloned"
 set late 0.0
 set early 1e9
 foreach group [register_groups] {
-  set pins [get_pins [lindex $group 1]]
+  set pins [get_pins [lmap member [lindex $group 1] { lindex $member 0 }]]
   if {"clk_core" ni [lmap clock [get_property [lindex $pins 0] clocks] { get_name $clock }]} {
     continue
   }
@@ -449,7 +546,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+margin_port_hold $port_hold_margins
 repair_timing -hold -hold_margin $hold_margin
+margin_port_hold $port_hold_margins 0
 puts "dangling buffers: [remove_dangling_buffers] removed"
 detailed_placement
 check_placement -verbose
