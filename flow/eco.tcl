@@ -87,3 +87,18 @@ proc remove_dangling_buffers {} {
   }
   return $removed
 }
+
+# Hold into the input ports is repaired against an input that comes some ps
+# ahead of the budget's minimum, because the level above may launch from a
+# register that is not at this level's mean arrival at every corner. Each
+# entry names a clock, the margin and the ports. Called with margins off,
+# it puts back the budget of the constraints.
+proc margin_port_hold {entries {on 1}} {
+  foreach {clock margin patterns} $entries {
+    set ports [get_ports $patterns]
+    if {![llength $ports]} {
+      error "port hold margin: no port matches $patterns"
+    }
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {$on ? -$margin : 0}] $ports
+  }
+}

@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/kit.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/eco.tcl
 source $flow_dir/ord_tile/settings.tcl
 
 set out_dir $::env(LAYOUT_BUILD)/ord_tile/route
@@ -30,7 +31,9 @@ tee -append -file $out_dir/global_route_timing.rpt {report_worst_slack -min -dig
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+margin_port_hold $port_hold_margins
 repair_timing -hold -hold_margin $hold_margin
+margin_port_hold $port_hold_margins 0
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -23,7 +23,27 @@ set setup_margin 10
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_wire_layer M5
+# Delay line for the sinks on the ungated clock
+set free_line_cell HB4xp67_ASAP7_75t_R
+set free_line_stages 4
+set free_step_cell HB1xp67_ASAP7_75t_R
+set free_drive_cell BUFx2_ASAP7_75t_R
+set free_drive_limit 8
+set free_drive_large_cell BUFx4_ASAP7_75t_R
+# Clock buffers ahead of the first gates that drive less than this
+set light_buffer BUFx6f_ASAP7_75t_R
+set light_buffer_load 10.0
 set hold_margin 15
+# At the top at FF, the tile's registers clock up to 60 ps after the top's
+# reference register, from which the completion budget counts, and the
+# top's path from the port is 20 to 30 ps. The other
+# inputs come from the top's own registers or a tile's, and get the margin
+# that the flat timing lost against each level alone.
+set port_hold_margins {
+  clk_core 30 {cpl_valid cpl_data*}
+  clk_core 25 {tok_in_* rel_ready}
+  clk_ring 25 {ring_in_* ring_out_ready}
+}
 
 # ROUTING
 # Each threshold flavour has its own implant, so each gets its own fill.

@@ -39,7 +39,9 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
+margin_port_hold $port_hold_margins
 repair_timing -hold -hold_margin $eco_hold_margin
+margin_port_hold $port_hold_margins 0
 repair_clock_loads $clock_root_buffer
 set locked {}
 set unchanged [placement_snapshot]

@@ -38,8 +38,26 @@ set gate_fanout_limit 32
 set stray_limit 50.0
 set gate_group 24
 set balance_step 25.0
+# Delay line for the registers on the free clock
+set free_line_cell HB4xp67_ASAP7_75t_R
+set free_line_stages 4
+set free_step_cell HB1xp67_ASAP7_75t_R
+set free_drive_cell BUFx2_ASAP7_75t_R
+# Clock buffers ahead of the first gates that drive less than this
+set light_buffer BUFx6f_ASAP7_75t_R
+set light_buffer_load 10.0
+set free_drive_limit 8
+set free_drive_large_cell BUFx4_ASAP7_75t_R
+# A BUFx4 reaches 40 ps of slew at TT at about 15 fF (Liberty), and sixteen
+# register clock pins with their local wire make about that.
+set balance_cluster 16
 set balance_limit 12
 set hold_margin 15
+# Ports whose hold into a register or a tile pin was under 20 ps at FF
+set port_hold_margins {
+  clk_core 30 {cpl*_valid cpl*_data* disp_req_valid disp_req_data*}
+  clk_ring 30 {ring_in_valid ring_in_start ring_in_data* ring_out_ready}
+}
 
 # ROUTING
 set fill_cells {}
