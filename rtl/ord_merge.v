@@ -441,9 +441,12 @@ module ord_merge (
                 end
             end
 
+            // The ready port steers only the data inputs of the output and skid
+            // registers, never their gates' enables, whose clock pins sit two gates
+            // ahead of the registers that the port budget counts from.
             ord_clock_gate u_gate_out (
                 .clk        (clk_port),
-                .enable     (out_load | ~rst_n),
+                .enable     (skid_valid | issue | ~rst_n),
                 .test_enable(scan_en),
                 .clk_gated  (clk_out)
             );
@@ -451,6 +454,8 @@ module ord_merge (
             always @(posedge clk_out) begin
                 if (!rst_n) begin
                     out_data <= 32'd0;
+                end else if (!out_free) begin
+                    out_data <= out_data;
                 end else if (skid_valid) begin
                     out_data <= skid_data;
                 end else begin
@@ -458,9 +463,11 @@ module ord_merge (
                 end
             end
 
+            // Every issue loads the skid entry. It counts only when the output was
+            // held, and no issue comes while it is valid, because can_issue is low.
             ord_clock_gate u_gate_skid (
                 .clk        (clk_port),
-                .enable     (skid_load | ~rst_n),
+                .enable     (issue | ~rst_n),
                 .test_enable(scan_en),
                 .clk_gated  (clk_skid)
             );
