@@ -38,13 +38,15 @@ cluster. The spine runs between y = 77.784 um and y = 108.000 um.
      - x 34.332 to 247.020
    * - east
      - M4
-     - ``disp_req_*``, ``disp_ans_*``, ``rel0_*``, ``rel1_*``
-     - y 82.140 to 103.644
+     - ``disp_req_*``, ``disp_ans_*``, ``rel0_*``, ``rel1_*``,
+       ``scan_in[5:2]``, ``scan_out[5:2]``
+     - y 81.372 to 104.412
    * - west
      - M4
      - ``rst_core_n``, ``rst_ring_n``, ``clk_ring``, ``ring_in_*``,
-       ``ring_out_*``, ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
-     - y 87.036 to 98.748
+       ``ring_out_*``, ``scan_en``, ``scan_in[9:6]``, ``scan_in[1:0]``,
+       ``scan_out[9:6]``, ``scan_out[1:0]``
+     - y 87.804 to 97.980
    * - west
      - M4
      - ``clk_core``, near the southwest corner
@@ -295,7 +297,7 @@ spine. A balanced trunk leads from there to a tap under each of the four tile
 columns, and each tap feeds the clock pins of its two tiles and the top's own
 region gates and registers of that column (plan, Clocks, and
 ``runs/02_top_clock_trunk.rst``). ``clk_ring`` (250 MHz, asynchronous to
-``clk_core``) enters on the west edge at y = 87.420 um and has its own small
+``clk_core``) enters on the west edge at y = 88.188 um and has its own small
 tree through the ring nodes.
 
 The flat timing check (``check-flat``) links the routed netlists of both

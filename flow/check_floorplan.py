@@ -28,6 +28,7 @@ TOP_SIDES = [
     (r"^cpl[0-3]_", "north"),
     (r"^cpl[4-7]_", "south"),
     (r"^(disp_|rel[01]_)", "east"),
+    (r"^scan_(in|out)\[[2-5]\]$", "east"),
     (r"^(clk_ring|rst_|ring_|scan_)", "west"),
 ]
 

@@ -122,14 +122,25 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # Dispatch and release sit on the east edge and the ring, resets and scan
-# on the west edge, each within the height of the spine.
+# on the west edge, each within the height of the spine. The scan ports of
+# the two east columns' tiles (2 to 5) sit on the east edge, because from
+# the west edge their 240 um left the chains' first and last flops no setup
+# in the functional mode.
+set east_scan {}
+foreach chain {2 3 4 5} {
+  lappend east_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set west_scan {}
+foreach chain {0 1 6 7 8 9} {
+  lappend west_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 set east_pins [list disp_req_valid {*}[bus disp_req_data 10] disp_req_ready \
   disp_ans_valid {*}[bus disp_ans_data 32] \
-  rel0_valid {*}[bus rel0_data 32] rel0_ready rel1_valid {*}[bus rel1_data 32] rel1_ready]
+  rel0_valid {*}[bus rel0_data 32] rel0_ready rel1_valid {*}[bus rel1_data 32] rel1_ready {*}$east_scan]
 set west_pins [list rst_core_n rst_ring_n clk_ring \
   ring_in_valid ring_in_start {*}[bus ring_in_data 16] ring_in_ready \
   ring_out_valid ring_out_start {*}[bus ring_out_data 16] ring_out_ready \
-  scan_en {*}[bus scan_in 10] {*}[bus scan_out 10]]
+  scan_en {*}$west_scan]
 set pitch [[$tech findLayer M4] getPitch]
 set spine_middle [expr {$south + $tile_height + $spine / 2}]
 foreach {side pins} [list east $east_pins west $west_pins] {
