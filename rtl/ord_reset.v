@@ -4,6 +4,7 @@ module ord_reset (
     input  wire       clk_ring,
     input  wire       rst_core_n,        // asynchronous port
     input  wire       rst_ring_n,        // asynchronous port
+    input  wire       scan_en,
     output reg        core_rst_n_top,
     output reg        ring_rst_n_top,
     output reg  [7:0] tile_core_rst_n,
@@ -36,7 +37,25 @@ module ord_reset (
         .data_out(core_sync_n)
     );
 
-    always @(posedge clk_core) begin
+    // The pipe's registers change only around a reset edge, so their gate
+    // opens while the synchronized reset is low or any stage differs from the
+    // one ahead of it, which is exactly when one of them would change.
+    wire clk_pipe;
+    wire pipe_moves = ~core_sync_n
+                    | (core_stage_n != core_sync_n)
+                    | (core_rst_n_top != core_stage_n)
+                    | (tile_core_rst_n != {8{core_stage_n}})
+                    | (origin_stage_n != (&tile_core_rst_n))
+                    | (origin_rst_n != origin_stage_n);
+
+    ord_clock_gate u_gate_pipe (
+        .clk        (clk_core),
+        .enable     (pipe_moves),
+        .test_enable(scan_en),
+        .clk_gated  (clk_pipe)
+    );
+
+    always @(posedge clk_pipe) begin
         core_stage_n <= core_sync_n;
         core_rst_n_top <= core_stage_n;
         tile_core_rst_n <= {8{core_stage_n}};

@@ -68,9 +68,21 @@ module ord_top_regs (
     wire port_reset_n = rst_core_n & ring_running;
     wire start = request_seen & armed & ~write_phase & ~read_phase & ~ack;
 
+    // The handshake's gate opens for a reset, a request, an access in flight
+    // or an acknowledge not yet taken back, and for the arming after a reset.
+    // Outside these every register below it keeps its value.
+    wire clk_handshake;
+
+    ord_clock_gate u_gate_handshake (
+        .clk        (clk_core),
+        .enable     (~port_reset_n | request_seen | write_phase | read_phase | ack | ~armed),
+        .test_enable(scan_en),
+        .clk_gated  (clk_handshake)
+    );
+
     // A request still high from before a reset is never taken: a new access
     // needs the request seen low once after the reset ends.
-    always @(posedge clk_core) begin
+    always @(posedge clk_handshake) begin
         if (!port_reset_n) begin
             write_phase <= 1'b0;
             read_phase <= 1'b0;
@@ -163,8 +175,17 @@ module ord_top_regs (
     reg        inject_pending;
     wire       inject_load = store & (access_addr == ADDR_PARITY_INJECT);
 
+    wire       clk_inject;
+
+    ord_clock_gate u_gate_inject (
+        .clk        (clk_core),
+        .enable     (~rst_core_n | inject_load | inject_done),
+        .test_enable(scan_en),
+        .clk_gated  (clk_inject)
+    );
+
     // A write wins over the origin's clear in the same cycle.
-    always @(posedge clk_core) begin
+    always @(posedge clk_inject) begin
         if (!rst_core_n) begin
             inject_target <= 5'd0;
             inject_pending <= 1'b0;

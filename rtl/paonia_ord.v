@@ -66,6 +66,7 @@ module paonia_ord #(
         .clk_ring       (clk_ring),
         .rst_core_n     (rst_core_n),
         .rst_ring_n     (rst_ring_n),
+        .scan_en        (scan_en),
         .core_rst_n_top (core_rst_n_top),
         .ring_rst_n_top (ring_rst_n_top),
         .tile_core_rst_n(tile_core_rst_n),

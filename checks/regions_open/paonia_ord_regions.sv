@@ -6,7 +6,9 @@ module paonia_ord_regions;
 
   // With +regions_open every region gate of the top, both root gates of each tile and the ring root gates pass
   // every edge. Their enables are the OR of the enables below them, so the ports must show
-  // exactly what they show with those gates at work.
+  // exactly what they show with those gates at work. So do the reset pipe's, the register
+  // handshake's, the parity injection's and each tile's completion port gate, whose enables
+  // cover every change of the registers below them.
   initial begin
     if ($test$plusargs("regions_open")) begin
       force bench.dut.u_merge.g_tile_region[0].u_gate_region.enable = 1'b1;
@@ -62,6 +64,17 @@ module paonia_ord_regions;
       force bench.dut.u_tile7.u_ring_node.u_gate_root.enable = 1'b1;
       force bench.dut.u_ring_master.u_node.u_gate_root.enable = 1'b1;
       force bench.dut.u_ring_master.u_gate_root.enable = 1'b1;
+      force bench.dut.u_reset.u_gate_pipe.enable = 1'b1;
+      force bench.dut.u_top_regs.u_gate_handshake.enable = 1'b1;
+      force bench.dut.u_top_regs.u_gate_inject.enable = 1'b1;
+      force bench.dut.u_tile0.u_cpl_in.u_gate_port.enable = 1'b1;
+      force bench.dut.u_tile1.u_cpl_in.u_gate_port.enable = 1'b1;
+      force bench.dut.u_tile2.u_cpl_in.u_gate_port.enable = 1'b1;
+      force bench.dut.u_tile3.u_cpl_in.u_gate_port.enable = 1'b1;
+      force bench.dut.u_tile4.u_cpl_in.u_gate_port.enable = 1'b1;
+      force bench.dut.u_tile5.u_cpl_in.u_gate_port.enable = 1'b1;
+      force bench.dut.u_tile6.u_cpl_in.u_gate_port.enable = 1'b1;
+      force bench.dut.u_tile7.u_cpl_in.u_gate_port.enable = 1'b1;
     end
   end
 
