@@ -84,7 +84,7 @@ proc iterms_centre {iterms} {
 # line of free_line_cell stages from source_net toward the groups' middle,
 # through a free_drive_cell of its own at the group's middle, fed from the
 # last stage that keeps the group's mean arrival under its target, and then
-# through free_step_cell steps up to it. A hold buffer's edge is slow, so no
+# through the free_step_cell steps that bring it nearest to its target. A hold buffer's edge is slow, so no
 # clock pin hangs on the line itself. A group of more than free_drive_limit
 # pins gets free_drive_large_cell.
 proc hang_free_groups {name source_net groups} {
@@ -138,12 +138,13 @@ proc hang_free_groups {name source_net groups} {
     set steps 0
     estimate_parasitics -placement
     while {$steps < 8} {
+      set before [mean_iterm_arrival $iterms]
       set net [[$drive findITerm A] getNet]
       set step [new_clock_cell $free_step_cell ${name}_step_${index}_$steps $x $y $net]
       [$drive findITerm A] disconnect
       [$drive findITerm A] connect $step
       estimate_parasitics -placement
-      if {[mean_iterm_arrival $iterms] > $target} {
+      if {abs([mean_iterm_arrival $iterms] - $target) > abs($before - $target)} {
         set cell [$block findInst ${name}_step_${index}_$steps]
         [$drive findITerm A] disconnect
         [$drive findITerm A] connect $net
@@ -177,7 +178,7 @@ proc hang_free_groups {name source_net groups} {
 # drives under limit fF becomes master. At such loads a BUFx6f takes about 4 ps more than
 # a BUFx12f and 9 ps less than a BUFx8 at SS, for half a BUFx12f's energy
 # (Liberty), so the sinks below move by a few ps.
-proc shrink_light_clock_buffers {clock_ports master limit} {
+proc shrink_light_clock_buffers {clock_ports master limit {through_gates 0}} {
   set block [ord::get_db_block]
   set smaller [[ord::get_db] findMaster $master]
   set swapped 0
@@ -188,6 +189,11 @@ proc shrink_light_clock_buffers {clock_ports master limit} {
       set nets [lrange $nets 1 end]
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
+        if {$through_gates && [$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]
+            && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+          continue
+        }
         if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
           continue
         }

@@ -60,7 +60,7 @@ set_propagated_clock [all_clocks]
 # Above the root gates the tree builder put BUFx12f and BUFx8 on loads of a
 # few fF, each drawing 6 to 11 uW in every cycle.
 estimate_parasitics -placement
-shrink_light_clock_buffers {clk_core clk_ring} $light_buffer $light_buffer_load
+shrink_light_clock_buffers {clk_core clk_ring} $light_buffer $light_buffer_load 1
 
 # FREE BRANCH
 # The few sinks on the ungated clk_core (the core reset register, the

@@ -36,12 +36,11 @@ set light_buffer_load 10.0
 set hold_margin 15
 # At the top at FF, the tile's registers clock up to 60 ps after the top's
 # reference register, from which the completion budget counts, and the
-# top's path from the port is 20 to 30 ps. The other
-# inputs come from the top's own registers or a tile's, and get the margin
-# that the flat timing lost against each level alone.
+# top's path from the port is 20 to 30 ps. The token and ring inputs come
+# from the top's registers or another tile's, and had 13 to 14 ps alone.
 set port_hold_margins {
   clk_core 30 {cpl_valid cpl_data*}
-  clk_core 25 {tok_in_* rel_ready}
+  clk_core 25 {tok_in_*}
   clk_ring 25 {ring_in_* ring_out_ready}
 }
 

@@ -394,19 +394,29 @@ proc register_groups {} {
   return $groups
 }
 
-# Members cut into clusters of at most limit, along the longer side of their box
-proc register_clusters {members limit} {
+# Members cut into clusters of at most limit along the longer side of their
+# box, each spanning at most span um along it
+proc register_clusters {members limit {span 0}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set xs [lmap member $members { lindex $member 1 }]
   set ys [lmap member $members { lindex $member 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set members [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set members [lsort -integer -index $axis $members]
   set count [expr {int(ceil([llength $members] / double($limit)))}]
   set size [expr {int(ceil([llength $members] / double($count)))}]
   set clusters {}
-  for {set first 0} {$first < [llength $members]} {incr first $size} {
-    lappend clusters [lrange $members $first [expr {$first + $size - 1}]]
+  set cluster {}
+  foreach member $members {
+    if {[llength $cluster] == $size
+        || ($span > 0 && [llength $cluster] && [lindex $member $axis] - [lindex $cluster 0 $axis] > $span * $dbu)} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $member
   }
+  lappend clusters $cluster
   return $clusters
 }
 
@@ -422,7 +432,8 @@ set target [expr {[mean_arrival $tile_pins] + [tile_insertion $views_dir/ord_til
 # few, but the tree builder and the balance chains held them level with the
 # tiles' registers by trees of BUFx8 and BUFx12f along the spine that ran in
 # every cycle. Each column's are cut into clusters by place and hung on a
-# delay line from the spine net instead, to the same target.
+# delay line from the spine net instead, to the same target, and the
+# balance below leaves them alone.
 for {set column 0} {$column < 4} {incr column} {
   set spine_net [lindex $spine_nets $column]
   set members {}
@@ -455,7 +466,7 @@ for {set pass 0} {$pass < $balance_limit} {incr pass} {
     if {"clk_core" ni [lmap clock [get_property [lindex $pins 0] clocks] { get_name $clock }]} {
       continue
     }
-    if {[mean_arrival $pins] >= $target - $balance_step / 2} {
+    if {[mean_arrival $pins] >= $target - $balance_step / 2 || [string match clock_free* $net_name]} {
       continue
     }
     set sum_x 0
@@ -477,12 +488,16 @@ for {set pass 0} {$pass < $balance_limit} {incr pass} {
   estimate_parasitics -placement
 }
 
-# The last buffer ahead of more than balance_cluster registers is cloned,
-# one copy for each cluster of them by place, so the chain above stays one.
+# The last buffer ahead of more than balance_cluster registers, or of
+# registers spread over more than balance_span um, is cloned, one copy for
+# each cluster of them by place, so the chain above stays one.
 set clones 0
 foreach group [register_groups] {
   lassign $group net_name members
-  if {[llength $members] <= $balance_cluster} {
+  set xs [lmap member $members { lindex $member 1 }]
+  set ys [lmap member $members { lindex $member 2 }]
+  set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {[llength $members] <= $balance_cluster && $extent <= $balance_span * $dbu} {
     continue
   }
   set net [$block findNet $net_name]
@@ -491,7 +506,7 @@ foreach group [register_groups] {
     continue
   }
   set input_net [[$driver findITerm A] getNet]
-  set clusters [register_clusters $members $balance_cluster]
+  set clusters [register_clusters $members $balance_cluster $balance_span]
   foreach cluster [lrange $clusters 1 end] {
     set sum_x 0
     set sum_y 0

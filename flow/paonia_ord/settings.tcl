@@ -48,14 +48,19 @@ set light_buffer BUFx6f_ASAP7_75t_R
 set light_buffer_load 10.0
 set free_drive_limit 8
 set free_drive_large_cell BUFx4_ASAP7_75t_R
-# A BUFx4 reaches 40 ps of slew at TT at about 15 fF (Liberty), and sixteen
-# register clock pins with their local wire make about that.
-set balance_cluster 16
+# A BUFx4 reaches 40 ps of slew at TT at about 15 fF (Liberty). Sixteen
+# register clock pins with their local wire made up to 56 ps, so a cluster
+# takes twelve.
+set balance_cluster 12
+# The reset pipe's registers, one by each tile's reset pin, saw 65 ps on one
+# buffer.
+set balance_span 40.0
 set balance_limit 12
 set hold_margin 15
 # Ports whose hold into a register or a tile pin was under 20 ps at FF
 set port_hold_margins {
-  clk_core 30 {cpl*_valid cpl*_data* disp_req_valid disp_req_data*}
+  clk_core 30 {cpl*_valid cpl*_data*}
+  clk_core 10 {disp_req_valid disp_req_data*}
   clk_ring 30 {ring_in_valid ring_in_start ring_in_data* ring_out_ready}
 }
 
