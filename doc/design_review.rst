@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements by reviewers who had no part
 in it, working concrete cases through it. A second reading of the plan added
-cases S1 to S4, and a reading of the revised clock and power sections, with
-the requirements alone, added C1 to C12. Each row gives the failing case, its severity, the fix now in
+cases S1 to S4, a reading of the revised clock and power sections, with
+the requirements alone, added C1 to C12, and a reading of the port stage and
+the second power revision added P1 to P17. Each row gives the failing case, its severity, the fix now in
 the plan and the specification, and the bench run or layout run that covers
 it. Bench runs are named by their ``+test`` argument (testbench README).
 
@@ -232,3 +233,128 @@ it. Bench runs are named by their ``+test`` argument (testbench README).
      - Every enable includes its domain's reset in the RTL, and the plan's
        tables now say so. ``scan_en`` opens every gate.
      - ``reset_core``; the four-state reset simulation
+   * - P1
+     - Read as written ("only lanes whose window is occupied clock S2 to
+       S4"), each stage gate tests occupancy in its own cycle, so a window
+       that fills after S2 makes S3 and S4 count and clear a stale S2.
+     - high
+     - None needed in the RTL: a lane samples occupancy once, on the S2
+       edge, into its active flag, and only that flag opens S3 to S5. The
+       plan now says so.
+     - ``completions``, ``workload`` (random sets during passes); no
+       directed case of a set on the S3 or S4 edge
+   * - P2
+     - With runs dealt out of ring order, a tile's kept head lags the true
+       head by up to 56, and a check of s - h against 64 would drop a
+       granted number and stall its domain.
+     - high
+     - None needed: the range limit is ``WINDOW_SLOTS`` + 64 (128), above
+       the largest lag of 56 plus the window (interface specification,
+       Completions). The plan did not state it.
+     - not covered: the load balancer model deals runs in ring order only
+   * - P3
+     - A 30 ps hold pad on the completion inputs in the top on top of the
+       tile's 60 ps leaves negative setup on the completion feed-through.
+     - high
+     - The tile's pad is 30 ps and the top's 30 ps. Measured at the top on
+       the routed build, completion setup keeps over 40 ps at SS and hold
+       over 40 ps at FF (run record, Port paths).
+     - layout run record; sign-off timing of both levels
+   * - P4
+     - The bank select is formed from the bank's state before the load
+       edge, so a slot set on that edge is released a lap later, against
+       the plan's text.
+     - medium
+     - None needed in the RTL: the select also loads for a completion that
+       sets a slot of that bank on the load edge. The plan now says so.
+     - ``completions``; no directed case
+   * - P5
+     - The idle budget was 15 % of a stale 13.7 mW full load, and the
+       two-tile point had none.
+     - medium
+     - The Power section's budget is set against the measured full load
+       of the revised build, for both points.
+     - ``check-power``
+   * - P6
+     - The FF offset between the top's reference register and the tiles'
+       registers also cuts hold on the token, reset and ready paths into
+       the tiles, which neither level sees alone.
+     - medium
+     - The tile repairs hold on its token, ready and ring inputs with a
+       25 ps margin. Flat hold at FF covers every path across the boundary.
+     - ``check-flat``; sign-off timing of the top
+   * - P7
+     - Region gates at the taps clock about 265 ps ahead of the top's
+       registers, so dispatch, link and ready terms in their enables lose
+       that much setup.
+     - medium
+     - Not kept: the gates stay at the middle of their loads. Tried, the
+       move saved 0.02 mW at idle and cut the ready port's setup into the
+       skid gate from 60.7 to 13.7 ps.
+     - layout run record (Clock and power revision)
+   * - P8
+     - The tile's 227 to 303 ps and the flat 65 ps skew cannot both hold.
+     - medium
+     - The tile figures are the flow's report, early against late derate.
+       The flat check takes every register on the late derate and reports
+       latest less earliest, which is the figure that the specification's
+       120 ps limit is held to.
+     - ``check-flat``
+   * - P9
+     - The reset length's margin of four times does not hold for the ring
+       path (about 36 ns with the core side's view).
+     - medium
+     - Figures corrected: at least two times on every path.
+     - ``reset_ring``, ``reset_both`` at the minimum length
+   * - P10
+     - One BUFx2 may not drive a free-clock group's spread under the clock
+       slew limit.
+     - low
+     - Groups of more than 8 clock pins get a BUFx4. The routed tile's free
+       registers see 27 ps at TT.
+     - sign-off ``clocks`` (slew) of both levels
+   * - P11
+     - The claim that no input but the completion valid reaches a gate
+       enable in its own cycle is false for the token and ring inputs.
+     - low
+     - Reworded, with the token's and ring's setup margins.
+     - sign-off timing of both levels
+   * - P12
+     - A ring node whose root closes after its last word may hold its
+       output valid high.
+     - low
+     - None needed: the output valid decodes the send states, and the state
+       leaves them on an edge on which the root is open.
+     - ``ring``, ``reset_ring``
+   * - P13
+     - The gate count is 29, not 27, with the merge's control gate and the
+       origin's start gate.
+     - low
+     - Corrected.
+     - none needed
+   * - P14
+     - The die does not follow from the parts that the plan names (0.72 um
+       wide and 4.32 um high left over).
+     - low
+     - Not changed: the outline is the frozen one, and the floorplan check
+       holds every layout to it. The remainder is not derived in the plan.
+     - ``check-floorplan``
+   * - P15
+     - M7 runs north-south, so it cannot carry the spine's east-west wires.
+     - low
+     - Corrected: the spine's links run on M2, M4 and M6.
+     - global route overflow of the top
+   * - P16
+     - The top's balance target is the middle of the tile's insertion from
+       its view, not its mean.
+     - low
+     - Not changed. The port registers of both levels stay inside the
+       sign-off's window of their own mean arrival.
+     - sign-off ``clocks`` (port skew)
+   * - P17
+     - At the idle point every head is 0, so S1's head registers and the
+       lanes' adders do not toggle. After traffic they would.
+     - low
+     - Not changed. The plan now states that the idle figure, taken after
+       the reset, leaves this out. It stays a listed weakness.
+     - none; open

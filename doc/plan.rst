@@ -75,8 +75,10 @@ The hop is a fixed pipeline of five stages.
    * - S5
      - output port register, loads the beat from S1 with the new heads
 
-Only lanes whose window is occupied clock S2 to S4. An idle pass clocks S1,
-S5 and the kept heads alone.
+A lane samples its window's occupancy once, on the S2 edge, into its active
+flag, and only that flag opens its S3 to S5 gates, so a slot set later in
+the pass waits for the next lap. Only lanes whose window is occupied clock
+S2 to S5. An idle pass clocks S1 and the kept heads alone.
 
 A completion passes four stages in ``ord_cpl_in``, one a cycle, so one that
 transfers in cycle n is judged in cycle n + 4.
@@ -109,15 +111,17 @@ clock, because eight tiles' worth of free-running data flops would add about
 0.15 mW at idle.
 
 S1 loads the one-hot bank select (``s1_select``) only for a beat whose bank
-holds a set slot in some window, and loads zero otherwise. A slot that a
-completion sets on the load edge counts, because S2 reads the windows one
-edge later. An idle pass therefore leaves the select and the select inputs
+holds a set slot in some window, or in which a completion sets one on the
+load edge, and loads zero otherwise. The slot set on the load edge counts,
+because S2 reads the windows one edge later. An idle pass therefore leaves the select and the select inputs
 of every lane's bank mux (4 x 64 a lane) still. The select holds from S1 to
 S5 like the rest of S1, so an active lane keeps its inputs even when its
 window empties at the write edge. The heads are not isolated. Every head is
 checked for parity in the first cycle and goes to the output of an idle
 lane, and an AND on the rotator's offset would lengthen the S2 path. At the
-idle load point every head is 0, so there would be nothing to save.
+idle load point, which follows the reset, every head is 0. After traffic the
+heads differ from beat to beat, and an idle pass then also loads about half
+of S1's head bits, which the idle figure leaves out.
 
 A completion is judged in the cycle in which it would set its slot, against
 the kept head and the slot as they stand in that cycle. S4 clears a run and
@@ -213,7 +217,12 @@ and ring inputs face upstream.
 * The spine height is set by its east-west wires. Up to eight release links
   of 47 wires each (44 data, 2 valid, 1 ready) reach the merge, 376 wires in
   all, on M2, M4 and M6 inside
-  the spine and M7 above. The first congestion map checks it.
+  the spine. The first congestion map checks it.
+
+The scan ports of the tiles in the two east columns (chains 2 to 5) sit on
+the east edge, the other scan ports on the west edge. From the west edge,
+the 240 um to tiles 3 and 4 left the chains' first and last flops no setup
+in the functional mode.
 
 The outlines were frozen with the RTL. From then on they are limits, and the
 floorplan check fails a layout whose die differs from them.
@@ -325,11 +334,24 @@ terms below or the core reset.
        any handshake or count state of the register block, a ring reset
 
 An idle pass therefore clocks the token root's tree alone, and a completion
-clocks the main root's tree alone, from the cycle after its transfer. Only the
-core reset register, the completion port's valid bit and the two
-synchronizers (register request and ring reset) run on the free clock. The
-completion port's data gate is a leaf gate that hangs from the clock pin
-beside the two roots.
+clocks the main root's tree alone, from the cycle after its transfer. Of the
+cluster-facing inputs, only the completion valid reaches a gate enable in
+its own cycle, and only that of the port stage's leaf gate. The token input
+opens the token root and each ring input its node's root in their own
+cycle, with 160 ps (token, at the top) and over 1 ns (ring) to spare.
+
+The free clock carries the core reset register, the two synchronizers
+(register request and ring reset), the completion port's valid bit and the
+clock pin of its data gate. They must meet the gated registers, which lie
+two or three gates down, and a chain of about ten BUFx4 from the tree
+builder held them level at a third of the tile's idle clock power. They
+hang instead on a line of hold buffers (HB4xp67, about 100 ps a stage at SS
+for a sixth of a BUFx4's energy) from the net of the root gates, and each
+group of them (the registers, and the data gate on its own) gets a BUFx2 of
+its own at its middle, whose edge the slow hold buffers cannot give. Finer
+steps of HB1xp67 bring each group's mean arrival at SS to within one step
+under its target: the gated registers' mean for registers, and that less
+the gate's own insertion for the data gate.
 
 In the top, each region of the spine has a region gate on the spine net of
 its column, so that the tree below a region stops with it. Each opens for
@@ -378,20 +400,56 @@ any output or skid entry is held, or any ready is low. A head written into
 an empty FIFO is marked fresh on the edge of its transfer, so its
 eligibility is computed on the next edge.
 
-The reset synchronizers and pipes, the top registers' two synchronizers and
-their handshake, and the origin's lap counter run on the free clock. Idle
+The reset synchronizers, the top registers' two synchronizers and the
+origin's lap counter run on the free clock. The reset pipe, the register
+handshake and the parity injection registers each have a gate that hangs
+from the spine net and opens whenever one of its registers would change:
+for the pipe, while the synchronized reset is low or any stage differs from
+the one ahead of it, for the handshake, for a reset, a request, an access in
+flight, an acknowledge not yet taken back or the arming after a reset, and
+for the injection, for a reset, a write to it or the origin's clear. Idle
 tiles leave their merge FIFOs and relay stages still, so the top's power
 falls with the number of busy tiles.
+
+The top's registers on the free clock are few (37, most of them in the
+west column) but the tree builder and the balance held them level with the
+tiles' registers by trees of BUFx8 and BUFx12f along the spine that ran in
+every cycle. Each column's are cut into clusters of at most 16 by place and
+hung on a delay line from the spine net, as in the tile, with a BUFx4 for
+each cluster of more than 8. Above the first gates of both clocks, at both
+levels, every buffer of BUFx8 or larger that drives under 10 fF becomes a
+BUFx6f, which at such loads takes about 4 ps more than a BUFx12f and 9 ps
+less than a BUFx8 at SS, for half a BUFx12f's energy (Liberty).
 
 Each gate level adds one ICG delay, about 40 ps at SS. The top's registers
 sit behind none, one or two gates, and the tree builder balances its sinks
 only up to the first gate. The clock-tree stage therefore buffers each net
 that clocks registers of the top until their mean arrival at SS meets the
 mean of the tiles' registers (the tile pins' arrival plus the middle of the
-tile's insertion, from its timing view). Clock gates stay at ICGx5 or
-smaller, because the DC gates take 6.2 fF at their clock pin against
-2.3 fF, and sized up to them the gates were most of the load of the trees
-above.
+tile's insertion, from its timing view). A net of more than 16
+registers gets a buffer for each cluster of at most 16, by place, because a
+BUFx4 reaches 40 ps of slew at TT at about 15 fF (Liberty), which is what 16
+clock pins and their local wire come to, and the clock pins may see 60 ps.
+One BUFx4 over a whole gate's 32 registers gave up to 80 ps. Clock gates
+stay at ICGx5 or smaller, because the DC gates take 6.2 fF at their clock
+pin against 2.3 fF, and sized up to them the gates were most of the load of
+the trees above.
+
+The port budgets count from the mean arrival of each level's registers, but
+at FF a tile's registers clock up to 60 ps after the top's reference
+register, while at SS they meet it. Hold into the inputs is therefore
+repaired against an input that comes early: in the tile by 30 ps on the
+completion inputs and 25 ps on the token, ready and ring inputs, in the top
+by 30 ps on the completion, dispatch and ring inputs. The constraints keep
+the budgets. Only the repair sees the margin. With the completion's setup
+endpoint now at a leaf gate, the completion inputs have the setup to spare.
+
+In the top, the egress ready likewise steers only the data inputs of each
+merge port's output and skid registers. Their gates open for an issue or a
+held skid entry, and every issue loads the skid entry, which counts only
+when the output was held, since no issue comes while it is valid. With the
+ready in their enables, the skid gate's clock pin, two gates ahead of the
+registers, had left the ready port 10 ps of setup or less.
 
 ``clk_ring`` enters on the west edge and has its own small tree through the
 ring nodes. Each node has a root gate at the top of its branch, and the ring
@@ -503,7 +561,8 @@ draws 2.21 mW at idle against 11.88 mW at full load (18.6 %), and 4.95 mW
 with two tiles busy (41.7 %), so both points stay open. The changes were:
 
 * region gates in the top, so that the 135 buffers above its 253 gates
-  became a tree to 27 region and control gates;
+  became a tree to 29 region and control gates (with the merge's control
+  gate and the origin's start gate);
 * two root gates in each tile, so that an idle pass leaves the main root's
   tree still;
 * clock gates held at ICGx5 or smaller, whose clock pins take 2.3 fF
@@ -547,9 +606,11 @@ minimum reset length must cover, with both clocks running:
 
 The specification asks for 88 ``clk_core`` and 20 ``clk_ring`` cycles, 80 ns
 at the nominal clocks, which covers each of these with a margin of at least
-four times. The core side of the handshake also takes no new access after a
-reset until it has seen the request low, so a request left over from before
-the reset is never performed.
+two times: the ring path with the core side's view of it takes about 36 ns,
+the handshake about 18 ns and the core path under 15 ns. The core side of
+the handshake also takes no new access after a reset until it has seen the
+request low, so a request left over from before the reset is never
+performed.
 
 Test
 ----
