@@ -1,23 +1,23 @@
 name,figure,value
 ord_tile,bench_completions_per_kcycle,8000
-ord_tile,bench_reverse_completions_per_kcycle,6828
+ord_tile,bench_reverse_completions_per_kcycle,6825
 ord_tile,bench_steady_end_ns,2564
 ord_tile,bench_steady_start_ns,383
 ord_tile,bench_token_lap_cycles,44
 ord_tile,bench_two_tiles_completions_per_kcycle,2000
-ord_tile,cell_area_um2,3235.55
+ord_tile,cell_area_um2,3273.46
 ord_tile,core_area_um2,4441.65
 ord_tile,die_area_um2,4735.58
 ord_tile,excepted_endpoints,216
 ord_tile,exceptions,14
-ord_tile,hold_slack_ns,0.013038
+ord_tile,hold_slack_ns,0.013712
 ord_tile,max_delays_ns,0.909
 ord_tile,period_ns,0.909
-ord_tile,power_mw,0.97563
-ord_tile,setup_slack_ns,0.052642
-ord_tile,synth_cells,18582
-ord_tile,timed_endpoints,14872
-ord_tile,wire_length_um,154395
+ord_tile,power_mw,0.999591
+ord_tile,setup_slack_ns,0.024712
+ord_tile,synth_cells,18386
+ord_tile,timed_endpoints,14948
+ord_tile,wire_length_um,155644
 paonia_ord,bench_completions_per_kcycle,8000
 paonia_ord,bench_reverse_completions_per_kcycle,6828
 paonia_ord,bench_steady_end_ns,2564
