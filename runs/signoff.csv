@@ -19,21 +19,21 @@ ord_tile,synth_cells,18386
 ord_tile,timed_endpoints,14948
 ord_tile,wire_length_um,155644
 paonia_ord,bench_completions_per_kcycle,8000
-paonia_ord,bench_reverse_completions_per_kcycle,6828
+paonia_ord,bench_reverse_completions_per_kcycle,6825
 paonia_ord,bench_steady_end_ns,2564
 paonia_ord,bench_steady_start_ns,383
 paonia_ord,bench_token_lap_cycles,44
 paonia_ord,bench_two_tiles_completions_per_kcycle,2000
-paonia_ord,cell_area_um2,4704.16
+paonia_ord,cell_area_um2,4761.26
 paonia_ord,core_area_um2,51237.6
 paonia_ord,die_area_um2,52250.6
 paonia_ord,excepted_endpoints,224
 paonia_ord,exceptions,14
-paonia_ord,hold_slack_ns,0.001534
+paonia_ord,hold_slack_ns,0.013192
 paonia_ord,max_delays_ns,0.909
 paonia_ord,period_ns,0.909
-paonia_ord,power_mw,10.3529
-paonia_ord,setup_slack_ns,0.007681
-paonia_ord,synth_cells,22008
-paonia_ord,timed_endpoints,24946
-paonia_ord,wire_length_um,240378
+paonia_ord,power_mw,10.5425
+paonia_ord,setup_slack_ns,0.036443
+paonia_ord,synth_cells,22027
+paonia_ord,timed_endpoints,24956
+paonia_ord,wire_length_um,240178
