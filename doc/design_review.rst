@@ -280,8 +280,9 @@ it. Bench runs are named by their ``+test`` argument (testbench README).
        registers also cuts hold on the token, reset and ready paths into
        the tiles, which neither level sees alone.
      - medium
-     - The tile repairs hold on its token, ready and ring inputs with a
-       25 ps margin. Flat hold at FF covers every path across the boundary.
+     - The tile repairs hold on its token and ring inputs with a 25 ps
+       margin. The ready input kept 31.5 ps without one. Flat hold at FF
+       covers every path across the boundary.
      - ``check-flat``; sign-off timing of the top
    * - P7
      - Region gates at the taps clock about 265 ps ahead of the top's

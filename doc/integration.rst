@@ -262,8 +262,8 @@ The requirements bound static IR drop at 3 % of the supply at 1.25 times the
 full-load power. The plan (Power) splits the 2.4 % that this leaves at full
 load into 0.6 % for the tile and 1.8 % for the top. The drops are measured
 from the bump feed points to the cells, so the bumps, the package and the
-board ahead of them are not counted. The sign-off runs of commit d0d1746,
-scaled to full load by ``check-ir`` (``runs/08_signoff_release.rst``), gave:
+board ahead of them are not counted. The sign-off runs of commit b2b0930,
+scaled to full load by ``check-ir`` (``runs/11_signoff_release.rst``), gave:
 
 .. list-table::
    :header-rows: 1
@@ -274,15 +274,15 @@ scaled to full load by ``check-ir`` (``runs/08_signoff_release.rst``), gave:
      - block at 1.25 times full load
      - left of the 3 %
    * - ``VDD``
-     - 0.26 %
-     - 0.90 %
-     - 1.45 %
-     - 1.55 %
+     - 0.37 %
+     - 0.84 %
+     - 1.51 %
+     - 1.49 %
    * - ``VSS``
-     - 0.27 %
-     - 0.95 %
-     - 1.52 %
-     - 1.48 %
+     - 0.41 %
+     - 0.98 %
+     - 1.73 %
+     - 1.27 %
 
 The scaling takes the run to draw nothing outside the workload's steady
 window and the hungriest tile copy for every tile, so it is an upper bound
@@ -316,28 +316,28 @@ the latest less the earliest.
      - limit
    * - ``clk_core``
      - SS
-     - 560
-     - 65
+     - 577
+     - 98
      - 650 and 120
    * - ``clk_core``
      - FF
-     - 317
-     - 45
+     - 309
+     - 60
      - 650 and 120
    * - ``clk_ring``
      - SS
-     - 324
-     - 26
+     - 397
+     - 54
      - not judged
    * - ``clk_ring``
      - FF
-     - 182
-     - 20
+     - 230
+     - 33
      - not judged
 
-All four rows come from ``check-flat`` on the routed build of the revised
-clock structure (``runs/07_clock_power.rst``, build C), which the README's
-table of targets also gives.
+All four rows come from ``check-flat`` after the sign-off run of commit
+b2b0930 (``runs/11_signoff_release.rst``), which the README's table of
+targets also gives.
 
 The port budgets below count from the mean arrival of each clock at the
 block's registers, not from its pin. The block's registers see ``clk_core``
@@ -489,21 +489,10 @@ for the block.
 Status
 ------
 
-The block is not signed off. The sequential sign-off of commit d0d1746
-(``runs/08_signoff_release.rst``) gave:
-
-* ``ord_tile`` signed off, with 27 checks passed (SIGNOFF PASS).
-* ``paonia_ord`` passed 28 checks, among them timing, the gate-level runs,
-  DRC, LVS and ``levels``, and failed ``clocks``: 157 of its 5451 register
-  clock pins see up to 80 ps of slew at TT against 60.
-
-These stay open (``signoff/pending``):
-
-* Idle power is 18.6 % of full load against 15 %, and two busy tiles 41.7 %
-  against 40 % (``doc/power.rst``).
-* The top's clock slew above. Its repair is expected to move the top's
-  register clocks by a few picoseconds, and with them the timing views and
-  the port budgets' reference.
+The block is signed off. The sequential sign-off of commit b2b0930 in a
+clean clone (``runs/11_signoff_release.rst``) gave SIGNOFF PASS at
+``ord_tile`` (27 checks) and at ``paonia_ord`` (29 checks, ``levels`` among
+them), and every project check passed. ``signoff/pending`` is empty.
 
 The top's abstract and timing views are new. Sign-off judges the tile's views
 where the top uses them, but nothing judges the top's own beyond the checks

@@ -288,22 +288,29 @@ trees of the revised structure instead.
 .. list-table::
    :header-rows: 1
 
-   * - measured, routed build
+   * - measured, routed build of the second revision
      - SS
      - FF
    * - top tree, port to tile pin
-     - 226 ps
-     - 130 ps
+     - 220 ps
+     - 126 ps
    * - tile tree, pin to flop (earliest to latest)
-     - 227 to 303 ps
-     - 123 to 168 ps
+     - 232 to 325 ps
+     - 124 to 165 ps
    * - flat ``clk_core`` insertion and skew, every register
-     - 560 ps, 65 ps
-     - 317 ps, 45 ps
+     - 577 ps, 98 ps
+     - 309 ps, 60 ps
 
-The tile figures are the flow's clock report of the routed tile and the top
-figure that of the routed top. The flat figures come from the project's flat
-timing check, which reads both routed netlists with their parasitics.
+The tile figures are the flow's clock report of the routed tile, early
+against late derate, and the top figure that of the routed top. The flat
+figures come from the project's flat timing check, which reads both routed
+netlists with their parasitics and takes every register on the late derate,
+latest less earliest. The flat skew grew from 65 to 98 ps with the
+second revision: the top's registers reach 479 to 552 ps and the tiles'
+525 to 577 ps at SS. The tile's latest register, at 325 ps, is 15 ps over its
+budget of 310 ps, because its light buffers and delay line added to the
+tree; the top's tree is 20 ps under its own, and the flat insertion keeps
+73 ps to the limit.
 
 Clock gates come in levels, and the enable of every gate that has gates
 below it is the OR of their enables, formed in the same cycle. A gate below
@@ -503,82 +510,93 @@ Power
 The specification bounds idle power at 15 % and two busy tiles at 40 % of
 full load. The first budget counted flop clocks alone (about 11 % at idle)
 and missed by about 2.5 times, because the clock network above the gates
-runs in every cycle. The budget below is split by component instead, from
-the breakdown of the routed build at the RTL freeze (TT, routed parasitics,
-mW), which drew 14.95 mW at full load. The last column is the routed build
-of the revised clock structure (Idle and two-tile power, build C).
+runs in every cycle. The budget below is split by component instead and is
+set against the measured full load of the second revision, 12.14 mW, which
+gives 1.82 mW at idle and 4.85 mW with two tiles busy. The columns are the
+routed builds at the RTL freeze (14.95 mW at full load), after the first
+revision (11.88 mW) and after the second (12.14 mW), all at TT with the
+routed parasitics (Idle and two-tile power, second round, builds d0d1746
+and K). A saving that also acts at full load lowers the idle limit by 15 %
+of itself.
 
 .. list-table::
    :header-rows: 1
 
-   * - component at idle
+   * - component at idle, mW
      - RTL freeze
+     - first revision
+     - second revision
      - budget
-     - revised build
    * - top, trunk from the port to the tile pins
      - 0.15
-     - 0.12
      - 0.14
+     - 0.13
+     - 0.13
    * - top, tree above the first gates
      - 1.88
-     - 0.25
      - 0.30
+     - 0.21
+     - 0.21
    * - top, region and leaf gates and their trees
      - 0.18
-     - 0.12
+     - 0.04
+     - 0.04
      - 0.04
    * - top, registers, logic, ``clk_ring`` network and leakage
      - 0.19
-     - 0.19
      - 0.18
+     - 0.15
+     - 0.16
    * - tile, tree above the root gates
      - 0.031
-     - 0.020
      - 0.048
+     - 0.036
+     - 0.036
    * - tile, root and region gates and the tree between them
      - 0.080
-     - 0.030
      - 0.023
+     - 0.026
+     - 0.026
    * - tile, leaf gates and their trees
      - 0.024
-     - 0.020
      - 0.017
+     - 0.019
+     - 0.019
    * - tile, registers and logic
      - 0.094
-     - 0.085
      - 0.088
+     - 0.063
+     - 0.064
    * - tile, ``clk_ring`` network and leakage
      - 0.016
-     - 0.016
      - 0.020
+     - 0.012
+     - 0.012
    * - block (top and eight tiles)
      - 4.34
-     - 2.05
      - 2.21
+     - 1.78
+     - 1.80
 
-The budget of 2.05 mW was set at 15 % of about 13.7 mW. The revised build
-draws 2.21 mW at idle against 11.88 mW at full load (18.6 %), and 4.95 mW
-with two tiles busy (41.7 %), so both points stay open. The changes were:
+The first revision put region gates in the top, two root gates in each
+tile and held clock gates at ICGx5 or smaller. The second revision, from a
+list of the largest contributors at idle, took the rest that ran in every
+cycle:
 
-* region gates in the top, so that the 135 buffers above its 253 gates
-  became a tree to 29 region and control gates (with the merge's control
-  gate and the origin's start gate);
-* two root gates in each tile, so that an idle pass leaves the main root's
-  tree still;
-* clock gates held at ICGx5 or smaller, whose clock pins take 2.3 fF
-  against 6.2 fF for the DC gates that the flow had chosen.
+* each level's free-clock sinks on delay lines of hold buffers, in place of
+  the chains of BUFx4 to BUFx12f that held them level;
+* buffers of BUFx8 and up on light loads made BUFx6f, above and below the
+  tile's gates and above the top's first gates;
+* gates on the top's reset pipe, register handshake and parity injection;
+* the lanes' bank select loaded only for a beat whose bank holds a set slot;
+* a root gate on every ring node and on the ring master's return.
 
-Smaller buffers in the spine trees and the trunk saved nothing, because wire
-is most of their load, and were dropped. What is left at idle runs in every
-cycle or every beat: the top's trunk and spine trees, each tile's tree above
-its roots (mostly delay buffers that hold the free-running reset register
-and synchronizers level with the gated registers) and each tile's registers
-and logic as the beats pass (the hop register's fan-out to the lanes, and S1
-and S5 loading each beat). The trunk and root gates are kept small, and SLVT
-stays out of the tile flops, windows and token path.
-
-The ring root gates were added after the revised build, and their saving on
-the ``clk_ring`` network has not yet been read from a routed build.
+What is left at idle is mostly wire that runs in every cycle, the top's
+trunk and spine trees and each tile's token tree as the beats pass. The
+trunk and root gates are kept small, and SLVT stays out of the tile flops,
+windows and token path. The idle point follows the reset, with every head
+at 0, so it leaves out S1's head bits that change from beat to beat after
+traffic.
 
 Power is read at TT with each level's routed SPEF. The flow writes SPEF for
 SS, TT and FF from one extraction, so no corner has its own RC. That leaves

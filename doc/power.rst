@@ -4,9 +4,9 @@ Paonia-ord power
 The block's power is given at the specification's three load points for the
 routed build, at TT (0.70 V, 25 C) with the routed parasitics of each level.
 All figures on this page come from the run of ``make check-power`` and
-``make check-ir`` that followed the sign-off runs of commit d0d1746 (build C
-of the run records, Idle and two-tile power, with the testbench's load
-balancer model asking up to the full window).
+``make check-ir`` that followed the sign-off runs of commit b2b0930, in a
+clean clone of that commit (build K of the run record Idle and two-tile
+power, second round).
 
 Load points
 -----------
@@ -21,34 +21,33 @@ Load points
      - of full load
      - limit
    * - full load (``workload``)
-     - 2.809 mW
-     - 1.089 to 1.170 mW
-     - 11.876 mW
+     - 2.803 mW
+     - 1.118 to 1.208 mW
+     - 12.137 mW
      - 100 %
      -
    * - idle (``idle``)
-     - 0.652 mW
-     - 0.194 to 0.196 mW
-     - 2.211 mW
-     - 18.6 %
+     - 0.521 mW
+     - 0.156 to 0.158 mW
+     - 1.776 mW
+     - 14.6 %
      - 15 %
    * - two tiles busy (``two_tiles``)
-     - 1.285 mW
-     - 1.111 mW busy, 0.242 mW idle
-     - 4.948 mW
-     - 41.7 %
+     - 1.193 mW
+     - 1.144 mW busy, 0.204 mW idle
+     - 4.693 mW
+     - 38.7 %
      - 40 %
    * - IR drop point
-     - 3.511 mW
-     - 1.463 mW
-     - 14.845 mW
+     - 3.504 mW
+     - 1.510 mW
+     - 15.171 mW
      - 125 %
      -
 
 The block is the top's own logic and the eight tile copies, each copy
 annotated from its own activity. The IR drop point scales full load by 1.25
-at both levels. Idle and two busy tiles miss their limits, and both stay open
-in the specification's pending list.
+at both levels. Idle and two busy tiles are within their limits.
 
 Where the power goes
 --------------------
@@ -66,57 +65,56 @@ Power). In mW:
      - tile, full load
      - tile, idle
    * - clock trunk, port to tile pins
-     - 0.138
-     - 0.138
-     - 0.138
+     - 0.129
+     - 0.129
+     - 0.129
      - 0
      - 0
    * - clock tree above the first gates
-     - 0.296
-     - 0.296
-     - 0.296
-     - 0.048
-     - 0.048
+     - 0.205
+     - 0.205
+     - 0.205
+     - 0.036
+     - 0.036
    * - clock gates and tree between gates
      - 0.123
-     - 0.016
-     - 0.050
-     - 0.136
-     - 0.023
-   * - leaf clock gates and their trees
-     - 0.328
-     - 0.022
-     - 0.128
-     - 0.160
      - 0.017
+     - 0.050
+     - 0.128
+     - 0.026
+   * - leaf clock gates and their trees
+     - 0.411
+     - 0.025
+     - 0.157
+     - 0.202
+     - 0.019
    * - ``clk_ring`` network
-     - 0.049
-     - 0.049
-     - 0.049
-     - 0.013
-     - 0.013
+     - 0.040
+     - 0.040
+     - 0.040
+     - 0.006
+     - 0.006
    * - registers
-     - 0.713
-     - 0.100
-     - 0.293
-     - 0.381
-     - 0.032
+     - 0.725
+     - 0.067
+     - 0.270
+     - 0.408
+     - 0.033
    * - combinational logic
-     - 1.147
-     - 0.015
-     - 0.315
-     - 0.345
-     - 0.056
+     - 1.157
+     - 0.022
+     - 0.327
+     - 0.332
+     - 0.030
    * - leakage
      - 0.014
      - 0.016
      - 0.015
      - 0.006
-     - 0.007
+     - 0.006
 
-At idle the top's trunk and the spine trees to its region gates (0.43 mW),
-each tile's tree above its two roots and its registers and logic as the
-beats pass are most of what is left.
+At idle the top's trunk and spine trees (0.33 mW) and each tile's token
+tree as the beats pass are most of what is left, and most of it is wire.
 
 Activity
 --------
@@ -170,14 +168,14 @@ whose rails are in series. It is an upper bound.
      - block, 1.25 times full load
      - limit
    * - ``VDD``
-     - 0.261 %
-     - 0.900 %
-     - 1.451 %
+     - 0.369 %
+     - 0.839 %
+     - 1.510 %
      - 3 %
    * - ``VSS``
-     - 0.270 %
-     - 0.947 %
-     - 1.522 %
+     - 0.406 %
+     - 0.979 %
+     - 1.731 %
      - 3 %
 
 What was not measured

@@ -26,3 +26,13 @@ place_tile_reset,paonia_ord,place,0.033,0.000,,0,,,ideal clocks; global route wi
 07_clock_power,paonia_ord,final,0.0013,0.000,0.0023,0,0,,B: DC gates out and allocator tail regions; idle 17.9 % two tiles 40.3 % of 12.19 mW; flat skew 169 ps
 07_clock_power,paonia_ord,final,0.0055,0.000,0.0055,0,0,,C: register-net balance; idle 18.1 % two tiles 40.5 % of 12.22 mW; flat 560 ps and 65 ps
 07_clock_power,paonia_ord,final,-0.0012,,0.0049,0,0,,D: spine trees on BUFx4 and BUFx8; no power saved; not kept
+09_port_paths,ord_tile,final,0.0323,0.000,0.0148,0,0,,port stage; hold margins on completion (30 ps) token and ring (25 ps) inputs; cpl_valid setup 166.1 ps hold 48.1 ps
+09_port_paths,paonia_ord,final,-0.0524,-0.1136,0.0141,0,0,,build A: region gates at the taps; ready into the skid gate 13.7 ps
+09_port_paths,paonia_ord,final,0.0257,0.000,0.0140,0,0,,build E: ready off the merge gates; east scan ports; clock slew 52.5 ps at TT
+09_port_paths,paonia_ord,final,0.0390,0.000,0.0140,0,0,,build K: balance clones by count and spread; clock slew 43.1 ps at TT; cpl2_valid setup 101.3 ps cpl hold 44.7 ps
+10_idle_power,paonia_ord,final,-0.0371,-0.2348,0.0144,0,0,,build B: light buffers BUFx4; idle 15.1 % two tiles 39.0 % of 12.30 mW; not kept
+10_idle_power,paonia_ord,final,0.0182,0.000,0.0134,0,0,,build G: light buffers below the tile gates; idle 15.2 % of 12.15 mW
+10_idle_power,paonia_ord,final,0.0199,0.000,0.0141,0,0,,build H: delay lines to the nearest step; idle 15.0 % of 12.18 mW
+10_idle_power,paonia_ord,final,0.0322,0.000,0.0140,0,0,,build I: token root gates next to it; idle 15.7 % of 11.84 mW; not kept
+10_idle_power,paonia_ord,final,0.0265,0.000,0.0145,0,0,,build J: reset pipe handshake and injection gates; idle 14.7 % two tiles 38.7 % of 12.11 mW
+10_idle_power,paonia_ord,final,0.0390,0.000,0.0140,0,0,,build K: idle 14.6 % two tiles 38.7 % of 12.14 mW
