@@ -6,7 +6,9 @@ SCAN_BUILD = $(CHECKS_BUILD)/scan
 SCAN_TILE = build/ord_tile/final/ord_tile.v build/ord_tile/cts/scan_chains.txt
 SCAN_TOP = build/paonia_ord/final/paonia_ord.v build/paonia_ord/cts/scan_chains.txt
 SCAN_MODELS = $(PLATFORM_DIR)/verilog/stdcell
-SCAN_TIME_LIMIT_S = 600
+# The top's shift of 34,115 flops took about 10 minutes alone and ran out of
+# 600 s in CI beside the bench runs.
+SCAN_TIME_LIMIT_S = 1800
 SCAN_FAULT_TILE = tests/cases/scan_swapped.v tests/cases/scan_swapped_chains.txt
 SCAN_VARIANTS = $(SCAN_BUILD)/fault/variants
 
