@@ -249,9 +249,14 @@ it. Bench runs are named by their ``+test`` argument (testbench README).
        granted number and stall its domain.
      - high
      - None needed: the range limit is ``WINDOW_SLOTS`` + 64 (128), above
-       the largest lag of 56 plus the window (interface specification,
-       Completions). The plan did not state it.
-     - not covered: the load balancer model deals runs in ring order only
+       the largest lag of 56 plus the window. The interface specification
+       (Completions) now states the bound. The plan did not state it.
+     - ``reverse``, last part: runs of 8 dealt in ring order turned by four
+       clusters every 64 numbers on the eight domains of beat 2. The bench
+       finds each tile's pass cycle from the releases and reports the largest
+       lag of a judging tile's kept head (56, the bound) and 503 accepted
+       completions 64 to 91 ahead of it, with none dropped and every number
+       released
    * - P3
      - A 30 ps hold pad on the completion inputs in the top on top of the
        tile's 60 ps leaves negative setup on the completion feed-through.

@@ -162,6 +162,7 @@
   localparam int DealHold    = 4;
   localparam int DealScatter = 5;
   localparam int DealSpread  = 6;        // number s to cluster s mod 8
+  localparam int DealShift   = 7;        // ring order, turned by deal_shift clusters every 64 numbers
 
   // Completions whose outcome the run reads back through the counters itself
   localparam byte unsigned OutProbe = 8'h80;
@@ -182,6 +183,7 @@
   number_t     held_numbers [$];
   int          deal_mode [Domains];
   int          deal_cluster [Domains];
+  int          deal_shift;
   bit          withhold [Domains][SeqSpace];
   bit          domain_stalled [Domains];
   int          cluster_latency;
@@ -211,6 +213,7 @@
       DealFixed:   return deal_cluster[domain];
       DealScatter: return scatter_target(domain, seq);
       DealSpread:  return seq & 7;
+      DealShift:   return (run + deal_shift * int'((seq >> 6) & 7)) & 7;
       default:     return -1;
     endcase
   endfunction
@@ -233,6 +236,51 @@
     entry.ready_cycle = 32'(core_cycle + delay);
     entry.outcome = outcome;
     cluster_queue[cluster].push_back(entry);
+  endfunction
+
+  // KEPT HEAD TRACKING
+  // The bench sees a beat's passes only through what they release. The
+  // descriptors and completions of one beat's domains are logged here, and
+  // the tests turn them into pass cycles and kept heads afterwards.
+  typedef struct packed {
+    logic [2:0]  tile;
+    logic [4:0]  domain;
+    logic [11:0] first;
+    logic [3:0]  run;
+    logic [31:0] cycle;
+  } release_log_t;
+
+  typedef struct packed {
+    logic [2:0]  tile;
+    logic [4:0]  domain;
+    logic [11:0] seq;
+    logic [7:0]  outcome;
+    logic [31:0] cycle;
+  } completion_log_t;
+
+  bit              track_on;
+  int              track_beat;
+  release_log_t    release_log [$];
+  completion_log_t completion_log [$];
+
+  function automatic void track_release(logic [31:0] data);
+    release_log_t entry;
+    entry.tile = data[23:21];
+    entry.domain = data[4:0];
+    entry.first = data[16:5];
+    entry.run = data[20:17];
+    entry.cycle = 32'(core_cycle);
+    release_log.push_back(entry);
+  endfunction
+
+  function automatic void track_completion(int tile, int domain, int unsigned seq, byte unsigned outcome);
+    completion_log_t entry;
+    entry.tile = tile[2:0];
+    entry.domain = domain[4:0];
+    entry.seq = seq[11:0];
+    entry.outcome = outcome;
+    entry.cycle = 32'(core_cycle);
+    completion_log.push_back(entry);
   endfunction
 
   // LOAD BALANCER
@@ -500,6 +548,8 @@
     message = model.check_release(port, data);
     if (message != "")
       fail(message);
+    else if (track_on && domain / 8 == track_beat)
+      track_release(data);
     domain_descriptors[domain]++;
     live_timer[domain] = 0;
     rel_transfers[port]++;
@@ -582,6 +632,8 @@
     end
     if (outcome == 0)
       outcome = model.judge_completion(cluster, entry.domain, entry.seq);
+    if (track_on && entry.domain / 8 == track_beat)
+      track_completion(cluster, entry.domain, entry.seq, outcome);
     message = model.record_completion(cluster, entry.domain, entry.seq, outcome);
     if (message != "")
       fail(message);

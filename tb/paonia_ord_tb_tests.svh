@@ -63,6 +63,9 @@
     monitor_have_header = 0;
     monitor_header = 0;
     ring_frames_out = 0;
+    deal_shift = 0;
+    track_on = 0;
+    track_beat = 0;
     for (int n = 0; n < Tiles; n++) begin
       cpl_up[n] = 0;
       cpl_presented[n] = 0;
@@ -255,12 +258,97 @@
       if (model.next_expected[d] != 1 + (d % 8))
         fail($sformatf("domain %0d released up to %0d", d, model.next_expected[d]));
     test_full_laps();
+
+    // idle after traffic
+    spread_heads();
+    idle_window("after_traffic", 46);
+  endtask
+
+  // A window of whole laps in which nothing may transfer on the core ports.
+  task automatic idle_window(string name, int laps);
+    longint completions;
+    longint descriptors;
+    completions = completions_transferred;
+    descriptors = rel_transfers[0] + rel_transfers[1];
+    $display("FIGURE %s_start_ns %0d", name, longint'($realtime));
+    wait_core(laps * LapCycles);
+    $display("FIGURE %s_end_ns %0d", name, longint'($realtime));
+    if (completions_transferred != completions || rel_transfers[0] + rel_transfers[1] != descriptors)
+      fail($sformatf("%0d completions and %0d descriptors in the idle window", completions_transferred - completions,
+                     rel_transfers[0] + rel_transfers[1] - descriptors));
+  endtask
+
+  // HEADS APART
+  // Traffic in ring order takes every domain's head to a target of its own,
+  // away from 0 and from every other head, and then drains. Each passing
+  // beat then carries eight different heads, as in service.
+  int heads_spread;
+
+  task automatic spread_domain(int domain, int unsigned target);
+    while (model.tail[domain] != target) begin
+      int count;
+      bit granted;
+      int unsigned first;
+      count = seq_diff(target, model.tail[domain]);
+      if (count > MaxRequest)
+        count = MaxRequest;
+      while (model.outstanding(domain) + count > WindowSlots)
+        @(posedge clk_core);
+      request_wait(domain, count, granted, first);
+      if (!granted)
+        wait_core(HeadLag);
+    end
+    heads_spread++;
+  endtask
+
+  task automatic spread_heads();
+    int unsigned target [Domains];
+    bit used [SeqSpace];
+    int distinct;
+    lb_auto = 0;
+    quiesce(4000, 1);
+    for (int s = 0; s < SeqSpace; s++)
+      used[s] = 0;
+    for (int d = 0; d < Domains; d++) begin
+      do
+        target[d] = seq_add(model.next_expected[d], WindowSlots + random_below(15 * WindowSlots));
+      while (target[d] == 0 || used[target[d]]);
+      used[target[d]] = 1;
+    end
+    set_all_domains(DealRing, 0);
+    heads_spread = 0;
+    for (int d = 0; d < Domains; d++) begin
+      automatic int domain = d;
+      automatic int unsigned head = target[d];
+      fork
+        spread_domain(domain, head);
+      join_none
+    end
+    while (heads_spread < Domains)
+      @(posedge clk_core);
+    quiesce();
+    for (int s = 0; s < SeqSpace; s++)
+      used[s] = 0;
+    distinct = 0;
+    for (int d = 0; d < Domains; d++) begin
+      if (model.next_expected[d] != target[d])
+        fail($sformatf("domain %0d head %0d after the spread, %0d expected", d, model.next_expected[d], target[d]));
+      if (model.next_expected[d] != 0 && !used[model.next_expected[d]])
+        distinct++;
+      used[model.next_expected[d]] = 1;
+    end
+    $display("FIGURE heads_apart %0d", distinct);
+    if (distinct != Domains)
+      fail($sformatf("%0d of %0d heads are non-zero and differ from every other", distinct, Domains));
   endtask
 
   // TWO TILES
   task automatic test_two_tiles();
     int rate;
     int unsigned lap;
+    spread_heads();
+    for (int n = 0; n < Tiles; n++)
+      cluster_transfers[n] = 0;
     cluster_latency = 12;
     lb_threshold = 24;
     start_traffic(DealTwo);
@@ -299,6 +387,247 @@
     lb_threshold = 32;
     start_traffic(DealScatter);
     wait_core(1500);
+
+    // runs out of ring order
+    deal_out_of_order(2, 4, 3000);
+  endtask
+
+  // BEAT PASSES
+  // A number completed in cycle n is released by the first pass of its beat
+  // that reaches the tile in cycle n + 4 or later. One number completed at
+  // each phase of a lap therefore shows the cycle of the tile's pass, and
+  // the cycles from the pass to the port. Each tile has a domain of the
+  // beat of its own, so the tiles are measured side by side.
+  localparam int HopCycles = 5;
+  localparam int PassDelayLimit = 20;
+  int pass_phase [Tiles];
+  int pass_latency [Tiles];
+  int passes_measured;
+
+  function automatic longint lap_mod(longint value);
+    return ((value % LapCycles) + LapCycles) % LapCycles;
+  endfunction
+
+  task automatic measure_tile_pass(int tile, int domain, longint base);
+    for (int k = 0; k < LapCycles; k++) begin
+      int unsigned first;
+      longint due;
+      get_numbers(domain, 1, first);
+      model.deal(domain, first, tile);
+      due = base + LapCycles * ((core_cycle + 2 - base) / LapCycles + 1) + k;
+      push_completion(tile, domain, first, 0, int'(due - core_cycle));
+      wait_released(domain, first);
+    end
+    passes_measured++;
+  endtask
+
+  task automatic measure_passes(int beat);
+    longint base;
+    release_log.delete();
+    completion_log.delete();
+    track_beat = beat;
+    track_on = 1;
+    base = core_cycle;
+    passes_measured = 0;
+    for (int n = 0; n < Tiles; n++) begin
+      automatic int tile = n;
+      fork
+        measure_tile_pass(tile, 8 * beat + tile, base);
+      join_none
+    end
+    while (passes_measured < Tiles)
+      @(posedge clk_core);
+    track_on = 0;
+
+    // one phase only fits every number
+    for (int tile = 0; tile < Tiles; tile++) begin
+      longint judged [$];
+      longint port [$];
+      int found;
+      foreach (completion_log[i]) begin
+        if (completion_log[i].tile != tile[2:0] || completion_log[i].domain != 5'(8 * beat + tile))
+          continue;
+        foreach (release_log[j])
+          if (release_log[j].domain == completion_log[i].domain && release_log[j].first == completion_log[i].seq) begin
+            judged.push_back(longint'(completion_log[i].cycle) + 4);
+            port.push_back(longint'(release_log[j].cycle));
+          end
+      end
+      found = 0;
+      for (int phase = 0; phase < LapCycles; phase++) begin
+        longint low;
+        longint high;
+        low = 1 << 30;
+        high = -(1 << 30);
+        foreach (judged[i]) begin
+          longint delay;
+          delay = port[i] - (judged[i] + lap_mod(phase - judged[i]));
+          if (delay < low)
+            low = delay;
+          if (delay > high)
+            high = delay;
+        end
+        if (low == high) begin
+          found++;
+          pass_phase[tile] = phase;
+          pass_latency[tile] = int'(low);
+        end
+      end
+      if (judged.size() != LapCycles || found != 1)
+        fail($sformatf("tile %0d: %0d numbers released, %0d pass phases fit them", tile, judged.size(), found));
+    end
+    for (int tile = 1; tile < Tiles; tile++)
+      if (lap_mod(pass_phase[tile] - pass_phase[tile - 1]) != HopCycles)
+        fail($sformatf("beat %0d passes tile %0d %0d cycles after tile %0d", beat, tile,
+                       lap_mod(pass_phase[tile] - pass_phase[tile - 1]), tile - 1));
+    note($sformatf("beat %0d passes tiles at lap phases %p, %p cycles before their descriptors", beat, pass_phase,
+                   pass_latency));
+  endtask
+
+  // KEPT HEADS
+  // A tile's kept head is the head after every release of a pass up to the
+  // tile's own last pass before the judging cycle. The head on the token is
+  // the head after every release whose tile has handed the beat on. Heads
+  // count from the first tracked release, so they never wrap here.
+  longint head_pass [8][$];
+  longint head_end [8][$];
+
+  function automatic longint head_at(int slot, longint cycle);
+    longint head;
+    head = 0;
+    for (int i = 0; i < head_pass[slot].size() && head_pass[slot][i] <= cycle; i++)
+      head = head_end[slot][i];
+    return head;
+  endfunction
+
+  function automatic void kept_head_figures(int beat, int unsigned base [8], output longint lag_max,
+                                            output longint offset_max, output int beyond_window);
+    for (int slot = 0; slot < 8; slot++) begin
+      head_pass[slot].delete();
+      head_end[slot].delete();
+    end
+    foreach (release_log[i]) begin
+      int slot;
+      int tile;
+      longint ready;
+      longint pass;
+      slot = release_log[i].domain - 8 * beat;
+      tile = release_log[i].tile;
+      ready = longint'(release_log[i].cycle) - pass_latency[tile];
+      pass = ready - lap_mod(ready - pass_phase[tile]);
+      if (ready - pass > PassDelayLimit)
+        fail($sformatf("descriptor of domain %0d at cycle %0d left %0d cycles late, so its pass is unknown",
+                       release_log[i].domain, release_log[i].cycle, ready - pass));
+      if (head_pass[slot].size() != 0 && pass < head_pass[slot][head_pass[slot].size() - 1])
+        fail($sformatf("domain %0d: passes out of order at cycle %0d", release_log[i].domain, release_log[i].cycle));
+      head_pass[slot].push_back(pass);
+      head_end[slot].push_back(((head_end[slot].size() == 0) ? 0 : head_end[slot][head_end[slot].size() - 1])
+                               + release_log[i].run);
+    end
+    lag_max = 0;
+    offset_max = 0;
+    beyond_window = 0;
+    foreach (completion_log[i]) begin
+      int slot;
+      int tile;
+      longint judged;
+      longint last_pass;
+      longint kept;
+      longint carried;
+      longint offset;
+      if (completion_log[i].outcome != OutAccept)
+        continue;
+      slot = completion_log[i].domain - 8 * beat;
+      tile = completion_log[i].tile;
+      judged = longint'(completion_log[i].cycle) + 4;
+      last_pass = (judged - 1) - lap_mod(judged - 1 - pass_phase[tile]);
+      kept = head_at(slot, last_pass);
+      carried = head_at(slot, judged - HopCycles);
+      offset = seq_diff(completion_log[i].seq, seq_add(base[slot], int'(kept % SeqSpace)));
+      if (carried - kept > lag_max)
+        lag_max = carried - kept;
+      if (offset > offset_max)
+        offset_max = offset;
+      if (offset >= WindowSlots)
+        beyond_window++;
+    end
+  endfunction
+
+  // RUNS OUT OF RING ORDER
+  // Runs of eight go to the clusters in ring order turned by shift
+  // clusters every 64 numbers, with the clusters answering at once, so a
+  // tile can hold numbers of the next window while the beat is still
+  // passing the tiles after it.
+  task automatic deal_out_of_order(int beat, int shift, int cycles);
+    int unsigned counts_start [Tiles][3];
+    int unsigned counts_end [Tiles][3];
+    int unsigned range_before [Tiles];
+    int unsigned base [8];
+    int unsigned tail_start [8];
+    longint released;
+    longint granted;
+    longint lag_max;
+    longint offset_max;
+    int beyond_window;
+    lb_auto = 0;
+    quiesce(4000, 1);
+    set_all_domains(DealHold, 0);
+    measure_passes(beat);
+    quiesce(4000, 1);
+    read_tile_counts(counts_start);
+    for (int n = 0; n < Tiles; n++)
+      range_before[n] = model.range_drops[n];
+
+    for (int slot = 0; slot < 8; slot++) begin
+      base[slot] = model.next_expected[8 * beat + slot];
+      tail_start[slot] = model.tail[8 * beat + slot];
+      deal_mode[8 * beat + slot] = DealShift;
+      lb_domain_on[8 * beat + slot] = 1;
+    end
+    deal_shift = shift;
+    cluster_latency = 0;
+    cluster_jitter = 3;
+    lb_count = MaxRun;
+    lb_threshold = 64;
+    release_log.delete();
+    completion_log.delete();
+    track_beat = beat;
+    track_on = 1;
+    lb_auto = 1;
+    wait_core(cycles);
+    quiesce();
+    track_on = 0;
+
+    // every granted number released, none dropped
+    released = 0;
+    granted = 0;
+    foreach (release_log[i])
+      released += release_log[i].run;
+    for (int slot = 0; slot < 8; slot++)
+      granted += seq_diff(model.tail[8 * beat + slot], tail_start[slot]);
+    read_tile_counts(counts_end);
+    for (int n = 0; n < Tiles; n++)
+      if (counts_end[n][1] != counts_start[n][1] || model.range_drops[n] != range_before[n])
+        fail($sformatf("tile %0d dropped %0d completions out of range with runs out of ring order", n,
+                       counts_end[n][1] - counts_start[n][1]));
+    if (released != granted || granted == 0)
+      fail($sformatf("%0d numbers granted and %0d released with runs out of ring order", granted, released));
+    kept_head_figures(beat, base, lag_max, offset_max, beyond_window);
+    $display("FIGURE out_of_order_numbers %0d", granted);
+    $display("FIGURE kept_head_lag_max %0d", lag_max);
+    $display("FIGURE completion_offset_max %0d", offset_max);
+    $display("FIGURE completions_beyond_window %0d", beyond_window);
+    if (lag_max > LapAdvance - MaxRun)
+      fail($sformatf("a kept head lagged the token's head by %0d, more than the %0d that seven tiles can release",
+                     lag_max, LapAdvance - MaxRun));
+    if (lag_max < LapAdvance - 2 * MaxRun)
+      fail($sformatf("the largest lag of a kept head was %0d, more than a run short of %0d", lag_max,
+                     LapAdvance - MaxRun));
+    if (beyond_window == 0)
+      fail("no completion lay a window or more beyond its tile's kept head");
+    cluster_latency = 12;
+    cluster_jitter = 0;
+    lb_count = MaxRequest;
   endtask
 
   // WINDOW
@@ -1381,7 +1710,7 @@
     core_start = 0.2;
     ring_start = 0.1 + random_below(3800) / 1000.0;
     case (test_name)
-      "workload", "idle", "two_tiles", "reverse", "parity": watchdog_us = 15;
+      "workload", "parity": watchdog_us = 15;
       default: watchdog_us = 60;
     endcase
     $display("test %s seed %0d core period %0.3f ns ring phase %0.3f ns idle data %s", test_name, seed, core_period,
