@@ -339,6 +339,13 @@ All four rows come from ``check-flat`` after the sign-off run of commit
 b2b0930 (``runs/11_signoff_release.rst``), which the README's table of
 targets also gives.
 
+In the flat run every endpoint is timed. The first stages of the reset
+synchronizers (``u_reset.u_sync_core.stage1``, ``u_reset.u_sync_ring.stage1``)
+are timed only by the top's 909 ps bound from the asynchronous reset ports,
+as in the top's own sign-off, and keep over 830 ps of slack. The timer lists
+such endpoints as unconstrained because no clock reaches their start, so the
+check counts them apart.
+
 The port budgets below count from the mean arrival of each clock at the
 block's registers, not from its pin. The block's registers see ``clk_core``
 between insertion less skew and insertion after the pin, so the registers on

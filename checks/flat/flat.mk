@@ -35,7 +35,8 @@ check-flat:
 	    --input $(flat_inputs),$(FLAT_BUILD)/check.log)
 
 # FAULT CASE
-# The real design is timed at SS against constraints with a slow clock root and a wide setup margin.
+# The real design is timed at SS against constraints with a slow clock root, a wide setup margin
+# and an unbounded reset port.
 check-flat-fault:
 	@rm -rf $(FLAT_BUILD)/fault
 	@mkdir -p $(FLAT_BUILD)/fault
@@ -44,4 +45,4 @@ check-flat-fault:
 	@$(call check_fault,python3 checks/flat/flat.py --run fault \
 	    --session func SS $(FLAT_BUILD)/fault/func_SS.log --arrivals SS $(FLAT_BUILD)/fault/arrivals_SS.tsv \
 	    --input tests/cases/flat_slow_clock_root.sdc,\
-	    $(FLAT_BUILD)/fault/flat.log,clk_core root at 400 ps and 150 ps of setup uncertainty)
+	    $(FLAT_BUILD)/fault/flat.log,clk_core root at 400 ps$(comma) 150 ps of setup uncertainty and rst_ring_n unbounded)

@@ -52,6 +52,8 @@ def read_session(mode, corner, log):
         "register_setup_wns": float(only(rf"^register slack max {NUMBER}$", text, "register setup WNS", log)),
         "register_hold_wns": float(only(rf"^register slack min {NUMBER}$", text, "register hold WNS", log)),
         "unconstrained": int(only(r"^unconstrained endpoints: (\d+)$", text, "unconstrained endpoints", log)),
+        "path_delay_only": int(only(r"^endpoints timed by a path delay alone: (\d+)$", text,
+                                    "endpoints timed by a path delay alone", log)),
         "arrival_rows": re.findall(r"^arrival rows: (\d+)$", text, flags=re.M),
         "registers": re.findall(r"^edge-triggered registers: (\d+)$", text, flags=re.M),
         "seconds": int(timer.group(2)),
@@ -114,14 +116,17 @@ def main():
     # SLACK
     print()
     print(f"{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10} "
-          f"{'reg setup':>10} {'reg hold':>10} {'unconstrained':>13} {'run (s)':>8}")
+          f"{'reg setup':>10} {'reg hold':>10} {'unconstrained':>13} {'path delay':>10} {'run (s)':>8}")
     for mode, corner, result in sessions:
         print(f"{mode:<6} {corner:<6} {result['setup_wns']:>10.2f} {result['setup_tns']:>10.2f} "
               f"{result['hold_wns']:>10.2f} {result['hold_tns']:>10.2f} {result['register_setup_wns']:>10.2f} "
-              f"{result['register_hold_wns']:>10.2f} {result['unconstrained']:>13} {result['seconds']:>8}")
+              f"{result['register_hold_wns']:>10.2f} {result['unconstrained']:>13} {result['path_delay_only']:>10}"
+              f" {result['seconds']:>8}")
     print("Slacks in ps over every endpoint of the top and of the eight tile copies, 5 % OCV, propagated clocks.")
     print("Only the register-to-register slacks (reg setup, reg hold) are judged. The port budgets are judged in each")
     print("level's own run, because their reference register moves once the tiles' registers are timed with the top's.")
+    print("Endpoints that only a set_max_delay times (path delay) are counted apart from unconstrained ones, which")
+    print("must be none.")
 
     # INSERTION AND SKEW
     print()
@@ -156,6 +161,7 @@ def main():
         for name in ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "register_setup_wns", "register_hold_wns"):
             print(f"FIGURE flat_{name}_{mode}_{corner}_ps {result[name]:.2f}")
         print(f"FIGURE flat_unconstrained_endpoints_{mode}_{corner} {result['unconstrained']}")
+        print(f"FIGURE flat_path_delay_endpoints_{mode}_{corner} {result['path_delay_only']}")
     for (clock, corner), (insertion, skew) in summary.items():
         print(f"FIGURE flat_{clock}_insertion_{corner}_ps {insertion:.1f}")
         print(f"FIGURE flat_{clock}_skew_{corner}_ps {skew:.1f}")
@@ -167,6 +173,8 @@ def main():
             misses.append(f"register setup slack {result['register_setup_wns']:.2f} ps in {mode} at {corner}")
         if result["register_hold_wns"] < 0:
             misses.append(f"register hold slack {result['register_hold_wns']:.2f} ps in {mode} at {corner}")
+        if result["unconstrained"]:
+            misses.append(f"{result['unconstrained']} unconstrained endpoints in {mode} at {corner}")
     for (clock, corner), (insertion, skew) in summary.items():
         if clock != JUDGED_CLOCK:
             continue

@@ -66,13 +66,33 @@ foreach min_max {max min} {
 }
 
 # UNCONSTRAINED ENDPOINTS
-# check_setup prints nothing when every endpoint is constrained.
+# check_setup prints nothing when every endpoint is constrained. It also lists endpoints that
+# only a set_max_delay times, such as the first stages of the reset synchronizers behind the
+# asynchronous reset ports, so each listed pin is looked up again and counted apart if a path
+# delay gives it a slack.
 with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
 puts $unconstrained
-if {[string trim $unconstrained] eq ""} {
-  puts "unconstrained endpoints: 0"
-} elseif {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $unconstrained -> count]} {
-  puts "unconstrained endpoints: $count"
+set listed 0
+set by_path_delay 0
+foreach line [split $unconstrained \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "*unconstrained endpoint*" $name]} continue
+  incr listed
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  set paths [expr {$pin eq "" ? {} : [find_timing_paths -to $pin -path_delay max]}]
+  if {[llength $paths] && [get_property [lindex $paths 0] slack] < 1e29} {
+    puts "timed by a path delay alone: $name, slack [format %.2f [get_property [lindex $paths 0] slack]]"
+    incr by_path_delay
+  }
+}
+if {[string trim $unconstrained] ne "" && ![regexp {There (?:are|is) (\d+) unconstrained endpoints?} $unconstrained]} {
+  puts "check_setup output not read"
+} else {
+  puts "unconstrained endpoints: [expr {$listed - $by_path_delay}]"
+  puts "endpoints timed by a path delay alone: $by_path_delay"
 }
 
 # WORST PATHS
