@@ -106,17 +106,20 @@ check-regions-open:
 	    $(foreach pair,$(REGIONS_RUNS),$(call regions_logs,$(firstword $(subst :, ,$(pair))))),\
 	    $(REGIONS_BUILD)/check.log)
 
-# POWER AT THREE LOAD POINTS
-# The bench runs under a wrapper that dumps the design, and each run's steady window is renamed
-# to the pins of the placed netlists. Power is read at TT in one session per tile load point and
+# POWER AT THE LOAD POINTS
+# The bench runs under a wrapper that dumps the design, and each point's window is renamed to the
+# pins of the placed netlists. The idle run gives two points, one window right after reset and
+# one after traffic has moved every head. Power is read at TT in one session per tile load point and
 # one for the top, run side by side.
 POWER_BUILD = $(CHECKS_BUILD)/power
 POWER_BENCH = $(POWER_BUILD)/obj/Vpaonia_ord_power
-POWER_POINTS = workload idle two_tiles
+POWER_POINTS = workload idle idle_after_traffic two_tiles
 POWER_DUT = paonia_ord_power/bench/dut
 power_seed_workload = 1
 power_seed_idle = 2
 power_seed_two_tiles = 3
+power_test = $(if $(filter idle_after_traffic,$(1)),idle,$(1))
+power_window = $(if $(filter idle_after_traffic,$(1)),after_traffic,steady)
 power_tables = $(foreach point,$(POWER_POINTS),$(POWER_BUILD)/ord_tile_$(point).csv) $(POWER_BUILD)/paonia_ord.csv
 power_parts = $(foreach point,$(POWER_POINTS),$(POWER_BUILD)/ord_tile_$(point)_parts.csv) $(POWER_BUILD)/paonia_ord_parts.csv
 power_env = env PLATFORM_DIR=$(PLATFORM_DIR) POWER_THREADS=1 POWER_VCD_DIR=$(POWER_BUILD)
@@ -130,8 +133,9 @@ $(POWER_BENCH): $(CHECK_SIM_FILES) model/ord_ref_model.sv tb/paonia_ord_tb.sv $(
 
 $(POWER_BUILD)/%/window.vcd: $(POWER_BENCH) $(CHECK_TILE_DEF) $(CHECK_TOP_DEF) checks/power/activity.py checks/netlist.py
 	@mkdir -p $(@D)
-	cd $(@D) && $(abspath $(POWER_BENCH)) +test=$* +seed=$(power_seed_$*) +period_ns=0.909 +idle_data=hold +vcd=activity.vcd > bench.log 2>&1
-	python3 checks/power/activity.py --vcd $(@D)/activity.vcd --log $(@D)/bench.log \
+	cd $(@D) && $(abspath $(POWER_BENCH)) +test=$(call power_test,$*) +seed=$(power_seed_$(call power_test,$*)) \
+	    +period_ns=0.909 +idle_data=hold +vcd=activity.vcd > bench.log 2>&1
+	python3 checks/power/activity.py --vcd $(@D)/activity.vcd --log $(@D)/bench.log --window $(call power_window,$*) \
 	    --tile $(CHECK_TILE_DEF) --top $(CHECK_TOP_DEF) --lef $(CHECK_KIT_LEFS) $(CHECK_TILE_VIEWS)/ord_tile.lef \
 	    --out $@.part --summary $(@D)/mapping.json
 	rm -f $(@D)/activity.vcd
@@ -140,7 +144,7 @@ $(POWER_BUILD)/%/window.vcd: $(POWER_BENCH) $(CHECK_TILE_DEF) $(CHECK_TOP_DEF) c
 $(POWER_BUILD)/ord_tile_%.csv: $(POWER_BUILD)/%/window.vcd $(CHECK_TILE_DEF) $(CHECK_TILE_SPEF) checks/power/power.tcl flow/kit.tcl
 	$(power_env) POWER_LEVEL=ord_tile POWER_DEF=$(CHECK_TILE_DEF) POWER_SDC=constraints/ord_tile_func.sdc \
 	    POWER_SPEF=$(CHECK_TILE_SPEF) POWER_PARTS_OUT=$(POWER_BUILD)/ord_tile_$*_parts.csv \
-	    POWER_LARGEST_OUT=$(POWER_BUILD)/ord_tile_$*_largest.csv \
+	    POWER_LARGEST_OUT=$(POWER_BUILD)/ord_tile_%s_largest.csv \
 	    POWER_POINTS=$* POWER_SCOPES="$(foreach tile,0 1 2 3 4 5 6 7,$(POWER_DUT)/u_tile$(tile))" POWER_OUT=$@.part \
 	    $(OPENROAD) -no_init -exit checks/power/power.tcl > $(POWER_BUILD)/ord_tile_$*.log 2>&1 \
 	    || { grep -v STA-1212 $(POWER_BUILD)/ord_tile_$*.log | tail -20; exit 2; }
@@ -150,7 +154,7 @@ $(POWER_BUILD)/paonia_ord.csv: $(foreach point,$(POWER_POINTS),$(POWER_BUILD)/$(
     $(CHECK_TOP_SPEF) $(CHECK_TILE_VIEWS)/ord_tile.lef $(CHECK_TILE_VIEWS)/ord_tile_TT.lib checks/power/power.tcl flow/kit.tcl
 	$(power_env) POWER_LEVEL=paonia_ord POWER_DEF=$(CHECK_TOP_DEF) POWER_SDC=constraints/paonia_ord_func.sdc \
 	    POWER_SPEF=$(CHECK_TOP_SPEF) POWER_PARTS_OUT=$(POWER_BUILD)/paonia_ord_parts.csv \
-	    POWER_LARGEST_OUT=$(POWER_BUILD)/paonia_ord_idle_largest.csv \
+	    POWER_LARGEST_OUT=$(POWER_BUILD)/paonia_ord_%s_largest.csv \
 	    POWER_TILE_LEF=$(CHECK_TILE_VIEWS)/ord_tile.lef POWER_TILE_LIB=$(CHECK_TILE_VIEWS)/ord_tile_TT.lib \
 	    POWER_POINTS="$(POWER_POINTS)" POWER_SCOPES=$(POWER_DUT) POWER_OUT=$@.part \
 	    $(OPENROAD) -no_init -exit checks/power/power.tcl > $(POWER_BUILD)/paonia_ord.log 2>&1 \
@@ -180,6 +184,8 @@ checks-faults:
 	@$(check_make) check-ir-fault
 	@$(call check_fault,python3 checks/power/power.py --run fault --table tests/cases/power_over_ratio.csv,\
 	    $(CHECKS_BUILD)/faults/power.log,power table over both ratios)
+	@$(call check_fault,python3 checks/power/power.py --run fault --table tests/cases/power_over_after_traffic.csv,\
+	    $(CHECKS_BUILD)/faults/power_after_traffic.log,power table over the idle ratio after traffic only)
 	@$(call check_fault,python3 checks/gating/gating.py --run fault --lef $(CHECK_KIT_LEFS) \
 	    --tile tests/cases/gating_ungated.v --top tests/cases/gating_ungated.v,\
 	    $(CHECKS_BUILD)/faults/gating.log,tile netlist with its clock gates taken out)

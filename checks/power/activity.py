@@ -277,6 +277,7 @@ def main():
     parser = argparse.ArgumentParser(description="Cut the steady window from an RTL dump and name it as the netlist")
     parser.add_argument("--vcd", required=True)
     parser.add_argument("--log", required=True, help="bench log with the steady window")
+    parser.add_argument("--window", default="steady", help="name of the window in the log's FIGURE lines")
     parser.add_argument("--dut", default="paonia_ord_power.bench.dut")
     parser.add_argument("--tile", required=True, help="placed DEF of ord_tile")
     parser.add_argument("--top", required=True, help="placed DEF of paonia_ord")
@@ -289,9 +290,10 @@ def main():
     try:
         with open_text(args.log) as handle:
             log = handle.read()
-        window = dict(re.findall(r"^FIGURE (steady_start_ns|steady_end_ns) (\d+)$", log, flags=re.M))
-        if len(window) != 2:
-            raise CheckError(f"{args.log}: no steady window")
+        bounds = dict(re.findall(rf"^FIGURE {re.escape(args.window)}_(start|end)_ns (\d+)$", log, flags=re.M))
+        if len(bounds) != 2:
+            raise CheckError(f"{args.log}: no window {args.window}")
+        window = {"steady_start_ns": bounds["start"], "steady_end_ns": bounds["end"]}
         if not re.search(r"^BENCH PASS$", log, flags=re.M):
             raise CheckError(f"{args.log}: the bench did not pass")
 
@@ -305,7 +307,8 @@ def main():
         dut = find_scope(root, args.dut)
         dut_path = args.dut.replace(".", "/")
         levels = []
-        summary = {"window_ns": [int(window["steady_start_ns"]), int(window["steady_end_ns"])], "levels": {},
+        summary = {"window": args.window, "window_ns": [int(window["steady_start_ns"]), int(window["steady_end_ns"])],
+                   "levels": {},
                    "inputs": [describe(path) for path in (args.log, args.tile, args.top)]}
         tile_cells, tile_pins = read_level(args.tile)
         for tile in range(args.tiles):
@@ -330,7 +333,7 @@ def main():
         json.dump(summary, handle, indent=1)
     for line in summary["inputs"]:
         print(f"  input: {line}")
-    print(f"window {summary['window_ns'][0]} to {summary['window_ns'][1]} ns, {changes} changes written to {args.out}")
+    print(f"window {args.window} {summary['window_ns'][0]} to {summary['window_ns'][1]} ns, {changes} changes written to {args.out}")
     for name, counts in summary["levels"].items():
         print(f"  {name}: {counts['flops']} flops, {counts['gates']} clock gates, {counts['ports']} ports;"
               f" {counts['mapped']} pins mapped, {counts['missing']} not found {counts['examples']}")

@@ -7,7 +7,8 @@ import sys
 
 MAX_IDLE = 0.15
 MAX_TWO_TILES = 0.40
-POINTS = ("workload", "idle", "two_tiles")
+POINTS = ("workload", "idle", "idle_after_traffic", "two_tiles")
+IDLE_POINTS = ("idle", "idle_after_traffic")
 CLASSES = (
     ("clock_trunk", "clock trunk, port to tile pins"),
     ("clock_above_gates", "clock tree above the first gates"),
@@ -87,6 +88,7 @@ def breakdown(parts, points, busy_tile, idle_tile):
         columns.append((f"top {point}", ("paonia_ord", point, None)))
     columns.append(("tile workload", ("ord_tile", "workload", busy_tile)))
     columns.append(("tile idle", ("ord_tile", "idle", busy_tile)))
+    columns.append(("tile idle after traffic", ("ord_tile", "idle_after_traffic", busy_tile)))
     columns.append(("busy tile two_tiles", ("ord_tile", "two_tiles", busy_tile)))
     columns.append(("idle tile two_tiles", ("ord_tile", "two_tiles", idle_tile)))
     found = []
@@ -99,13 +101,13 @@ def breakdown(parts, points, busy_tile, idle_tile):
             if name not in match[0]:
                 raise TableError(f"breakdown: no {name} row for {title}")
         found.append((title, match[0]))
-    lines = [f"{'class':<40}" + "".join(f" {title:>20}" for title, _ in found)]
+    lines = [f"{'class':<40}" + "".join(f" {title:>24}" for title, _ in found)]
     for name, text in CLASSES + (("total", "total"),):
         cells = []
         for _, values in found:
             value = sum(values.values()) if name == "total" else values[name]
             cells.append(f"{1e3 * value:>9.3f} {100 * value / full:>5.2f} % ")
-        lines.append(f"{text:<40}" + "".join(f" {cell:>20}" for cell in cells))
+        lines.append(f"{text:<40}" + "".join(f" {cell:>24}" for cell in cells))
     lines.append("")
     lines.append(f"mW and share of the block's full-load power ({1e3 * full:.3f} mW); tile {busy_tile} is busy"
                  f" at two_tiles and tile {idle_tile} idle.")
@@ -113,7 +115,7 @@ def breakdown(parts, points, busy_tile, idle_tile):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Power of the block at the three load points")
+    parser = argparse.ArgumentParser(description="Power of the block at its load points")
     parser.add_argument("--table", nargs="+", required=True, help="rows from the power script")
     parser.add_argument("--tiles", type=int, default=8)
     parser.add_argument("--mapping", nargs="*", default=[], help="mapping summaries of the dumps, POINT=FILE")
@@ -124,7 +126,7 @@ def main():
     parser.add_argument("--idle-tile", type=int, default=7)
     args = parser.parse_args()
 
-    print(f"power at three load points: {args.run}")
+    print(f"power at the load points: {args.run}")
     for path in args.table:
         print(f"  table: {path}")
     try:
@@ -150,14 +152,14 @@ def main():
 
     full = points["workload"]["total"]
     lines = [
-        f"{'point':<10} {'window (ns)':>14} {'top own (mW)':>13} {'8 tiles (mW)':>13} {'tile min-max (mW)':>18}"
+        f"{'point':<18} {'window (ns)':>14} {'top own (mW)':>13} {'8 tiles (mW)':>13} {'tile min-max (mW)':>18}"
         f" {'total (mW)':>11} {'of workload':>12} {'pins annotated':>15}",
     ]
     for point in POINTS:
         values = points[point]
         window = "-".join(str(edge) for edge in windows.get(point, [])) or "-"
         lines.append(
-            f"{point:<10} {window:>14} {1e3 * values['top']:>13.3f} {1e3 * values['tiles']:>13.3f}"
+            f"{point:<18} {window:>14} {1e3 * values['top']:>13.3f} {1e3 * values['tiles']:>13.3f}"
             f" {1e3 * values['tile_min']:>8.3f}-{1e3 * values['tile_max']:<9.3f}"
             f" {1e3 * values['total']:>11.3f} {100 * values['total'] / full:>11.1f}%"
             f" {values['annotated']:>15}")
@@ -180,20 +182,26 @@ def main():
             handle.write("\n".join(lines) + "\n")
         print(f"table written to {args.report}")
 
-    idle = points["idle"]["total"] / full
+    # The target holds whatever traffic came before, so the higher idle point is judged.
+    idle_points = {point: points[point]["total"] / full for point in IDLE_POINTS}
+    idle_point = max(IDLE_POINTS, key=lambda point: idle_points[point])
+    idle = idle_points[idle_point]
     two_tiles = points["two_tiles"]["total"] / full
     print()
+    print(f"FIGURE power_idle_after_reset_pct_of_workload {100 * idle_points['idle']:.1f}")
+    print(f"FIGURE power_idle_after_traffic_pct_of_workload {100 * idle_points['idle_after_traffic']:.1f}")
     print(f"FIGURE power_idle_pct_of_workload {100 * idle:.1f}")
     print(f"FIGURE power_two_tiles_pct_of_workload {100 * two_tiles:.1f}")
     status = 0
     if idle > MAX_IDLE:
-        print(f"FAIL: idle power is {100 * idle:.1f}% of full load, at most {100 * MAX_IDLE:.0f}% allowed")
+        print(f"FAIL: idle power is {100 * idle:.1f}% of full load at {idle_point}, at most {100 * MAX_IDLE:.0f}%"
+              f" allowed")
         status = 1
     if two_tiles > MAX_TWO_TILES:
         print(f"FAIL: two-tile power is {100 * two_tiles:.1f}% of full load, at most {100 * MAX_TWO_TILES:.0f}% allowed")
         status = 1
     if status == 0:
-        print(f"PASS: idle {100 * idle:.1f}% (at most {100 * MAX_IDLE:.0f}%), two tiles {100 * two_tiles:.1f}%"
+        print(f"PASS: idle {100 * idle:.1f}% at {idle_point} (at most {100 * MAX_IDLE:.0f}%), two tiles {100 * two_tiles:.1f}%"
               f" (at most {100 * MAX_TWO_TILES:.0f}%) of full load")
     return status
 

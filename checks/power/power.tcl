@@ -176,6 +176,7 @@ proc power_row {text name} {
 set out [open $out_file w]
 set parts [open $::env(POWER_PARTS_OUT) w]
 set largest_power [dict create]
+set largest_points {idle idle_after_traffic}
 puts $parts "level,point,scope,class,cells,dynamic_w,leakage_w"
 set scene [sta::cmd_scene]
 puts $out "level,point,scope,internal_w,switching_w,leakage_w,total_w,macro_w,annotated_pins,unannotated_pins"
@@ -210,8 +211,8 @@ foreach point $::env(POWER_POINTS) {
         lassign [sta::instance_power $inst $scene] internal switching leakage
         set dynamic [expr {$dynamic + $internal + $switching}]
         set leakage_all [expr {$leakage_all + $leakage}]
-        if {$point eq "idle"} {
-          set key [list [[sta::sta_to_db_inst $inst] getName] $name]
+        if {$point in $largest_points} {
+          set key [list $point [[sta::sta_to_db_inst $inst] getName] $name]
           set sum [expr {[dict exists $largest_power $key] ? [dict get $largest_power $key] : 0.0}]
           dict set largest_power $key [expr {$sum + $internal + $switching + $leakage}]
         }
@@ -227,25 +228,40 @@ close $out
 close $parts
 
 # LARGEST CONTRIBUTORS AT IDLE
-# Each cell's power summed over every scope read, with the net that it drives.
-if {[info exists ::env(POWER_LARGEST_OUT)] && [dict size $largest_power]} {
-  set rows [lsort -real -decreasing -index 1 [lmap {key value} $largest_power { list $key $value }]]
-  set list [open $::env(POWER_LARGEST_OUT) w]
-  puts $list "rank,cell,master,class,power_w,drives,fanout"
-  set rank 0
-  foreach row [lrange $rows 0 39] {
-    lassign $row key power
-    lassign $key cell kind
-    set inst [[ord::get_db_block] findInst $cell]
-    set drives ""
-    set fanout 0
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        set drives [[$output getNet] getName]
-        set fanout [expr {[llength [[$output getNet] getITerms]] - 1}]
+# Each cell's power summed over every scope read, with the net that it drives, one list for each
+# idle point. The file name holds %s for the point.
+if {[info exists ::env(POWER_LARGEST_OUT)]} {
+  foreach point $largest_points {
+    if {$point ni $::env(POWER_POINTS)} {
+      continue
+    }
+    set rows {}
+    dict for {key value} $largest_power {
+      if {[lindex $key 0] eq $point} {
+        lappend rows [list [lrange $key 1 2] $value]
       }
     }
-    puts $list [join [list [incr rank] $cell [[$inst getMaster] getName] $kind $power $drives $fanout] ,]
+    if {![llength $rows]} {
+      error "no cell power kept for the largest contributors at $point"
+    }
+    set rows [lsort -real -decreasing -index 1 $rows]
+    set list [open [format $::env(POWER_LARGEST_OUT) $point] w]
+    puts $list "rank,cell,master,class,power_w,drives,fanout"
+    set rank 0
+    foreach row [lrange $rows 0 39] {
+      lassign $row key power
+      lassign $key cell kind
+      set inst [[ord::get_db_block] findInst $cell]
+      set drives ""
+      set fanout 0
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set drives [[$output getNet] getName]
+          set fanout [expr {[llength [[$output getNet] getITerms]] - 1}]
+        }
+      }
+      puts $list [join [list [incr rank] $cell [[$inst getMaster] getName] $kind $power $drives $fanout] ,]
+    }
+    close $list
   }
-  close $list
 }
