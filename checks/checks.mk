@@ -18,7 +18,7 @@ CHECK_SIM_FILES = tb/kit/ICGx1_ASAP7_75t_R.v $(RTL)
 comma := ,
 check_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: checks checks-faults $(CHECKS) power-tables regions-open-runs
+.PHONY: checks checks-faults $(CHECKS) power-tables power-head-cone regions-open-runs
 
 # A check's exit status is kept through the copy of its log to the terminal.
 check_run = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
@@ -160,6 +160,15 @@ $(POWER_BUILD)/paonia_ord.csv: $(foreach point,$(POWER_POINTS),$(POWER_BUILD)/$(
 	    $(OPENROAD) -no_init -exit checks/power/power.tcl > $(POWER_BUILD)/paonia_ord.log 2>&1 \
 	    || { grep -v STA-1212 $(POWER_BUILD)/paonia_ord.log | tail -20; exit 2; }
 	mv $@.part $@
+
+# Power of one tile copy at both idle points, split into the fan-out of the S1 head registers, the
+# registers and the rest. An analysis for the idle power after traffic, not a check.
+power-head-cone: power-tables
+	$(power_env) POWER_DEF=$(CHECK_TILE_DEF) POWER_SDC=constraints/ord_tile_func.sdc POWER_SPEF=$(CHECK_TILE_SPEF) \
+	    POWER_POINTS="idle idle_after_traffic" POWER_SCOPE=$(POWER_DUT)/u_tile0 \
+	    $(OPENROAD) -no_init -exit checks/power/head_cone.tcl > $(POWER_BUILD)/head_cone.log 2>&1 \
+	    || { grep -v STA-1212 $(POWER_BUILD)/head_cone.log | tail -20; exit 2; }
+	@grep -E '^(S1 head|point,|idle)' $(POWER_BUILD)/head_cone.log
 
 # The windows are cut one after the other, because each bench run writes a large dump.
 power-tables:
