@@ -162,13 +162,16 @@ $(POWER_BUILD)/paonia_ord.csv: $(foreach point,$(POWER_POINTS),$(POWER_BUILD)/$(
 	mv $@.part $@
 
 # Power of one tile copy at both idle points, split into the fan-out of the S1 head registers, the
-# registers and the rest. An analysis for the idle power after traffic, not a check.
+# registers and the rest, and the toggles of both idle windows by register and port. An analysis of
+# the idle power after traffic, not a check.
 power-head-cone: power-tables
 	$(power_env) POWER_DEF=$(CHECK_TILE_DEF) POWER_SDC=constraints/ord_tile_func.sdc POWER_SPEF=$(CHECK_TILE_SPEF) \
 	    POWER_POINTS="idle idle_after_traffic" POWER_SCOPE=$(POWER_DUT)/u_tile0 \
 	    $(OPENROAD) -no_init -exit checks/power/head_cone.tcl > $(POWER_BUILD)/head_cone.log 2>&1 \
 	    || { grep -v STA-1212 $(POWER_BUILD)/head_cone.log | tail -20; exit 2; }
 	@grep -E '^(S1 head|point,|idle)' $(POWER_BUILD)/head_cone.log
+	python3 checks/power/toggles.py --first after_reset=$(POWER_BUILD)/idle/window.vcd \
+	    --second after_traffic=$(POWER_BUILD)/idle_after_traffic/window.vcd | tee $(POWER_BUILD)/idle_toggles.txt
 
 # The windows are cut one after the other, because each bench run writes a large dump.
 power-tables:
