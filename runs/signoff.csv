@@ -1,5 +1,12 @@
 name,figure,value
+ord_tile,bench_after_traffic_end_ns,8511
+ord_tile,bench_after_traffic_start_ns,6671
+ord_tile,bench_completion_offset_max,91
+ord_tile,bench_completions_beyond_window,503
 ord_tile,bench_completions_per_kcycle,8000
+ord_tile,bench_heads_apart,32
+ord_tile,bench_kept_head_lag_max,56
+ord_tile,bench_out_of_order_numbers,18888
 ord_tile,bench_reverse_completions_per_kcycle,6825
 ord_tile,bench_steady_end_ns,2564
 ord_tile,bench_steady_start_ns,383
@@ -18,7 +25,14 @@ ord_tile,setup_slack_ns,0.024712
 ord_tile,synth_cells,18386
 ord_tile,timed_endpoints,14948
 ord_tile,wire_length_um,155644
+paonia_ord,bench_after_traffic_end_ns,8511
+paonia_ord,bench_after_traffic_start_ns,6671
+paonia_ord,bench_completion_offset_max,91
+paonia_ord,bench_completions_beyond_window,503
 paonia_ord,bench_completions_per_kcycle,8000
+paonia_ord,bench_heads_apart,32
+paonia_ord,bench_kept_head_lag_max,56
+paonia_ord,bench_out_of_order_numbers,18888
 paonia_ord,bench_reverse_completions_per_kcycle,6825
 paonia_ord,bench_steady_end_ns,2564
 paonia_ord,bench_steady_start_ns,383
