@@ -41,7 +41,8 @@ it. Bench runs are named by their ``+test`` argument (testbench README).
      - S1 holds the beat for the hop and only S5 reloads, lanes clock S2 to
        S4 only for occupied windows, a root gate per tile, no SLVT in tile
        flops.
-     - ``idle``, ``two_tiles`` and ``workload`` power on the placed netlist
+     - ``idle``, ``two_tiles`` and ``workload`` power on the placed netlist;
+       after traffic both ratios are missed (P17)
    * - R4
      - A late resend of a released number sets a clear slot that stands for
        the number 64 later, which is then released without having run.
@@ -360,7 +361,10 @@ it. Bench runs are named by their ``+test`` argument (testbench README).
    * - P17
      - At the idle point every head is 0, so S1's head registers and the
        lanes' adders do not toggle. After traffic they would.
-     - low
-     - Not changed. The plan now states that the idle figure, taken after
-       the reset, leaves this out. It stays a listed weakness.
-     - none; open
+     - low, found high once measured
+     - Measured, not changed in the design. The idle run now has a second
+       window after traffic has moved every head apart, and the two-tile run
+       starts from that state. There idle is 33.9 % and two busy tiles
+       61.1 % of full load, against 15 % and 40 %. Both stand open.
+     - ``check-power`` (point ``idle_after_traffic``), bench ``idle``
+       (window ``after_traffic``), ``make power-head-cone``; open

@@ -594,9 +594,16 @@ cycle:
 What is left at idle is mostly wire that runs in every cycle, the top's
 trunk and spine trees and each tile's token tree as the beats pass. The
 trunk and root gates are kept small, and SLVT stays out of the tile flops,
-windows and token path. The idle point follows the reset, with every head
-at 0, so it leaves out S1's head bits that change from beat to beat after
-traffic.
+windows and token path.
+
+The table above is for idle right after reset, with every head at 0. After
+traffic the heads differ, S1 loads new heads at every beat pass, and the
+lane logic behind it switches although no lane is active. The same build
+then draws 4.11 mW at idle, 0.41 to 0.44 mW a tile copy against the budget's
+0.16, and 7.41 mW with two tiles busy (``doc/power.rst``, Idle after
+traffic). Both limits are missed there, and the budget must be met at that
+point. Operand isolation of S1's heads towards the idle lanes is the
+obvious first candidate, but it has not been tried.
 
 Power is read at TT with each level's routed SPEF. The flow writes SPEF for
 SS, TT and FF from one extraction, so no corner has its own RC. That leaves
