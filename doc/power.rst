@@ -309,7 +309,9 @@ What was not measured
 * Corner-specific parasitics: the three SPEF files of the flow carry one
   extraction, so TT reads the same RC as the other corners.
 * Dynamic IR drop. Only static drop is measured.
-* Idle after other traffic. The window after traffic holds one set of heads
-  (seed 2). Heads that differ in more bits from beat to beat switch more of
-  the S1 fan-out.
+* Idle after the worst traffic. The check's window after traffic holds one
+  set of heads (seed 2); four random sets gave 32.8 to 34.5 % idle and 60.0
+  to 61.6 % with two tiles busy (``runs/12_idle_after_traffic.rst``, Other
+  heads after traffic). Heads that differ in more bits from beat to beat
+  switch more of the S1 fan-out.
 * Glitch power. Activity is propagated through the cells without delays.

@@ -68,6 +68,50 @@ power: the 7,108 cells that the S1 heads drive up to the next register draw
 switches with each new beat although no lane is active. The recovery is left
 to a later change of the design, on this bench.
 
+Other heads after traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures above hold one set of heads, drawn by seed 2 for the idle run
+and seed 3 for the two-tile run. The same power check was run for seeds 4,
+5 and 6 (both runs take the seed; the workload keeps seed 1), each into a
+folder of its own, on the working build whose routed DEFs and SPEF equal
+those of the clone below, at commit 884f909::
+
+    make check-power CHECKS_BUILD=build/checks-seedN power_seed_idle=N power_seed_two_tiles=N
+
+Every run moved all 32 heads apart (``FIGURE heads_apart 32`` in both bench
+logs) and ended in ``BENCH PASS``. From each run's ``power.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - idle after reset
+     - idle after traffic
+     - two tiles busy
+   * - 2 / 3 (sign-off run)
+     - 1.776 mW, 14.6 %
+     - 4.113 mW, 33.9 %
+     - 7.412 mW, 61.1 %
+   * - 4
+     - 1.777 mW, 14.6 %
+     - 3.979 mW, 32.8 %
+     - 7.410 mW, 61.1 %
+   * - 5
+     - 1.776 mW, 14.6 %
+     - 4.085 mW, 33.7 %
+     - 7.282 mW, 60.0 %
+   * - 6
+     - 1.776 mW, 14.6 %
+     - 4.191 mW, 34.5 %
+     - 7.472 mW, 61.6 %
+
+Over these four sets of heads, idle after traffic lies between 32.8 and
+34.5 % and two tiles busy between 60.0 and 61.6 %, so both misses stand
+whichever heads the traffic left; the spread is about one and a half points.
+Four seeds are a sample, not a bound: heads chosen to differ in more bits
+from one domain to the next would read higher.
+
 The 40 largest contributors at the point after traffic, as the power check
 wrote them (``*_idle_after_traffic_largest.csv``). Switching power counts at
 the net's driver. The tile's list is summed over the eight copies and holds
@@ -284,5 +328,6 @@ the new bench figures. Release 1.1 was not made, since the power check
 fails, and ``signoff run --release`` was not run. Release 1.0 (commit
 4dae8b8) stands with the power figures corrected in the README.
 
-Not checked: power at SS and FF, idle after traffic with other heads, glitch
-power, and dealing orders other than the one above.
+Not checked: power at SS and FF, heads chosen for the worst bit changes
+after traffic (four random sets were measured, above), glitch power, and
+dealing orders other than the one above.

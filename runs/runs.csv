@@ -38,3 +38,4 @@ place_tile_reset,paonia_ord,place,0.033,0.000,,0,,,ideal clocks; global route wi
 10_idle_power,paonia_ord,final,0.0390,0.000,0.0140,0,0,,build K: idle 14.6 % two tiles 38.7 % of 12.14 mW
 12_idle_after_traffic,paonia_ord,final,0.0364,0.000,0.0132,0,0,,sign-off of fa4f0ff; idle 14.6 % after reset and 33.9 % after traffic, two tiles 61.1 % of 12.14 mW
 12_idle_after_traffic,ord_tile,final,0.0247,0.000,0.0137,0,0,,sign-off of fa4f0ff; layout as b2b0930
+12_idle_after_traffic,paonia_ord,final,,,,,,,power check at seeds 4/5/6 on the same layout (884f909): idle after traffic 32.8/33.7/34.5 %; two tiles 61.1/60.0/61.6 %
