@@ -176,12 +176,30 @@ proc snap_to_row {x y width} {
   return [list $left [$box yMin] [$row getOrient]]
 }
 
+# A trunk buffer may not overlap another trunk buffer or a tap cell of the
+# floorplan, which are fixed before the trunk is drawn.
+set tap_spans [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    dict lappend tap_spans $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+  }
+}
+
 proc trunk_overlap {left bottom width} {
-  global trunk_cells
+  global trunk_cells tap_spans
   foreach inst $trunk_cells {
     lassign [$inst getLocation] x y
     if {$y == $bottom && $x < $left + $width && $left < $x + [[$inst getMaster] getWidth]} {
       return 1
+    }
+  }
+  if {[dict exists $tap_spans $bottom]} {
+    foreach span [dict get $tap_spans $bottom] {
+      lassign $span x0 x1
+      if {$x0 < $left + $width && $left < $x1} {
+        return 1
+      }
     }
   }
   return 0
