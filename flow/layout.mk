@@ -138,6 +138,26 @@ gate-fault: final-ord_tile
 gate-ord_tile-SS gate-ord_tile-FF: final-ord_tile
 gate-paonia_ord-SS gate-paonia_ord-FF: final-paonia_ord
 
+# POWER ESTIMATE AT THE CLOCK TREE STAGE
+# The power check's own runs, seeds and windows on the clock tree stage's placed databases, with
+# parasitics estimated from placement, in a folder of its own. It judges a design change before
+# routing and is not a check: its figures are estimates and are marked so. The tile's views come
+# from its routed level, as the top's placement reads them.
+ESTIMATE_BUILD = build/estimate
+
+.PHONY: power-estimate $(addprefix estimate-spef-,$(LEVELS))
+
+$(addprefix estimate-spef-,$(LEVELS)): estimate-spef-%: cts-%
+	@mkdir -p $(ESTIMATE_BUILD)
+	$(LAYOUT_ENV) LAYOUT_LEVEL=$* LAYOUT_SDC=$(call layout_sdc,$*) ESTIMATE_SPEF=$(ESTIMATE_BUILD)/$*.spef \
+	    $(PNR) -log $(ESTIMATE_BUILD)/$*.log flow/estimate.tcl
+
+power-estimate: estimate-spef-ord_tile estimate-spef-paonia_ord
+	-$(MAKE) --no-print-directory check-power CHECK_STAGE=cts CHECKS_BUILD=$(ESTIMATE_BUILD)/checks \
+	    CHECK_TILE_SPEF=$(ESTIMATE_BUILD)/ord_tile.spef CHECK_TOP_SPEF=$(ESTIMATE_BUILD)/paonia_ord.spef
+	@test -s $(ESTIMATE_BUILD)/checks/power/power.rpt && sed -i '1i ESTIMATE: clock tree stage, parasitics estimated from placement' \
+	    $(ESTIMATE_BUILD)/checks/power/power.rpt && cat $(ESTIMATE_BUILD)/checks/power/power.rpt
+
 # GDS
 # The DEF's cells are filled from the kit's cell layouts, and the top's tiles
 # from the tile's own GDS.
