@@ -116,12 +116,39 @@ load edge, and loads zero otherwise. The slot set on the load edge counts,
 because S2 reads the windows one edge later. An idle pass therefore leaves the select and the select inputs
 of every lane's bank mux (4 x 64 a lane) still. The select holds from S1 to
 S5 like the rest of S1, so an active lane keeps its inputs even when its
-window empties at the write edge. The heads are not isolated. Every head is
-checked for parity in the first cycle and goes to the output of an idle
-lane, and an AND on the rotator's offset would lengthen the S2 path. At the
-idle load point, which follows the reset, every head is 0. After traffic the
-heads differ from beat to beat, and an idle pass then also loads about half
-of S1's head bits, which the idle figure leaves out.
+window empties at the write edge.
+
+Lane heads
+~~~~~~~~~~
+
+S1 is the pass register: it carries every head of the beat from the input
+port to the output of an idle lane, to the parity check and to the
+completion path. Each lane also keeps a copy of its own head and parity bit
+(``head_q``, ``parity_q``, 13 flops), behind a gate of its own on the token
+clock. The copy loads on the S1 edge only when the lane will start on that
+beat: its window in the beat's bank holds a set slot, or a completion sets a
+slot of that window on the same edge (``lane_go``, the per-lane form of the
+rule for ``s1_select``). The lane's datapath reads only the copy: the
+rotator's offset, the clear mask's shift, the adder and its duplicated carry
+chain, S5 and the descriptor. An idle lane's copy holds, so none of these
+switch while the heads of other beats, or changed heads of its own, pass
+through S1. A lane that works has loaded its copy on that beat's edge, so
+the copy equals S1 from S2 to S5; an assertion in the tile
+(``lane_head_loaded``) checks it in every bench run.
+
+Two paths stay on S1, because they must see every passing head:
+
+* the parity check, now in the lane on the S1 head (12-input XOR and the
+  parity bit), counted in the cycle after it as before;
+* the completion path: C2 reads the domain's head in S1, and each lane's
+  passing head is compared with the kept head of the beat in S1 to decide
+  whether the kept head loads. The kept head of the beat is taken through a
+  4:1 mux on the S1 beat, so a beat switches eight 12-bit compares rather
+  than one for each of the 32 kept heads.
+
+An idle lane's output and the head that its kept head loads still come from
+S1, as before. The copy costs 104 flops and 8 clock gates a tile, which
+clock only for working lanes.
 
 A completion is judged in the cycle in which it would set its slot, against
 the kept head and the slot as they stand in that cycle. S4 clears a run and

@@ -5,8 +5,7 @@ module ord_head_add (
     input  wire [3:0]  run,           // 0..8, feeds the adder
     input  wire [7:0]  run_mask,      // the same run as a thermometer, bit k set when run > k
     output wire [11:0] sum,
-    output wire        sum_parity,
-    output wire        parity_wrong   // head_parity disagrees with the head
+    output wire        sum_parity
 );
 
     // ADDER
@@ -40,7 +39,5 @@ module ord_head_add (
 
     // PARITY
     assign sum_parity = head_parity ^ (^run) ^ (^carry);
-
-    assign parity_wrong = head_parity ^ (^head);
 
 endmodule

@@ -4,15 +4,19 @@ module ord_lane #(
     parameter SLOT_BITS    = 6
 ) (
     input  wire                      clk,           // lanes' clock, below the token region
+    input  wire                      clk_token,     // token region clock, for the lane's head copy
     input  wire                      rst_n,
     input  wire                      scan_en,
+    input  wire                      head_load,     // S1 loads a beat on this edge and the lane will start
+    input  wire [11:0]               in_head,       // the beat's head on the token port
+    input  wire                      in_parity,
     input  wire                      hop_read,      // first cycle of the beat in S1
     input  wire                      hop_count,
     input  wire                      hop_write,
     input  wire                      hop_leave,     // S5 loads at the end of this cycle
     input  wire                      hop_out,       // the beat is on the output port
     input  wire [3:0]                bank_select,   // one-hot bank of the beat, zero when that bank is empty
-    input  wire [11:0]               head,
+    input  wire [11:0]               head,          // S1, the passing head
     input  wire                      head_parity,
     input  wire [4*WINDOW_SLOTS-1:0] windows,       // this lane's window in banks 0..3
     input  wire [3:0]                occupied,
@@ -26,11 +30,45 @@ module ord_lane #(
     output wire [3:0]                keep_run,      // advance of the head, 0 when idle
     output wire [11:0]               new_head,      // for the kept head
     output wire [11:0]               out_head,      // S5, valid with hop_out
-    output wire                      out_parity
+    output wire                      out_parity,
+    output wire [11:0]               work_head,     // the lane's head copy, equal to S1 while the lane works
+    output wire                      work_parity
 );
 
+    // HEAD COPY
+    // The lane's datapath reads its own copy of the head, loaded on the S1 edge only when the
+    // lane will start on that beat. An idle lane's copy holds, so its rotator, clear mask,
+    // adder and carry chain see no change while other beats' heads pass through S1.
+    reg  [11:0] head_q;
+    reg         parity_q;
+    wire        clk_head;
+
+    ord_clock_gate u_gate_head (
+        .clk        (clk_token),
+        .enable     (head_load | ~rst_n),
+        .test_enable(scan_en),
+        .clk_gated  (clk_head)
+    );
+
+    always @(posedge clk_head) begin
+        if (!rst_n) begin
+            head_q   <= 12'd0;
+            parity_q <= 1'b0;
+        end else begin
+            head_q   <= in_head;
+            parity_q <= in_parity;
+        end
+    end
+
+    assign work_head = head_q;
+    assign work_parity = parity_q;
+
+    // PARITY CHECK
+    // Every passing head is checked, whether or not its lane works on it.
+    assign parity_wrong = head_parity ^ (^head);
+
     // S2 READ AND ROTATE
-    wire [SLOT_BITS-1:0]    offset = head[SLOT_BITS-1:0];
+    wire [SLOT_BITS-1:0]    offset = head_q[SLOT_BITS-1:0];
     wire [WINDOW_SLOTS-1:0] window = (windows[0*WINDOW_SLOTS +: WINDOW_SLOTS] & {WINDOW_SLOTS{bank_select[0]}})
                                    | (windows[1*WINDOW_SLOTS +: WINDOW_SLOTS] & {WINDOW_SLOTS{bank_select[1]}})
                                    | (windows[2*WINDOW_SLOTS +: WINDOW_SLOTS] & {WINDOW_SLOTS{bank_select[2]}})
@@ -113,13 +151,12 @@ module ord_lane #(
     wire        sum_parity;
 
     ord_head_add u_head_add (
-        .head        (head),
-        .head_parity (head_parity),
+        .head        (head_q),
+        .head_parity (parity_q),
         .run         (run_s3),
         .run_mask    (run_mask_s3),
         .sum         (sum),
-        .sum_parity  (sum_parity),
-        .parity_wrong(parity_wrong)
+        .sum_parity  (sum_parity)
     );
 
     wire [2*WINDOW_SLOTS-1:0] mask_placed = {{(2*WINDOW_SLOTS-8){1'b0}}, run_mask_s3} << offset;
@@ -131,8 +168,8 @@ module ord_lane #(
     assign keep_run = active ? run_s3 : 4'd0;
 
     // NEW HEAD
-    // The kept head loads it at the write edge and S5 a cycle later. The run registers and S1
-    // hold through both, so one sum serves the two.
+    // The kept head loads it at the write edge and S5 a cycle later. The run registers and the
+    // head copy hold through both, so one sum serves the two. An idle lane passes S1's head.
     assign new_head = active ? sum : head;
 
     // S5 OUTPUT

@@ -77,6 +77,9 @@ module ord_tile #(
     wire [31:0]               lane_run;
     wire [31:0]               lane_keep_run;
     wire [95:0]               lane_new_head;
+    wire [95:0]               lane_work_head;
+    wire [7:0]                lane_work_parity;
+    wire [7:0]                lane_go;
     wire [175:0]              lane_desc;
 
     wire                  queue_room;
@@ -182,6 +185,7 @@ module ord_tile #(
     );
 
     genvar k;
+    genvar j;
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_bank_gate
             wire set_here = set_valid & (set_bank == k);
@@ -313,6 +317,19 @@ module ord_tile #(
             parity_errors_q <= hop[2] ? wrong_heads : 4'd0;
     end
 
+    // LANE HEAD LOADS
+    // A lane will start on the beat that S1 loads when its window in the beat's bank holds a set
+    // slot, or a completion sets one on that same edge, the case that bank_busy counts for the
+    // bank. Only such a lane loads its head copy, so an idle lane's datapath holds still.
+    generate
+        for (j = 0; j < 8; j = j + 1) begin : g_lane_go
+            wire [3:0] occupied_here = {bank_occupied[3][j], bank_occupied[2][j], bank_occupied[1][j], bank_occupied[0][j]};
+            wire       set_here = set_valid & (set_bank == tok_in_beat) & (set_window == j);
+
+            assign lane_go[j] = tok_in_valid & (occupied_here[tok_in_beat] | set_here);
+        end
+    endgenerate
+
     // LANES
     // The lanes' gates sit below one more gate, so that an idle beat toggles none of them.
     wire clk_lanes;
@@ -324,7 +341,6 @@ module ord_tile #(
         .clk_gated  (clk_lanes)
     );
 
-    genvar j;
     generate
         for (j = 0; j < 8; j = j + 1) begin : g_lane
             ord_lane #(
@@ -332,8 +348,12 @@ module ord_tile #(
                 .SLOT_BITS   (SLOT_BITS)
             ) u_lane (
                 .clk         (clk_lanes),
+                .clk_token   (clk_token),
                 .rst_n       (core_rst_n),
                 .scan_en     (scan_en),
+                .head_load   (lane_go[j]),
+                .in_head     (tok_in_head[12*j +: 12]),
+                .in_parity   (tok_in_parity[j]),
                 .hop_read    (hop[1]),
                 .hop_count   (hop[2]),
                 .hop_write   (hop[3]),
@@ -357,15 +377,25 @@ module ord_tile #(
                 .keep_run    (lane_keep_run[4*j +: 4]),
                 .new_head    (lane_new_head[12*j +: 12]),
                 .out_head    (tok_out_head[12*j +: 12]),
-                .out_parity  (tok_out_parity[j])
+                .out_parity  (tok_out_parity[j]),
+                .work_head   (lane_work_head[12*j +: 12]),
+                .work_parity (lane_work_parity[j])
             );
 
             localparam [2:0] LANE = j;
 
             assign lane_write[j] = hop[3] & lane_has_run[j];
 
-            // Descriptor: parity, run, first sequence, domain.
-            assign lane_desc[22*j +: 22] = {s1_parity[j], lane_run[4*j +: 4], s1_head[12*j +: 12], s1_beat, LANE};
+            // Descriptor: parity, run, first sequence, domain. The queue takes it only from a
+            // working lane, whose head copy equals S1.
+            assign lane_desc[22*j +: 22] = {lane_work_parity[j], lane_run[4*j +: 4], lane_work_head[12*j +: 12], s1_beat, LANE};
+
+            // A lane works only on a head that it loaded with the beat.
+            always @(posedge clk_core) begin
+                if (checks_armed && core_rst_n && (lane_starting[j] || lane_working[j]))
+                    lane_head_loaded: assert (lane_work_head[12*j +: 12] == s1_head[12*j +: 12]
+                                              && lane_work_parity[j] == s1_parity[j]);
+            end
         end
     endgenerate
 
