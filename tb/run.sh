@@ -34,8 +34,8 @@ echo "$runs" | while read -r args; do
     # shellcheck disable=SC2086
     "$build/Vpaonia_ord_tb" $args +period_ns=0.909 > "$build/$name.log" 2>&1
     end=$(date +%s.%N)
-    # Verilator's own summary follows the bench's last line.
-    last=$(grep -v -e '^- ' -e '^FIGURE ' "$build/$name.log" | tail -n 1)
+    # The port digest and Verilator's own summary follow the bench's last line.
+    last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^PORT DIGEST ' "$build/$name.log" | tail -n 1)
     printf "%-32s %6.2f s  %s\n" "$name" "$(awk "BEGIN { print $end - $start }")" "$last"
     [ "$last" = "BENCH PASS" ] || echo fail >> "$build/failed"
 done
