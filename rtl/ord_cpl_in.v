@@ -116,23 +116,9 @@ module ord_cpl_in #(
     // KEPT HEADS
     // Beat k loads the kept heads of domains 8k..8k+7 on the edge its lanes write. A head is
     // loaded only when it changes, either by the lane's run or because other tiles moved the
-    // token head since this tile's last pass. An idle token then clocks none of them. Each
-    // lane's passing head is compared once, with the kept head of the beat in S1, so a beat
-    // switches eight compares rather than thirty-two.
+    // token head since this tile's last pass. An idle token then clocks none of them.
     wire [383:0] kept;
     wire         clk_kept;
-    wire [7:0]   moved;
-
-    genvar g;
-    genvar j;
-
-    generate
-        for (j = 0; j < 8; j = j + 1) begin : g_moved
-            wire [11:0] kept_of_beat = kept[(8*beat + j)*12 +: 12];
-
-            assign moved[j] = keep_moves[j] | (token_head[12*j +: 12] != kept_of_beat);
-        end
-    endgenerate
 
     ord_clock_gate u_gate_kept (
         .clk        (clk_token),
@@ -141,12 +127,15 @@ module ord_cpl_in #(
         .clk_gated  (clk_kept)
     );
 
+    genvar g;
+    genvar j;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_kept
             for (j = 0; j < 8; j = j + 1) begin : g_lane
                 reg  [11:0] kept_q;
                 wire        kept_clk;
-                wire        load = hop_write & (beat == g) & moved[j];
+                wire        moved = keep_moves[j] | (token_head[12*j +: 12] != kept_q);
+                wire        load = hop_write & (beat == g) & moved;
 
                 ord_clock_gate u_gate (
                     .clk        (clk_kept),

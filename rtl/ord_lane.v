@@ -4,7 +4,7 @@ module ord_lane #(
     parameter SLOT_BITS    = 6
 ) (
     input  wire                      clk,           // lanes' clock, below the token region
-    input  wire                      clk_token,     // token region clock, for the lane's head copy
+    input  wire                      clk_load,      // S1's clock, for the lane's head copy
     input  wire                      rst_n,
     input  wire                      scan_en,
     input  wire                      head_load,     // S1 loads a beat on this edge and the lane will start
@@ -38,13 +38,15 @@ module ord_lane #(
     // HEAD COPY
     // The lane's datapath reads its own copy of the head, loaded on the S1 edge only when the
     // lane will start on that beat. An idle lane's copy holds, so its rotator, clear mask,
-    // adder and carry chain see no change while other beats' heads pass through S1.
+    // adder and carry chain see no change while other beats' heads pass through S1. Its gate
+    // sits below S1's, which opens only on the load edge, so the copies' gates add nothing to
+    // the token region's tree.
     reg  [11:0] head_q;
     reg         parity_q;
     wire        clk_head;
 
     ord_clock_gate u_gate_head (
-        .clk        (clk_token),
+        .clk        (clk_load),
         .enable     (head_load | ~rst_n),
         .test_enable(scan_en),
         .clk_gated  (clk_head)

@@ -27,11 +27,16 @@ module ord_origin (
     // RETURN REGISTER
     // The returning beat is held here until the next one arrives, 11 cycles
     // later, so the two delay stages behind it carry the valid bit alone.
-    reg  [1:0]  return_beat;
-    reg  [95:0] return_head;
-    reg  [7:0]  return_parity;
-    reg  [2:0]  return_stage;
-    wire        clk_return;
+    // RETURN STAGE
+    // The returning heads are kept in four banks, one a beat, and a beat loads only its own.
+    // A beat's heads are the same from lap to lap while nothing is released, so at idle no
+    // return flop changes and the parity check and regeneration behind each bank hold still.
+    reg  [1:0]   return_beat;
+    reg  [2:0]   return_stage;
+    wire [383:0] return_heads;
+    wire [31:0]  return_parities;
+    wire [31:0]  bank_head_parity;
+    wire         clk_return;
 
     ord_clock_gate u_gate_return (
         .clk        (clk_control),
@@ -41,27 +46,57 @@ module ord_origin (
     );
 
     always @(posedge clk_return) begin
-        if (!rst_n) begin
+        if (!rst_n)
             return_beat <= 2'd0;
-            return_head <= 96'd0;
-            return_parity <= 8'd0;
-        end else begin
+        else
             return_beat <= tok_in_beat;
-            return_head <= tok_in_head;
-            return_parity <= tok_in_parity;
-        end
     end
 
+    genvar k;
+    genvar j;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_return
+            reg  [95:0] head_q;
+            reg  [7:0]  parity_q;
+            wire        clk_bank;
+
+            ord_clock_gate u_gate (
+                .clk        (clk_control),
+                .enable     ((tok_in_valid & (tok_in_beat == k)) | ~rst_n),
+                .test_enable(scan_en),
+                .clk_gated  (clk_bank)
+            );
+
+            always @(posedge clk_bank) begin
+                if (!rst_n) begin
+                    head_q <= 96'd0;
+                    parity_q <= 8'd0;
+                end else begin
+                    head_q <= tok_in_head;
+                    parity_q <= tok_in_parity;
+                end
+            end
+
+            assign return_heads[96*k +: 96] = head_q;
+            assign return_parities[8*k +: 8] = parity_q;
+
+            for (j = 0; j < 8; j = j + 1) begin : g_parity
+                assign bank_head_parity[8*k + j] = ^head_q[12*j +: 12];
+            end
+        end
+    endgenerate
+
+    wire [95:0] return_head = return_heads[96*return_beat +: 96];
+    wire [7:0]  return_parity = return_parities[8*return_beat +: 8];
+
     // PARITY CHECK AND REGENERATION
-    reg [7:0] head_parity;
-    reg [3:0] error_count;
+    wire [7:0] head_parity = bank_head_parity[8*return_beat +: 8];
+    reg  [3:0] error_count;
 
     always @(*) begin
         error_count = 4'd0;
-        for (lane = 0; lane < 8; lane = lane + 1) begin
-            head_parity[lane] = ^return_head[12*lane +: 12];
+        for (lane = 0; lane < 8; lane = lane + 1)
             error_count = error_count + {3'd0, head_parity[lane] ^ return_parity[lane]};
-        end
     end
 
     // START OF THE BEATS AFTER RESET

@@ -348,7 +348,7 @@ module ord_tile #(
                 .SLOT_BITS   (SLOT_BITS)
             ) u_lane (
                 .clk         (clk_lanes),
-                .clk_token   (clk_token),
+                .clk_load    (clk_s1),
                 .rst_n       (core_rst_n),
                 .scan_en     (scan_en),
                 .head_load   (lane_go[j]),
