@@ -18,7 +18,7 @@ CHECK_SIM_FILES = tb/kit/ICGx1_ASAP7_75t_R.v $(RTL)
 comma := ,
 check_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: checks checks-faults $(CHECKS) power-tables power-head-cone regions-open-runs
+.PHONY: checks checks-faults $(CHECKS) power-tables power-head-cone power-parts regions-open-runs
 
 # A check's exit status is kept through the copy of its log to the terminal.
 check_run = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
@@ -172,6 +172,24 @@ power-head-cone: power-tables
 	@grep -E '^(S1 head|point,|idle)' $(POWER_BUILD)/head_cone.log
 	python3 checks/power/toggles.py --first after_reset=$(POWER_BUILD)/idle/window.vcd \
 	    --second after_traffic=$(POWER_BUILD)/idle_after_traffic/window.vcd | tee $(POWER_BUILD)/idle_toggles.txt
+
+# Register and logic power of tile copy 0 and of the top's own cells at the idle and two-tile
+# points, split by the part of the design that drives each cell. An analysis for the power
+# budget, not a check.
+power-parts: power-tables
+	$(power_env) POWER_LEVEL=ord_tile POWER_DEF=$(CHECK_TILE_DEF) POWER_SDC=constraints/ord_tile_func.sdc \
+	    POWER_SPEF=$(CHECK_TILE_SPEF) POWER_POINTS="idle idle_after_traffic two_tiles" \
+	    POWER_SCOPES="$(POWER_DUT)/u_tile0 $(POWER_DUT)/u_tile7" POWER_OUT=$(POWER_BUILD)/parts_ord_tile.csv \
+	    $(OPENROAD) -no_init -exit checks/power/parts.tcl > $(POWER_BUILD)/parts_ord_tile.log 2>&1 \
+	    || { grep -v STA-1212 $(POWER_BUILD)/parts_ord_tile.log | tail -20; exit 2; }
+	$(power_env) POWER_LEVEL=paonia_ord POWER_DEF=$(CHECK_TOP_DEF) POWER_SDC=constraints/paonia_ord_func.sdc \
+	    POWER_SPEF=$(CHECK_TOP_SPEF) POWER_TILE_LEF=$(CHECK_TILE_VIEWS)/ord_tile.lef \
+	    POWER_TILE_LIB=$(CHECK_TILE_VIEWS)/ord_tile_TT.lib POWER_POINTS="idle idle_after_traffic two_tiles" \
+	    POWER_SCOPES=$(POWER_DUT) POWER_OUT=$(POWER_BUILD)/parts_paonia_ord.csv \
+	    $(OPENROAD) -no_init -exit checks/power/parts.tcl > $(POWER_BUILD)/parts_paonia_ord.log 2>&1 \
+	    || { grep -v STA-1212 $(POWER_BUILD)/parts_paonia_ord.log | tail -20; exit 2; }
+	@awk -F, 'NR > 1 && FNR > 1 { printf "%-10s %-20s %-40s %-11s registers %.4f mW  logic %.4f mW\n", $$1, $$2, $$3, $$4, 1e3 * $$5, 1e3 * $$6 }' \
+	    $(POWER_BUILD)/parts_ord_tile.csv $(POWER_BUILD)/parts_paonia_ord.csv | tee $(POWER_BUILD)/parts.txt
 
 # The windows are cut one after the other, because each bench run writes a large dump.
 power-tables:
