@@ -121,34 +121,38 @@ window empties at the write edge.
 Lane heads
 ~~~~~~~~~~
 
-S1 is the pass register: it carries every head of the beat from the input
+S1 is the pass register. It carries every head of the beat from the input
 port to the output of an idle lane, to the parity check and to the
 completion path. Each lane also keeps a copy of its own head and parity bit
-(``head_q``, ``parity_q``, 13 flops), behind a gate of its own on the token
-clock. The copy loads on the S1 edge only when the lane will start on that
-beat: its window in the beat's bank holds a set slot, or a completion sets a
-slot of that window on the same edge (``lane_go``, the per-lane form of the
-rule for ``s1_select``). The lane's datapath reads only the copy: the
-rotator's offset, the clear mask's shift, the adder and its duplicated carry
-chain, S5 and the descriptor. An idle lane's copy holds, so none of these
-switch while the heads of other beats, or changed heads of its own, pass
-through S1. A lane that works has loaded its copy on that beat's edge, so
-the copy equals S1 from S2 to S5; an assertion in the tile
-(``lane_head_loaded``) checks it in every bench run.
+(``head_q``, ``parity_q``, 13 flops), behind a gate of its own below S1's
+gate, which opens only on the load edge. The copy loads on the S1 edge only
+when the lane will start on that beat: its window in the beat's bank holds a
+set slot, or a completion sets a slot of that window on the same edge
+(``lane_go``, the per-lane form of the rule for ``s1_select``). The lane's
+datapath reads only the copy: the rotator's offset, the clear mask's shift,
+the adder and its duplicated carry chain, S5 and the descriptor. An idle
+lane's copy holds, so none of these switch while the heads of other beats,
+or changed heads of its own, pass through S1. A lane that works has loaded
+its copy on that beat's edge, so the copy equals S1 from S2 to S5. An
+assertion in the tile (``lane_head_loaded``) checks this in every bench run.
 
-Two paths stay on S1, because they must see every passing head:
+Three paths stay on S1, because they must see every passing head:
 
 * the parity check, now in the lane on the S1 head (12-input XOR and the
   parity bit), counted in the cycle after it as before;
-* the completion path: C2 reads the domain's head in S1, and each lane's
-  passing head is compared with the kept head of the beat in S1 to decide
-  whether the kept head loads. The kept head of the beat is taken through a
-  4:1 mux on the S1 beat, so a beat switches eight 12-bit compares rather
-  than one for each of the 32 kept heads.
+* the completion path, whose C2 stage reads the domain's head in S1 and
+  whose kept heads compare with the heads in S1 to decide whether they load;
+* an idle lane's output and the head that its kept head loads.
 
-An idle lane's output and the head that its kept head loads still come from
-S1, as before. The copy costs 104 flops and 8 clock gates a tile, which
-clock only for working lanes.
+The copies cost 104 flops and 8 clock gates a tile, which clock only for
+working lanes.
+
+The origin's return register is kept in four banks, one a beat (4 x 104
+flops), each behind a gate that opens only when its beat returns. A beat's
+heads are the same from lap to lap while nothing is released, so at idle no
+return flop changes, and the parity check and regeneration behind each bank
+hold still. The output register loads from the bank of the returning beat
+through a 4:1 mux on the beat.
 
 A completion is judged in the cycle in which it would set its slot, against
 the kept head and the slot as they stand in that cycle. S4 clears a run and
