@@ -33,10 +33,12 @@ set row_height [$site getHeight]
 set x_grid [grid_lcm $site_width [[$tech findLayer M5] getPitch]]
 set y_grid [grid_lcm $row_height [[$tech findLayer M4] getPitch]]
 
-set core_width [expr {sqrt($cell_area / $core_utilization / $core_aspect)}]
-set core_width [expr {max(1, round($core_width / $x_grid)) * $x_grid}]
-set core_height [expr {$cell_area / $core_utilization / $core_width}]
-set core_height [expr {max(1, round($core_height / $y_grid)) * $y_grid}]
+# A change of the cells after the freeze changes only the utilization.
+set core_width [expr {round([lindex $core_size 0] * $dbu)}]
+set core_height [expr {round([lindex $core_size 1] * $dbu)}]
+if {$core_width % $x_grid || $core_height % $y_grid} {
+  error "core_size $core_size is off the placement grid"
+}
 set margin_x [expr {round($core_margin * $dbu / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin * $dbu / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -1,6 +1,7 @@
 # FLOORPLAN
-set core_utilization 0.68
-set core_aspect 1.2
+# The core, sized at the RTL freeze for 68 % utilization at an aspect of
+# 1.2, and frozen with the outline since
+set core_size {60.480 73.440}
 set core_margin 1.08
 set pin_step_tracks 4
 
