@@ -628,13 +628,73 @@ trunk and root gates are kept small, and SLVT stays out of the tile flops,
 windows and token path.
 
 The table above is for idle right after reset, with every head at 0. After
-traffic the heads differ, S1 loads new heads at every beat pass, and the
-lane logic behind it switches although no lane is active. The same build
-then draws 4.11 mW at idle, 0.41 to 0.44 mW a tile copy against the budget's
-0.16, and 7.41 mW with two tiles busy (``doc/power.rst``, Idle after
-traffic). Both limits are missed there, and the budget must be met at that
-point. Operand isolation of S1's heads towards the idle lanes is the
-obvious first candidate, but it has not been tried.
+traffic the heads differ and every beat brings S1 new heads. In the build
+of release 1.0 the lane logic behind S1 then switched although no lane was
+active, and idle drew 4.11 mW, 33.9 % of full load, with two busy tiles at
+61.1 %. The lane head copies and the origin's banked return register
+(Tile, Lane heads) hold that logic still. The budget after traffic is set
+against the full load of the changed design, 12.33 mW, which gives 1.85 mW
+at idle and 4.93 mW with two tiles busy. The figures are the routed build of
+the change at TT (``doc/power.rst``, Budget after traffic).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part at idle after traffic, mW
+     - release 1.0
+     - changed design
+     - budget that closes
+   * - top, trunk and tree above the first gates
+     - 0.33
+     - 0.31
+     - 0.31
+   * - top, gates below, ``clk_ring`` network and leakage
+     - 0.10
+     - 0.10
+     - 0.10
+   * - top, registers and logic (the origin's return path most of the rise)
+     - 0.19
+     - 0.16
+     - 0.09
+   * - tile, tree above and between the gates
+     - 0.062
+     - 0.077
+     - 0.062
+   * - tile, leaf gates, ``clk_ring`` network and leakage
+     - 0.033
+     - 0.033
+     - 0.033
+   * - tile, registers and logic (token hop, lanes, completion path)
+     - 0.341
+     - 0.194
+     - 0.070
+   * - block (top and eight tiles)
+     - 4.11
+     - 3.00
+     - 1.82
+
+The always-on clock (the top's trunk and trees above its first gates and
+each tile's trees above and between its gates) takes 0.92 mW, half the idle
+limit, and leakage and the gated networks another 0.37 mW. That leaves
+0.56 mW for every register and logic cell of the block, against 1.72 mW
+measured. The tile copies are given 0.165 mW each and the top 0.50 mW,
+which sums to 1.82 mW, 0.03 mW under the limit. The tile's registers and
+logic are the part that is short, by 0.124 mW a copy, 0.99 mW over the
+eight copies, and the top's registers and logic (0.07 mW) and the tile's
+trees (0.12 mW over eight copies) make up the rest of the 1.18 mW. What is left there is
+the token's movement itself: S1 loads new heads at every beat, the input
+and output ports switch with them, every passing head is checked for
+parity and compared with its kept head. The copies cost the tile about
+0.01 mW right after reset (their gates and ``lane_go``), and the denser
+tile's free-clock and token trees another 0.01 mW, so idle right after
+reset rose from 14.6 % to 15.5 %.
+
+With two tiles busy the top draws 1.66 mW and the busy tiles 1.43 and
+1.44 mW, 4.53 mW together, because the two tiles and the top carry the whole
+completion rate. That leaves 0.40 mW of the 4.93 mW limit for the six idle
+tiles, 0.067 mW each, against 0.175 mW for an idle tile right after reset
+and 0.315 to 0.338 mW measured. The two-tile point is short by 1.52 mW, and it cannot
+close on the idle tiles alone.
 
 Power is read at TT with each level's routed SPEF. The flow writes SPEF for
 SS, TT and FF from one extraction, so no corner has its own RC. That leaves
