@@ -39,3 +39,11 @@ place_tile_reset,paonia_ord,place,0.033,0.000,,0,,,ideal clocks; global route wi
 12_idle_after_traffic,paonia_ord,final,0.0364,0.000,0.0132,0,0,,sign-off of fa4f0ff; idle 14.6 % after reset and 33.9 % after traffic, two tiles 61.1 % of 12.14 mW
 12_idle_after_traffic,ord_tile,final,0.0247,0.000,0.0137,0,0,,sign-off of fa4f0ff; layout as b2b0930
 12_idle_after_traffic,paonia_ord,final,,,,,,,power check at seeds 4/5/6 on the same layout (884f909): idle after traffic 32.8/33.7/34.5 %; two tiles 61.1/60.0/61.6 %
+13_power_recovery,ord_tile,final,0.0205,0.000,0.0137,0,0,3029,A1 eff4b8e lane head copies: tile after traffic 0.333 mW mean (release 1.0 0.436); after reset 0.199
+13_power_recovery,paonia_ord,final,0.0335,0.000,0.0145,0,0,,A1 eff4b8e: idle 17.0 % after reset and 26.4 % after traffic; two tiles 53.6 % of 12.55 mW
+13_power_recovery,ord_tile,final,0.0218,0.000,0.0143,0,0,3297,A2 S1 banked by beat (patch): estimate only; tile after traffic 0.290 mW mean (estimate) as A1
+13_power_recovery,paonia_ord,cts,,,,,,,A4 first gates near taps (patch): estimate idle 15.5 % after traffic 25.5 %; top tree above gates 0.157 -> 0.180 mW
+13_power_recovery,paonia_ord,final,0.0436,0.000,0.0139,0,0,,A5 80c5ffc: idle 15.5 % after reset and 24.2 % after traffic; two tiles 52.0 % of 12.51 mW; tile 63.504 um wide
+13_power_recovery,ord_tile,final,0.0284,0.000,0.0151,0,0,3059,A6 eb59695 frozen outline at 68.9 %: tile after traffic 0.303 mW mean; after reset 0.175
+13_power_recovery,paonia_ord,final,0.0088,0.000,0.0145,0,0,,A6 eb59695: idle 15.5 % after reset and 24.4 % after traffic; two tiles 52.3 % of 12.33 mW
+13_power_recovery,paonia_ord,final,0.0340,0.000,0.0138,0,0,,A7 origin bank gates below the return gate (patch): idle 15.7 % and 24.5 %; two tiles 52.5 % of 12.35 mW
