@@ -5,7 +5,9 @@ The plan was reviewed against the requirements by reviewers who had no part
 in it, working concrete cases through it. A second reading of the plan added
 cases S1 to S4, a reading of the revised clock and power sections, with
 the requirements alone, added C1 to C12, and a reading of the port stage and
-the second power revision added P1 to P17. Each row gives the failing case, its severity, the fix now in
+the second power revision added P1 to P17. Two readings of the lane head
+copies, the origin's banked return register and the budget after traffic,
+each with the requirements and the changed plan alone, added V1 to V15. Each row gives the failing case, its severity, the fix now in
 the plan and the specification, and the bench run or layout run that covers
 it. Bench runs are named by their ``+test`` argument (testbench README).
 
@@ -362,9 +364,134 @@ it. Bench runs are named by their ``+test`` argument (testbench README).
      - At the idle point every head is 0, so S1's head registers and the
        lanes' adders do not toggle. After traffic they would.
      - low, found high once measured
-     - Measured, not changed in the design. The idle run now has a second
-       window after traffic has moved every head apart, and the two-tile run
-       starts from that state. There idle is 33.9 % and two busy tiles
-       61.1 % of full load, against 15 % and 40 %. Both stand open.
+     - The idle run has a second window after traffic has moved every head
+       apart, and the two-tile run starts from that state. Release 1.0 drew
+       33.9 % idle and 61.1 % with two busy tiles there. Each lane now works
+       on a copy of its head that loads only when it will start, and the
+       origin's return register is banked by beat (plan, Lane heads), which
+       gives 24.4 % and 52.3 %, against 15 % and 40 %. Both stand open.
      - ``check-power`` (point ``idle_after_traffic``), bench ``idle``
-       (window ``after_traffic``), ``make power-head-cone``; open
+       (window ``after_traffic``), ``make power-parts``,
+       ``runs/13_power_recovery.rst``; open
+
+Lane head copies and the budget after traffic
+---------------------------------------------
+
+The two readings found the same faults where they overlap, and the table
+merges them. Neither found a case in which the copies give a wrong result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Idle after traffic draws 3.00 mW, 24.4 % of full load, and misses
+       the 1.85 mW limit by 1.15 mW. The budget that closes leaves the
+       token's movement nothing, and no measure in the plan removes it.
+     - high
+     - Not fixed. The miss against the limit is now stated, with the
+       part that is short. It stands open.
+     - ``check-power``; ``runs/13_power_recovery.rst``; open
+   * - V2
+     - Idle right after reset rises from 14.6 % to 15.5 %, over the limit
+       at a point that release 1.0 met.
+     - high
+     - Not fixed. The plan gives the cause (the copies' gates and
+       ``lane_go``, about 0.01 mW a tile, and the denser tile's trees).
+     - ``check-power`` (point ``idle``); open
+   * - V3
+     - Two busy tiles draw 6.45 mW, 52.3 %, against 4.93 mW, and the plan
+       gave no budget for the top and the busy tiles.
+     - high
+     - Not fixed. The plan now says that the top and the busy tiles would
+       have to fall from 4.53 to 3.95 mW.
+     - ``check-power`` (point ``two_tiles``); open
+   * - V4
+     - A busy tile at two tiles draws 1.43 mW, more than a tile at full
+       load (1.14 to 1.23 mW), although both take one completion a cycle.
+     - medium
+     - Not resolved. Both runs give 1,000 completions per kilocycle a busy
+       tile (bench figures). The plan states the difference and that its
+       cause is not known.
+     - bench ``workload`` and ``two_tiles``; open
+   * - V5
+     - The plan did not say when a lane's active flag falls. A flag left
+       set would make a later beat read a stale copy.
+     - medium
+     - Stated: the S2 gate opens again in the output cycle of a working
+       pass and clears the flag.
+     - assertion ``lane_head_loaded`` (copy equal to S1 while the lane
+       starts or works) in every bench run
+   * - V6
+     - The copies' gates and the origin's bank gates were said to open
+       only on their load edges, without the reset and shift terms.
+     - medium
+     - Stated: they open in reset and shift like every gate.
+     - ``reset_core``, ``reset_both``; ``check-scan``; the four-state
+       reset simulation
+   * - V7
+     - ``lane_go`` reaches a gate enable from the token input and C3 in the
+       cycle before the S1 edge, and the copy is clocked a gate later than
+       S1. The plan gave no slack.
+     - medium
+     - Stated: ``lane_go`` takes the same registered terms as
+       ``s1_select``, not the judgment. Its slack is in the tile's timing.
+     - sign-off ``slack`` of the tile
+   * - V8
+     - What a working lane does with a head that fails parity was not
+       stated.
+     - medium
+     - Stated: as before, the copy carries the bad parity bit, the
+       predicted parity keeps the mismatch, and every later tile counts it.
+     - ``parity``
+   * - V9
+     - The origin's four checks hold their banks for a lap, so a count taken
+       at any other time than the return would count one error many times.
+       Where an injection enters was not stated.
+     - medium
+     - Stated: the count takes the returning bank's checks once, in the
+       cycle after the return, and the injection enters the output
+       register's parity after the regeneration.
+     - ``parity`` (``ORIGIN_PARITY_ERRORS``, ``PARITY_INJECT``)
+   * - V10
+     - No area was given for the change against the frozen outline.
+     - medium
+     - Stated: the tile's cells grow from 3,004 to 3,059 um2, at 68.9 %
+       utilization in the frozen outline.
+     - ``check-floorplan``
+   * - V11
+     - The clear mask was said to be shifted by the offset, which would
+       leave slots set at the window's wrap.
+     - medium
+     - Wording: the mask is rotated by the offset, modulo the window, as
+       before.
+     - ``window``, ``workload`` (heads cross the wrap in every run)
+   * - V12
+     - The copy's input, the kept head of a working lane (which loads the
+       adder's result, not a head compared with S1) and the kept heads at an
+       idle pass were not stated.
+     - low
+     - Stated in the plan.
+     - ``completions``, ``window`` (duplicates against released numbers)
+   * - V13
+     - C2's S1 operand follows the heads at idle although C2 is empty.
+     - low
+     - Not changed: it is one 12-bit compare behind an 8:1 mux, and the
+       whole completion path, kept-head compares included, draws 0.019 mW
+       a tile after traffic.
+     - ``make power-parts``
+   * - V14
+     - Several rounded figures in the budget text did not match the table.
+     - low
+     - The budget was written again from the power report's figures.
+     - none needed
+   * - V15
+     - The plan cited a file by name.
+     - low
+     - Cited by title and section.
+     - none needed

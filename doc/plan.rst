@@ -78,7 +78,10 @@ The hop is a fixed pipeline of five stages.
 A lane samples its window's occupancy once, on the S2 edge, into its active
 flag, and only that flag opens its S3 to S5 gates, so a slot set later in
 the pass waits for the next lap. Only lanes whose window is occupied clock
-S2 to S5. An idle pass clocks S1 and the kept heads alone.
+S2 to S5. The S2 gate opens a second time in the output cycle of a working
+pass, which clears the flag. An idle pass clocks S1 alone, with the kept
+heads' common gate, and a kept head only where the token brings its domain
+a changed head.
 
 A completion passes four stages in ``ord_cpl_in``, one a cycle, so one that
 transfers in cycle n is judged in cycle n + 4.
@@ -125,12 +128,17 @@ S1 is the pass register. It carries every head of the beat from the input
 port to the output of an idle lane, to the parity check and to the
 completion path. Each lane also keeps a copy of its own head and parity bit
 (``head_q``, ``parity_q``, 13 flops), behind a gate of its own below S1's
-gate, which opens only on the load edge. The copy loads on the S1 edge only
-when the lane will start on that beat: its window in the beat's bank holds a
-set slot, or a completion sets a slot of that window on the same edge
-(``lane_go``, the per-lane form of the rule for ``s1_select``). The lane's
-datapath reads only the copy: the rotator's offset, the clear mask's shift,
-the adder and its duplicated carry chain, S5 and the descriptor. An idle
+gate, which opens on the load edge. The copy takes the head from the token
+input, as S1 does, on the S1 edge, and only when the lane will start on that
+beat: its window in the beat's bank holds a set slot, or a completion sets a
+slot of that window on the same edge (``lane_go``, the per-lane form of the
+rule for ``s1_select``). ``lane_go`` is formed from the token input's beat
+and valid, the banks' occupied bits and C3's registered set, the same terms
+as ``s1_select``. Like every gate, the copy's gate also opens in reset and
+in shift. The lane's datapath reads only the copy: the rotator's offset, the
+placing of the clear mask (a rotation by the offset, modulo the window, as
+before), the adder and its duplicated carry chain, S5, the kept head after a
+run and the descriptor. An idle
 lane's copy holds, so none of these switch while the heads of other beats,
 or changed heads of its own, pass through S1. A lane that works has loaded
 its copy on that beat's edge, so the copy equals S1 from S2 to S5. An
@@ -138,21 +146,33 @@ assertion in the tile (``lane_head_loaded``) checks this in every bench run.
 
 Three paths stay on S1, because they must see every passing head:
 
-* the parity check, now in the lane on the S1 head (12-input XOR and the
-  parity bit), counted in the cycle after it as before;
-* the completion path, whose C2 stage reads the domain's head in S1 and
-  whose kept heads compare with the heads in S1 to decide whether they load;
-* an idle lane's output and the head that its kept head loads.
+* the parity check on the S1 head (12-input XOR and the parity bit), one
+  for each head of every beat, registered on the tile's check gate in the
+  beat's first cycle and counted in the next, as before;
+* the completion path, whose C2 stage reads the domain's head in S1, and
+  whose kept heads compare with the heads in S1, so that a kept head loads
+  when other tiles have moved its domain's head;
+* an idle lane's output and the head that its kept head then loads.
+
+A working lane's kept head loads the adder's result whenever its run is not
+empty, as before. A head that fails parity is handled as before: the copy
+takes the bad parity bit along, the predicted parity keeps the mismatch on
+the output and in the descriptor, and every later tile counts it again.
 
 The copies cost 104 flops and 8 clock gates a tile, which clock only for
-working lanes.
+working lanes. Synthesized with scan flops, the tile's cells grew from
+3,004 to 3,059 um2, which the frozen outline takes at 68.9 % utilization
+instead of 67.6 %.
 
 The origin's return register is kept in four banks, one a beat (4 x 104
-flops), each behind a gate that opens only when its beat returns. A beat's
-heads are the same from lap to lap while nothing is released, so at idle no
-return flop changes, and the parity check and regeneration behind each bank
-hold still. The output register loads from the bank of the returning beat
-through a 4:1 mux on the beat.
+flops), each behind a gate that opens when its beat returns, and in reset
+and shift. A beat's heads are the same from lap to lap while nothing is
+released, so at idle no return flop changes, and the parity check and
+regeneration behind each bank hold still. The output register loads from
+the bank of the returning beat through a 4:1 mux on the beat. The origin
+counts the returning beat's parity errors once, in the cycle after it
+returns, from the checks of its bank, and an injected error enters the
+output register's parity as before, after the regeneration.
 
 A completion is judged in the cycle in which it would set its slot, against
 the kept head and the slot as they stand in that cycle. S4 clears a run and
@@ -635,7 +655,7 @@ active, and idle drew 4.11 mW, 33.9 % of full load, with two busy tiles at
 (Tile, Lane heads) hold that logic still. The budget after traffic is set
 against the full load of the changed design, 12.33 mW, which gives 1.85 mW
 at idle and 4.93 mW with two tiles busy. The figures are the routed build of
-the change at TT (``doc/power.rst``, Budget after traffic).
+the change at TT (power report, Budget after traffic).
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +675,7 @@ the change at TT (``doc/power.rst``, Budget after traffic).
    * - top, registers and logic (the origin's return path most of the rise)
      - 0.19
      - 0.16
-     - 0.09
+     - 0.10
    * - tile, tree above and between the gates
      - 0.062
      - 0.077
@@ -667,34 +687,40 @@ the change at TT (``doc/power.rst``, Budget after traffic).
    * - tile, registers and logic (token hop, lanes, completion path)
      - 0.341
      - 0.194
-     - 0.070
+     - 0.069
    * - block (top and eight tiles)
      - 4.11
      - 3.00
-     - 1.82
+     - 1.83
 
+The budget that closes gives the top its figures right after reset, each
+tile's trees release 1.0's figure and each tile's registers and logic their
+figure right after reset, which sums to 1.83 mW, 0.02 mW under the limit.
+It closes only if the passing heads cost nothing, as when every head is 0.
 The always-on clock (the top's trunk and trees above its first gates and
-each tile's trees above and between its gates) takes 0.92 mW, half the idle
-limit, and leakage and the gated networks another 0.37 mW. That leaves
-0.56 mW for every register and logic cell of the block, against 1.72 mW
-measured. The tile copies are given 0.165 mW each and the top 0.50 mW,
-which sums to 1.82 mW, 0.03 mW under the limit. The tile's registers and
-logic are the part that is short, by 0.124 mW a copy, 0.99 mW over the
-eight copies, and the top's registers and logic (0.07 mW) and the tile's
-trees (0.12 mW over eight copies) make up the rest of the 1.18 mW. What is left there is
-the token's movement itself: S1 loads new heads at every beat, the input
-and output ports switch with them, every passing head is checked for
-parity and compared with its kept head. The copies cost the tile about
-0.01 mW right after reset (their gates and ``lane_go``), and the denser
-tile's free-clock and token trees another 0.01 mW, so idle right after
-reset rose from 14.6 % to 15.5 %.
+each tile's trees above and between its gates) takes 0.93 mW of it, half
+the limit, and leakage and the gated networks another 0.37 mW.
+
+The changed design misses the limit by 1.15 mW and this budget by 1.18 mW.
+The tile's registers and logic are the part that is short, by 0.125 mW a
+copy, 1.00 mW over the eight copies, and the top's registers and logic
+(0.06 mW) and the tile's trees (0.12 mW over eight copies) make up the rest.
+What is left in the tile is the token's movement itself: S1 loads new heads
+at every beat, the input and output ports switch with them, and every
+passing head is checked for parity and compared with its kept head. The
+copies cost a tile about 0.01 mW right after reset (their gates and
+``lane_go``), and the denser tile's free-clock and token trees another
+0.01 mW, so idle right after reset rose from 14.6 % to 15.5 % and misses
+its limit too.
 
 With two tiles busy the top draws 1.66 mW and the busy tiles 1.43 and
-1.44 mW, 4.53 mW together, because the two tiles and the top carry the whole
-completion rate. That leaves 0.40 mW of the 4.93 mW limit for the six idle
-tiles, 0.067 mW each, against 0.175 mW for an idle tile right after reset
-and 0.315 to 0.338 mW measured. The two-tile point is short by 1.52 mW, and it cannot
-close on the idle tiles alone.
+1.44 mW, 4.53 mW together. That leaves 0.40 mW of the 4.93 mW limit for the
+six idle tiles, 0.067 mW each, against 0.175 mW for an idle tile right after
+reset and 0.315 to 0.338 mW measured. The two-tile point is short by
+1.52 mW. With the idle tiles at the budget above (0.164 mW), the top and the
+busy tiles would have to fall from 4.53 to 3.95 mW. A busy tile draws more
+there than a tile at full load (1.14 to 1.23 mW), although both take 1,000
+completions per kilocycle, and we have not found why.
 
 Power is read at TT with each level's routed SPEF. The flow writes SPEF for
 SS, TT and FF from one extraction, so no corner has its own RC. That leaves

@@ -4,9 +4,10 @@ Paonia-ord power
 The block's power is given at the specification's load points for the
 routed build, at TT (0.70 V, 25 C) with the routed parasitics of each level.
 All figures on this page come from the run of ``make check-power`` in the
-sequential ``make signoff`` of commit fa4f0ff in a clean clone
-(``runs/12_idle_after_traffic.rst``), whose layout equals that of release
-1.0 (commit b2b0930), unless a row names another run.
+sequential ``make signoff`` of commit c229f64 in a clean clone
+(``runs/14_signoff.rst``), whose design is that of commit eb59695, unless a
+row names another run. ``runs/13_power_recovery.rst`` gives the builds on
+the way there.
 
 Load points
 -----------
@@ -27,107 +28,166 @@ flight. The target is judged at the higher of the two.
      - of full load
      - limit
    * - full load (``workload``)
-     - 2.803 mW
-     - 1.118 to 1.208 mW
-     - 12.137 mW
+     - 2.877 mW
+     - 1.139 to 1.225 mW
+     - 12.329 mW
      - 100 %
      -
    * - idle right after reset (``idle``)
-     - 0.521 mW
-     - 0.156 to 0.158 mW
-     - 1.776 mW
-     - 14.6 %
+     - 0.514 mW
+     - 0.174 to 0.176 mW
+     - 1.916 mW
+     - 15.5 %
      - 15 %
    * - idle after traffic (``idle_after_traffic``)
-     - 0.626 mW
-     - 0.412 to 0.443 mW
-     - 4.113 mW
-     - 33.9 %
+     - 0.578 mW
+     - 0.303 to 0.304 mW
+     - 3.004 mW
+     - 24.4 %
      - 15 %
    * - two tiles busy (``two_tiles``)
-     - 1.682 mW
-     - 1.471 and 1.510 mW busy, 0.448 to 0.476 mW idle
-     - 7.412 mW
-     - 61.1 %
+     - 1.664 mW
+     - 1.428 and 1.437 mW busy, 0.315 to 0.338 mW idle
+     - 6.450 mW
+     - 52.3 %
      - 40 %
-   * - IR drop point
-     - 3.504 mW
-     - 1.510 mW
-     - 15.171 mW
-     - 125 %
-     -
 
 The block is the top's own logic and the eight tile copies, each copy
-annotated from its own activity. The IR drop point scales full load by 1.25
-at both levels.
-Idle power meets its limit only right after reset, and two busy tiles miss
-theirs. Both are open (``signoff/pending``).
+annotated from its own activity. Neither idle nor two busy tiles meets its
+limit, and both stand open in ``signoff/pending``. Release 1.0 drew 4.113 mW
+after traffic (33.9 %) and 7.412 mW with two tiles busy (61.1 %), and 1.776
+mW right after reset (14.6 %).
 
-Release 1.0 gave 14.6 % idle and 38.7 % for two busy tiles (4.693 mW). Its
-two-tile run started from heads at 0, and its idle window was the one right
-after reset, so neither figure holds for a block that has carried traffic.
+Heads at idle
+-------------
 
-Idle after traffic
-------------------
+Once traffic has moved the heads apart, each of the four beats brings S1
+eight other heads at every pass. In release 1.0 the lane logic behind S1
+(rotator, clear mask, adder, carry chain, S5 and the descriptor inputs,
+7,108 cells of the tile) switched with them although no lane was active,
+0.198 mW a copy (``runs/12_idle_after_traffic.rst``). Each lane now works
+on a copy of its head that loads only when the lane will start (plan, Lane
+heads), and the origin keeps its return register in four banks, one a beat.
+After traffic the mean tile copy fell from 0.436 to 0.303 mW and the top's
+own logic from 0.626 to 0.578 mW.
 
-After reset every beat carries eight heads of 0, so S1's head registers in
-each tile load the same value at every pass. Once the heads differ, each of
-the four beats brings eight other heads, and S1 loads new values at every
-beat pass even though no lane is active. The toggles in the idle run's two
-windows (2127 cycles after reset, 2024 after traffic), counted over the
-activity files by ``make power-head-cone`` and summed over the eight tile
-copies, show this:
-
-.. list-table::
-   :header-rows: 1
-
-   * - register bits
-     - toggles after reset
-     - toggles after traffic
-   * - ``s1_head`` (each tile)
-     - 768
-     - 61,120
-   * - ``tok_in_head``, ``tok_out_head`` (tile ports)
-     - 768 each
-     - 61,120 each
-   * - ``s1_parity`` and the token parity ports
-     - 64 each
-     - 4,480 each
-   * - ``u_origin.return_head``, ``u_origin.tok_out_head``
-     - 96 each
-     - 7,640 each
-
-No other register, clock gate or port toggles more often after traffic.
-Those driven by the clocks toggle in proportion to the windows' lengths, and
-the ring node's registers less, because the window after reset holds the
-register read of ``LAP_CYCLES``. The fan-out of the S1 head and parity registers through logic, up
-to the next register, is 7,108 cells of the tile. For tile copy 0,
-``make power-head-cone`` gives (dynamic power, mW):
+What still switches with the heads is the token's movement: the input
+ports' fan-out to S1 and the copies, S1's fan-out to the output ports, the
+parity check of every head and the compares of every head with its kept
+head. ``make power-parts`` splits the register and logic power of tile copy
+0 and of the top by the part of the design that drives each cell, shared
+equally where several parts drive a cell (dynamic power, mW):
 
 .. list-table::
    :header-rows: 1
 
-   * - group
+   * - part
      - idle after reset
      - idle after traffic
-   * - fan-out of the S1 heads
+   * - tile, token hop (ports, S1, hop, parity)
+     - 0.053
+     - 0.137
+   * - tile, lanes
      - 0.000
-     - 0.198
-   * - registers
-     - 0.034
-     - 0.060
-   * - all other cells, the clock network included
-     - 0.118
-     - 0.148
+     - 0.015
+   * - tile, completion path (kept heads and their compares)
+     - 0.002
+     - 0.019
+   * - tile, core reset (its share of S1's reset gating)
+     - 0.006
+     - 0.015
+   * - tile, ring node and counters
+     - 0.007
+     - 0.007
+   * - top, origin
+     - 0.072
+     - 0.116
+   * - top, reset pipe
+     - 0.013
+     - 0.032
+   * - top, other units
+     - 0.010
+     - 0.011
 
-So about four fifths of each tile's rise is logic that the S1 heads drive
-while no lane is active, and most of the rest is the S1 registers
-themselves and the logic ahead of them on the token ports. The top's own
-logic rises by 0.105 mW (the origin's head registers and the relay wires).
-Glitches are not counted, so these are lower bounds for a given activity.
-The 40 largest contributors at this point are listed in the run record; they
-are clock cells as after reset, because the rise is spread over thousands of
-small logic cells.
+The core reset's share is logic that it drives together with S1, such as
+the reset gating at S1's inputs, so the token's share is a lower bound.
+
+Budget after traffic
+--------------------
+
+The budget is set against the present full load, 12.329 mW, which gives
+1.849 mW at idle and 4.932 mW with two tiles busy. The measured column is
+the build above, with the tile figures the mean of the eight copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part at idle after traffic, mW
+     - measured
+     - budget that closes
+     - rests on
+   * - top, trunk from the port to the tile pins
+     - 0.132
+     - 0.132
+     - clock class, measured
+   * - top, tree above the first gates
+     - 0.180
+     - 0.180
+     - clock class, measured
+   * - top, gates and trees below them, ``clk_ring`` network, leakage
+     - 0.104
+     - 0.104
+     - clock classes and leakage, measured
+   * - top, origin, registers and logic
+     - 0.116
+     - 0.072
+     - the origin right after reset
+   * - top, other units, registers and logic
+     - 0.046
+     - 0.026
+     - right after reset
+   * - tile, tree above and between the gates
+     - 0.077
+     - 0.062
+     - release 1.0's tile, before the outline filled up
+   * - tile, leaf gates, ``clk_ring`` network, leakage
+     - 0.033
+     - 0.033
+     - measured
+   * - tile, token hop and its share of the core reset, registers and logic
+     - 0.152
+     - 0.059
+     - right after reset
+   * - tile, lanes, completion path and the rest
+     - 0.042
+     - 0.010
+     - right after reset
+   * - block (top and eight tiles)
+     - 3.004
+     - 1.826
+     -
+
+The budget that closes sums to 1.826 mW, 0.023 mW (1.2 %) under the limit,
+and only if the passing heads cost nothing, as when every head is 0. The
+always-on clock alone, the top's trunk and tree above its first gates and
+each tile's trees above and between its gates, takes 0.93 mW, half the
+limit. The part that is short is the tile's token hop: 0.152 mW a copy
+against 0.059, 0.74 mW over eight copies. The tile's other registers and
+logic (0.26 mW over eight copies), its trees (0.12 mW) and the top's units
+(0.06 mW) make up the rest of the 1.18 mW by which idle misses. A head has to pass every
+tile, so the token hop can only come down by moving fewer bits at each beat
+(the token's format is fixed by the interface), and the trees only with a
+clock structure that we have not found (``runs/13_power_recovery.rst``,
+A4).
+
+With two tiles busy, the top draws 1.664 mW and the busy tiles 1.428 and
+1.437 mW, 4.529 mW together, because the two tiles and the top carry the
+whole completion rate. That leaves 0.403 mW of the limit for the six idle
+tiles, 0.067 mW each, against 0.175 mW for a tile right after reset and
+0.315 to 0.338 mW measured. The two-tile point misses by 1.518 mW, and even
+idle tiles at their after-reset figure would leave it 0.65 mW over. The
+busy tiles and the top would have to fall by that much at the full
+completion rate, which no attempt so far touches.
 
 Where the power goes
 --------------------
@@ -148,84 +208,84 @@ Power). In mW:
      - tile, idle after traffic
      - idle tile, two tiles
    * - clock trunk, port to tile pins
-     - 0.129
-     - 0.129
-     - 0.129
-     - 0.129
+     - 0.132
+     - 0.132
+     - 0.132
+     - 0.132
      - 0
      - 0
      - 0
      - 0
    * - clock tree above the first gates
-     - 0.205
-     - 0.205
-     - 0.205
-     - 0.205
-     - 0.036
-     - 0.036
-     - 0.036
-     - 0.036
+     - 0.180
+     - 0.180
+     - 0.180
+     - 0.180
+     - 0.043
+     - 0.043
+     - 0.043
+     - 0.043
    * - clock gates and tree between gates
-     - 0.123
-     - 0.017
-     - 0.017
-     - 0.058
-     - 0.128
-     - 0.026
-     - 0.026
-     - 0.026
-   * - leaf clock gates and their trees
-     - 0.411
-     - 0.025
-     - 0.025
-     - 0.194
-     - 0.202
+     - 0.127
      - 0.019
-     - 0.021
-     - 0.022
-   * - ``clk_ring`` network
-     - 0.040
-     - 0.040
-     - 0.040
-     - 0.040
-     - 0.006
-     - 0.006
-     - 0.006
-     - 0.006
-   * - registers
-     - 0.725
-     - 0.067
-     - 0.083
-     - 0.401
-     - 0.408
+     - 0.019
+     - 0.061
+     - 0.143
      - 0.033
-     - 0.060
-     - 0.067
-   * - combinational logic
-     - 1.157
-     - 0.022
-     - 0.111
-     - 0.640
-     - 0.332
+     - 0.033
+     - 0.033
+   * - leaf clock gates and their trees
+     - 0.447
      - 0.030
-     - 0.257
-     - 0.288
+     - 0.030
+     - 0.211
+     - 0.184
+     - 0.016
+     - 0.018
+     - 0.019
+   * - ``clk_ring`` network
+     - 0.038
+     - 0.038
+     - 0.038
+     - 0.038
+     - 0.008
+     - 0.008
+     - 0.008
+     - 0.008
+   * - registers
+     - 0.728
+     - 0.067
+     - 0.076
+     - 0.396
+     - 0.407
+     - 0.032
+     - 0.059
+     - 0.065
+   * - combinational logic
+     - 1.211
+     - 0.031
+     - 0.086
+     - 0.630
+     - 0.346
+     - 0.036
+     - 0.135
+     - 0.139
    * - leakage
-     - 0.014
-     - 0.016
-     - 0.016
      - 0.015
-     - 0.006
-     - 0.006
-     - 0.006
-     - 0.006
+     - 0.017
+     - 0.017
+     - 0.016
+     - 0.007
+     - 0.007
+     - 0.007
+     - 0.007
 
 The tile columns are copy 0 (busy at two tiles) and, for two tiles, copy 7.
-Right after reset, the top's trunk and spine trees (0.33 mW) and each tile's
-token tree as the beats pass are most of what is left, and most of it is
-wire. After traffic, each tile's logic and registers add 0.25 mW, eight
-times over, which is more than the clock network of the whole block at
-idle.
+Right after reset a tile copy draws 0.175 mW against release 1.0's 0.157
+mW. The copies' gates and ``lane_go`` add about 0.01 mW, and the denser
+tile (68.9 % in the frozen outline against 67.6 %) has a longer tree above
+its gates and more low-threshold cells. Idle right after reset is therefore
+15.5 % of full load, over its limit too.
 
 Activity
 --------
@@ -272,7 +332,7 @@ its clusters 0 and 1 start.
 and the power tables from them. Only the named window of each run is kept.
 The dump annotates, for each tile copy, the outputs of its flops, clock gates
 and ports, and for the top its own flops, clock gates and ports and the
-tiles' port pins (41,418 pins in all). Every other pin, about 859,000 at full
+tiles' port pins (42,630 pins in all). Every other pin, about 893,000 at full
 load over all copies, gets its activity by propagation through the cell
 functions. Glitches on propagated nets are not counted.
 
