@@ -98,16 +98,37 @@ foreach inst [$block getInsts] {
   }
 }
 set register_target [mean_iterm_arrival $gated]
+
+# The free registers follow their logic and can lie 90 um apart, where one
+# BUFx2 gave the far clock pins 83 ps of slew at TT. Registers within
+# free_group_span um of a cluster's first member share a drive cell, and each
+# cluster gets its own.
+set clusters {}
+foreach iterm $free_regs {
+  lassign [inst_centre [$iterm getInst]] x y
+  set placed 0
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    lassign [lindex $clusters $index] first_x first_y members
+    if {abs($x - $first_x) + abs($y - $first_y) <= $free_group_span * [$block getDbUnitsPerMicron]} {
+      lset clusters $index [list $first_x $first_y [concat $members [list $iterm]]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend clusters [list $x $y [list $iterm]]
+  }
+}
 set groups {}
-if {[llength $free_regs]} {
-  lappend groups [list $free_regs $register_target]
+foreach cluster $clusters {
+  lappend groups [list [lindex $cluster 2] $register_target]
 }
 foreach iterm $free_gates {
   set gate [$iterm getInst]
   set below [lmap load [[[$gate findITerm GCLK] getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
   lappend groups [list [list $iterm] [expr {$register_target - ([mean_iterm_arrival $below] - [mean_iterm_arrival [list $iterm]])}]]
 }
-puts [format "free branch: %d registers and %d gates, register target %.1f ps" [llength $free_regs] [llength $free_gates] $register_target]
+puts [format "free branch: %d registers in %d groups and %d gates, register target %.1f ps" [llength $free_regs] [llength $clusters] [llength $free_gates] $register_target]
 
 if {[llength $groups]} {
   hang_free_groups clock_free $root_net $groups

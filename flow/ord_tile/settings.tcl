@@ -31,6 +31,7 @@ set free_step_cell HB1xp67_ASAP7_75t_R
 set free_drive_cell BUFx2_ASAP7_75t_R
 set free_drive_limit 8
 set free_drive_large_cell BUFx4_ASAP7_75t_R
+set free_group_span 20.0
 # Clock buffers ahead of the first gates that drive less than this
 set light_buffer BUFx6f_ASAP7_75t_R
 set light_buffer_load 10.0
