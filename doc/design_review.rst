@@ -369,7 +369,7 @@ it. Bench runs are named by their ``+test`` argument (testbench README).
        33.9 % idle and 61.1 % with two busy tiles there. Each lane now works
        on a copy of its head that loads only when it will start, and the
        origin's return register is banked by beat (plan, Lane heads), which
-       gives 24.4 % and 52.3 %, against 15 % and 40 %. Both stand open.
+       gives 24.5 % and 52.3 %, against 15 % and 40 %. Both stand open.
      - ``check-power`` (point ``idle_after_traffic``), bench ``idle``
        (window ``after_traffic``), ``make power-parts``,
        ``runs/13_power_recovery.rst``; open
@@ -391,15 +391,17 @@ merges them. Neither found a case in which the copies give a wrong result.
      - covered by
    * - V1
      - Idle after traffic draws 3.00 mW, 24.4 % of full load, and misses
-       the 1.85 mW limit by 1.15 mW. The budget that closes leaves the
-       token's movement nothing, and no measure in the plan removes it.
+       the 1.85 mW limit by 1.15 mW (the build that the plan then gave). The
+       budget that closes leaves the token's movement nothing, and no
+       measure in the plan removes it.
      - high
      - Not fixed. The miss against the limit is now stated, with the
-       part that is short. It stands open.
+       part that is short. In the signed-off build idle after traffic is
+       24.5 % (3.051 mW against 1.871 mW). It stands open.
      - ``check-power``; ``runs/13_power_recovery.rst``; open
    * - V2
-     - Idle right after reset rises from 14.6 % to 15.5 %, over the limit
-       at a point that release 1.0 met.
+     - Idle right after reset rises from 14.6 % to 15.5 % (15.8 % in the
+       signed-off build), over the limit at a point that release 1.0 met.
      - high
      - Not fixed. The plan gives the cause (the copies' gates and
        ``lane_go``, about 0.01 mW a tile, and the denser tile's trees).
@@ -409,7 +411,7 @@ merges them. Neither found a case in which the copies give a wrong result.
        gave no budget for the top and the busy tiles.
      - high
      - Not fixed. The plan now says that the top and the busy tiles would
-       have to fall from 4.53 to 3.95 mW.
+       have to fall from 4.58 to 4.00 mW (signed-off build, 52.3 %).
      - ``check-power`` (point ``two_tiles``); open
    * - V4
      - A busy tile at two tiles draws 1.43 mW, more than a tile at full

@@ -653,8 +653,8 @@ of release 1.0 the lane logic behind S1 then switched although no lane was
 active, and idle drew 4.11 mW, 33.9 % of full load, with two busy tiles at
 61.1 %. The lane head copies and the origin's banked return register
 (Tile, Lane heads) hold that logic still. The budget after traffic is set
-against the full load of the changed design, 12.33 mW, which gives 1.85 mW
-at idle and 4.93 mW with two tiles busy. The figures are the routed build of
+against the full load of the changed design, 12.48 mW, which gives 1.87 mW
+at idle and 4.99 mW with two tiles busy. The figures are the routed build of
 the change at TT (power report, Budget after traffic).
 
 .. list-table::
@@ -666,8 +666,8 @@ the change at TT (power report, Budget after traffic).
      - budget that closes
    * - top, trunk and tree above the first gates
      - 0.33
-     - 0.31
-     - 0.31
+     - 0.33
+     - 0.33
    * - top, gates below, ``clk_ring`` network and leakage
      - 0.10
      - 0.10
@@ -678,7 +678,7 @@ the change at TT (power report, Budget after traffic).
      - 0.10
    * - tile, tree above and between the gates
      - 0.062
-     - 0.077
+     - 0.080
      - 0.062
    * - tile, leaf gates, ``clk_ring`` network and leakage
      - 0.033
@@ -687,39 +687,39 @@ the change at TT (power report, Budget after traffic).
    * - tile, registers and logic (token hop, lanes, completion path)
      - 0.341
      - 0.194
-     - 0.069
+     - 0.070
    * - block (top and eight tiles)
      - 4.11
-     - 3.00
-     - 1.83
+     - 3.05
+     - 1.86
 
 The budget that closes gives the top its figures right after reset, each
 tile's trees release 1.0's figure and each tile's registers and logic their
-figure right after reset, which sums to 1.83 mW, 0.02 mW under the limit.
+figure right after reset, which sums to 1.86 mW, 0.015 mW under the limit.
 It closes only if the passing heads cost nothing, as when every head is 0.
 The always-on clock (the top's trunk and trees above its first gates and
-each tile's trees above and between its gates) takes 0.93 mW of it, half
-the limit, and leakage and the gated networks another 0.37 mW.
+each tile's trees above and between its gates) takes 0.97 mW of it, over
+half the limit, and leakage and the gated networks another 0.37 mW.
 
-The changed design misses the limit by 1.15 mW and this budget by 1.18 mW.
-The tile's registers and logic are the part that is short, by 0.125 mW a
-copy, 1.00 mW over the eight copies, and the top's registers and logic
-(0.06 mW) and the tile's trees (0.12 mW over eight copies) make up the rest.
+The changed design misses the limit by 1.18 mW and this budget by 1.20 mW.
+The tile's registers and logic are the part that is short, by 0.124 mW a
+copy, 0.99 mW over the eight copies, and the tile's trees (0.14 mW over
+eight copies) and the top's registers and logic (0.06 mW) make up the rest.
 What is left in the tile is the token's movement itself: S1 loads new heads
 at every beat, the input and output ports switch with them, and every
 passing head is checked for parity and compared with its kept head. The
 copies cost a tile about 0.01 mW right after reset (their gates and
-``lane_go``), and the denser tile's free-clock and token trees another
-0.01 mW, so idle right after reset rose from 14.6 % to 15.5 % and misses
-its limit too.
+``lane_go``), and the denser tile's free-clock and token trees and its
+low-threshold cells another 0.01 mW, so idle right after reset rose from
+14.6 % to 15.8 % and misses its limit too.
 
-With two tiles busy the top draws 1.66 mW and the busy tiles 1.43 and
-1.44 mW, 4.53 mW together. That leaves 0.40 mW of the 4.93 mW limit for the
-six idle tiles, 0.067 mW each, against 0.175 mW for an idle tile right after
-reset and 0.315 to 0.338 mW measured. The two-tile point is short by
-1.52 mW. With the idle tiles at the budget above (0.164 mW), the top and the
-busy tiles would have to fall from 4.53 to 3.95 mW. A busy tile draws more
-there than a tile at full load (1.14 to 1.23 mW), although both take 1,000
+With two tiles busy the top draws 1.69 mW and the busy tiles 1.44 and
+1.45 mW, 4.58 mW together. That leaves 0.41 mW of the 4.99 mW limit for the
+six idle tiles, 0.068 mW each, against 0.179 mW for an idle tile right after
+reset and 0.318 to 0.341 mW measured. The two-tile point is short by
+1.53 mW. With the idle tiles at the budget above (0.165 mW), the top and the
+busy tiles would have to fall from 4.58 to 4.00 mW. A busy tile draws more
+there than a tile at full load (1.15 to 1.24 mW), although both take 1,000
 completions per kilocycle, and we have not found why.
 
 Power is read at TT with each level's routed SPEF. The flow writes SPEF for

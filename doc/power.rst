@@ -4,9 +4,8 @@ Paonia-ord power
 The block's power is given at the specification's load points for the
 routed build, at TT (0.70 V, 25 C) with the routed parasitics of each level.
 All figures on this page come from the run of ``make check-power`` in the
-sequential ``make signoff`` of commit c229f64 in a clean clone
-(``runs/14_signoff.rst``), whose design is that of commit eb59695, unless a
-row names another run. ``runs/13_power_recovery.rst`` gives the builds on
+sequential ``make signoff`` of commit a304d85 in a clean clone
+(``runs/14_signoff.rst``), unless a row names another run. ``runs/13_power_recovery.rst`` gives the builds on
 the way there.
 
 Load points
@@ -28,27 +27,27 @@ flight. The target is judged at the higher of the two.
      - of full load
      - limit
    * - full load (``workload``)
-     - 2.877 mW
-     - 1.139 to 1.225 mW
-     - 12.329 mW
+     - 2.906 mW
+     - 1.152 to 1.241 mW
+     - 12.475 mW
      - 100 %
      -
    * - idle right after reset (``idle``)
-     - 0.514 mW
-     - 0.174 to 0.176 mW
-     - 1.916 mW
-     - 15.5 %
+     - 0.537 mW
+     - 0.178 to 0.180 mW
+     - 1.970 mW
+     - 15.8 %
      - 15 %
    * - idle after traffic (``idle_after_traffic``)
-     - 0.578 mW
-     - 0.303 to 0.304 mW
-     - 3.004 mW
-     - 24.4 %
+     - 0.601 mW
+     - 0.306 to 0.307 mW
+     - 3.051 mW
+     - 24.5 %
      - 15 %
    * - two tiles busy (``two_tiles``)
-     - 1.664 mW
-     - 1.428 and 1.437 mW busy, 0.315 to 0.338 mW idle
-     - 6.450 mW
+     - 1.688 mW
+     - 1.443 and 1.451 mW busy, 0.318 to 0.341 mW idle
+     - 6.519 mW
      - 52.3 %
      - 40 %
 
@@ -68,8 +67,8 @@ eight other heads at every pass. In release 1.0 the lane logic behind S1
 0.198 mW a copy (``runs/12_idle_after_traffic.rst``). Each lane now works
 on a copy of its head that loads only when the lane will start (plan, Lane
 heads), and the origin keeps its return register in four banks, one a beat.
-After traffic the mean tile copy fell from 0.436 to 0.303 mW and the top's
-own logic from 0.626 to 0.578 mW.
+After traffic the mean tile copy fell from 0.436 to 0.306 mW and the top's
+own logic from 0.626 to 0.601 mW.
 
 What still switches with the heads is the token's movement: the input
 ports' fan-out to S1 and the copies, S1's fan-out to the output ports, the
@@ -85,8 +84,8 @@ equally where several parts drive a cell (dynamic power, mW):
      - idle after reset
      - idle after traffic
    * - tile, token hop (ports, S1, hop, parity)
-     - 0.053
-     - 0.137
+     - 0.055
+     - 0.138
    * - tile, lanes
      - 0.000
      - 0.015
@@ -94,17 +93,17 @@ equally where several parts drive a cell (dynamic power, mW):
      - 0.002
      - 0.019
    * - tile, core reset (its share of S1's reset gating)
-     - 0.006
-     - 0.015
+     - 0.005
+     - 0.014
    * - tile, ring node and counters
      - 0.007
      - 0.007
    * - top, origin
-     - 0.072
-     - 0.116
+     - 0.073
+     - 0.118
    * - top, reset pipe
-     - 0.013
-     - 0.032
+     - 0.014
+     - 0.034
    * - top, other units
      - 0.010
      - 0.011
@@ -115,8 +114,8 @@ the reset gating at S1's inputs, so the token's share is a lower bound.
 Budget after traffic
 --------------------
 
-The budget is set against the present full load, 12.329 mW, which gives
-1.849 mW at idle and 4.932 mW with two tiles busy. The measured column is
+The budget is set against the present full load, 12.475 mW, which gives
+1.871 mW at idle and 4.990 mW with two tiles busy. The measured column is
 the build above, with the tile figures the mean of the eight copies.
 
 .. list-table::
@@ -126,68 +125,67 @@ the build above, with the tile figures the mean of the eight copies.
      - measured
      - budget that closes
      - rests on
-   * - top, trunk from the port to the tile pins
-     - 0.132
-     - 0.132
-     - clock class, measured
-   * - top, tree above the first gates
-     - 0.180
-     - 0.180
-     - clock class, measured
+   * - top, trunk and tree above the first gates
+     - 0.333
+     - 0.333
+     - clock classes, measured
    * - top, gates and trees below them, ``clk_ring`` network, leakage
      - 0.104
      - 0.104
      - clock classes and leakage, measured
    * - top, origin, registers and logic
-     - 0.116
-     - 0.072
+     - 0.118
+     - 0.073
      - the origin right after reset
    * - top, other units, registers and logic
      - 0.046
      - 0.026
      - right after reset
    * - tile, tree above and between the gates
-     - 0.077
+     - 0.080
      - 0.062
-     - release 1.0's tile, before the outline filled up
+     - release 1.0's tile
    * - tile, leaf gates, ``clk_ring`` network, leakage
      - 0.033
      - 0.033
      - measured
    * - tile, token hop and its share of the core reset, registers and logic
      - 0.152
-     - 0.059
+     - 0.060
      - right after reset
    * - tile, lanes, completion path and the rest
      - 0.042
      - 0.010
      - right after reset
    * - block (top and eight tiles)
-     - 3.004
-     - 1.826
+     - 3.051
+     - 1.856
      -
 
-The budget that closes sums to 1.826 mW, 0.023 mW (1.2 %) under the limit,
-and only if the passing heads cost nothing, as when every head is 0. The
-always-on clock alone, the top's trunk and tree above its first gates and
-each tile's trees above and between its gates, takes 0.93 mW, half the
-limit. The part that is short is the tile's token hop: 0.152 mW a copy
-against 0.059, 0.74 mW over eight copies. The tile's other registers and
-logic (0.26 mW over eight copies), its trees (0.12 mW) and the top's units
-(0.06 mW) make up the rest of the 1.18 mW by which idle misses. A head has to pass every
-tile, so the token hop can only come down by moving fewer bits at each beat
-(the token's format is fixed by the interface), and the trees only with a
-clock structure that we have not found (``runs/13_power_recovery.rst``,
-A4).
+The budget that closes sums to 1.856 mW, 0.015 mW (0.8 %) under the limit,
+and only if the passing heads cost nothing, as when every head is 0, and
+the tile's trees come back to release 1.0's figure. The always-on clock
+alone, the top's trunk and tree above its first gates and each tile's trees
+above and between its gates, takes 0.97 mW, over half the limit.
 
-With two tiles busy, the top draws 1.664 mW and the busy tiles 1.428 and
-1.437 mW, 4.529 mW together, because the two tiles and the top carry the
-whole completion rate. That leaves 0.403 mW of the limit for the six idle
-tiles, 0.067 mW each, against 0.175 mW for a tile right after reset and
-0.315 to 0.338 mW measured. The two-tile point misses by 1.518 mW, and even
-idle tiles at their after-reset figure would leave it 0.65 mW over. The
-busy tiles and the top would have to fall by that much at the full
-completion rate, which no attempt so far touches.
+Idle misses the limit by 1.18 mW. The part that is short is the tile's
+token hop: 0.152 mW a copy against 0.060, 0.74 mW over eight copies. The
+tile's other registers and logic (0.26 mW over eight copies), its trees
+(0.14 mW) and the top's units (0.07 mW) make up the rest of the 1.20 mW by
+which it misses the budget. A head has to pass every tile, so the token hop
+can only come down by moving fewer bits at each beat (the token's format is
+fixed by the interface), and the trees only with a clock structure that we
+have not found (``runs/13_power_recovery.rst``, A4).
+
+With two tiles busy, the top draws 1.688 mW and the busy tiles 1.443 and
+1.451 mW, 4.582 mW together. That leaves 0.408 mW of the limit for the six
+idle tiles, 0.068 mW each, against 0.179 mW for a tile right after reset and
+0.318 to 0.341 mW measured. The two-tile point misses by 1.53 mW. With the
+idle tiles at the budget above (0.165 mW), the top and the busy tiles would
+have to fall from 4.58 to 4.00 mW at the full completion rate, which no
+attempt so far touches. A busy tile there draws more than a tile at full
+load (1.152 to 1.241 mW), although both take 1,000 completions per
+kilocycle, and we have not found why.
 
 Where the power goes
 --------------------
@@ -217,37 +215,37 @@ Power). In mW:
      - 0
      - 0
    * - clock tree above the first gates
-     - 0.180
-     - 0.180
-     - 0.180
-     - 0.180
-     - 0.043
-     - 0.043
-     - 0.043
-     - 0.043
+     - 0.201
+     - 0.201
+     - 0.201
+     - 0.201
+     - 0.047
+     - 0.047
+     - 0.047
+     - 0.047
    * - clock gates and tree between gates
-     - 0.127
+     - 0.126
      - 0.019
      - 0.019
      - 0.061
-     - 0.143
+     - 0.145
      - 0.033
      - 0.033
      - 0.033
    * - leaf clock gates and their trees
-     - 0.447
+     - 0.457
      - 0.030
      - 0.030
-     - 0.211
-     - 0.184
+     - 0.216
+     - 0.185
      - 0.016
      - 0.018
      - 0.019
    * - ``clk_ring`` network
-     - 0.038
-     - 0.038
-     - 0.038
-     - 0.038
+     - 0.040
+     - 0.040
+     - 0.040
+     - 0.040
      - 0.008
      - 0.008
      - 0.008
@@ -257,35 +255,36 @@ Power). In mW:
      - 0.067
      - 0.076
      - 0.396
-     - 0.407
+     - 0.408
      - 0.032
      - 0.059
-     - 0.065
+     - 0.066
    * - combinational logic
-     - 1.211
-     - 0.031
-     - 0.086
-     - 0.630
-     - 0.346
-     - 0.036
+     - 1.208
+     - 0.033
+     - 0.088
+     - 0.627
+     - 0.353
+     - 0.037
      - 0.135
      - 0.139
    * - leakage
+     - 0.014
      - 0.015
-     - 0.017
-     - 0.017
-     - 0.016
+     - 0.015
+     - 0.014
      - 0.007
      - 0.007
      - 0.007
      - 0.007
 
 The tile columns are copy 0 (busy at two tiles) and, for two tiles, copy 7.
-Right after reset a tile copy draws 0.175 mW against release 1.0's 0.157
-mW. The copies' gates and ``lane_go`` add about 0.01 mW, and the denser
-tile (68.9 % in the frozen outline against 67.6 %) has a longer tree above
-its gates and more low-threshold cells. Idle right after reset is therefore
-15.5 % of full load, over its limit too.
+Right after reset a tile copy draws 0.179 mW against release 1.0's 0.157
+mW. The copies' gates and ``lane_go`` add about 0.01 mW. The denser tile
+(68.9 % in the frozen outline against 67.6 %) has more low-threshold cells,
+and its free-clock registers lie far apart and now have two drive cells, so
+its tree above the gates draws 0.047 mW against 0.036. Idle right after reset
+is therefore 15.8 % of full load, over its limit too.
 
 Activity
 --------

@@ -109,6 +109,12 @@ Routed, at TT with the extracted parasitics:
      - 1.941 mW, 15.7 %
      - 3.029 mW, 24.5 %
      - 6.479 mW, 52.5 %
+   * - A8, a304d85 (A6 with the tile's free-clock registers on two drive
+       cells)
+     - 12.475 mW
+     - 1.970 mW, 15.8 %
+     - 3.051 mW, 24.5 %
+     - 6.519 mW, 52.3 %
 
 The estimate reads about 10 % less than the routed build at full load and
 at idle, so the ratios of the two methods differ by a point or so. Each
@@ -158,7 +164,7 @@ fell from A1's 1.696 to 1.558 mW.
 outline frozen with the RTL does not allow (``check-floorplan``). The tile's
 core is now held at the frozen size, and the utilization rose from 67.6 to
 68.9 %. Timing holds in the flow's reports (setup +28.4 ps tile, +8.8 ps
-top; hold +15.1, +14.5 ps). This is the build that is signed off.
+top; hold +15.1, +14.5 ps).
 
 *A7, bank gates below the return gate.* The origin's bank gates moved from
 the control gate to the return gate, which opens only on the return edge.
@@ -166,6 +172,16 @@ The top's gated classes fell by 0.003 mW, but its tree above the first
 gates and its ring network came out 0.027 mW higher in this layout, so the
 top drew more. The effect is smaller than the spread from one layout of the
 top to the next. Dropped.
+
+*A8, free-clock registers in clusters.* The sign-off of A6 failed the
+tile's clock slew: the six registers on the free clock lay up to 90 um
+apart in the denser tile, and the one BUFx2 that drove them gave the core
+reset register 83.4 ps at TT (limit 60). Registers within 20 um of each
+other now share a drive cell, which gives two, and the sign-off's clock
+check passes on the tile. The tile's tree above its gates rose from 0.043
+to 0.047 mW, and the top, laid out again around the new tile views, drew
+0.02 mW more in its tree above the first gates. This is the build that is
+signed off (``runs/14_signoff.rst``).
 
 Where the power of A6 goes
 --------------------------
