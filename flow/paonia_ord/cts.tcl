@@ -583,6 +583,32 @@ margin_port_hold $port_hold_margins
 repair_timing -hold -hold_margin $hold_margin
 margin_port_hold $port_hold_margins 0
 puts "dangling buffers: [remove_dangling_buffers] removed"
+
+# Hold repair once left two buffers in a chain from an undriven net to a net
+# with no load, which neither is alone and the sign-off's structure check
+# fails. Buffers whose output feeds nothing are deleted until none is left.
+set unloaded 1
+while {$unloaded} {
+  set unloaded 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {$out_net ne "NULL" && ([llength [$out_net getBTerms]] || [llength [$out_net getITerms]] > 1)} {
+      continue
+    }
+    puts "unloaded buffer [$inst getName] removed"
+    odb::dbInst_destroy $inst
+    foreach net [list $in_net $out_net] {
+      if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr unloaded
+  }
+}
 detailed_placement
 check_placement -verbose
 
