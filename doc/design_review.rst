@@ -397,7 +397,7 @@ merges them. Neither found a case in which the copies give a wrong result.
      - high
      - Not fixed. The miss against the limit is now stated, with the
        part that is short. In the signed-off build idle after traffic is
-       24.5 % (3.051 mW against 1.871 mW). It stands open.
+       24.5 % (3.053 mW against 1.873 mW). It stands open.
      - ``check-power``; ``runs/13_power_recovery.rst``; open
    * - V2
      - Idle right after reset rises from 14.6 % to 15.5 % (15.8 % in the
@@ -411,7 +411,7 @@ merges them. Neither found a case in which the copies give a wrong result.
        gave no budget for the top and the busy tiles.
      - high
      - Not fixed. The plan now says that the top and the busy tiles would
-       have to fall from 4.58 to 4.00 mW (signed-off build, 52.3 %).
+       have to fall from 4.59 to 4.00 mW (signed-off build, 52.3 %).
      - ``check-power`` (point ``two_tiles``); open
    * - V4
      - A busy tile at two tiles draws 1.43 mW, more than a tile at full
@@ -442,7 +442,8 @@ merges them. Neither found a case in which the copies give a wrong result.
        S1. The plan gave no slack.
      - medium
      - Stated: ``lane_go`` takes the same registered terms as
-       ``s1_select``, not the judgment. Its slack is in the tile's timing.
+       ``s1_select``, not the judgment. In the signed-off tile its worst
+       path (``tok_in_beat[0]`` to lane 5's copy gate) has +31.8 ps at SS.
      - sign-off ``slack`` of the tile
    * - V8
      - What a working lane does with a head that fails parity was not

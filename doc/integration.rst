@@ -262,8 +262,8 @@ The requirements bound static IR drop at 3 % of the supply at 1.25 times the
 full-load power. The plan (Power) splits the 2.4 % that this leaves at full
 load into 0.6 % for the tile and 1.8 % for the top. The drops are measured
 from the bump feed points to the cells, so the bumps, the package and the
-board ahead of them are not counted. The sign-off runs of commit b2b0930,
-scaled to full load by ``check-ir`` (``runs/11_signoff_release.rst``), gave:
+board ahead of them are not counted. The sign-off runs of commit 7fd97a9,
+scaled to full load by ``check-ir`` (``runs/14_signoff.rst``), gave:
 
 .. list-table::
    :header-rows: 1
@@ -274,15 +274,15 @@ scaled to full load by ``check-ir`` (``runs/11_signoff_release.rst``), gave:
      - block at 1.25 times full load
      - left of the 3 %
    * - ``VDD``
-     - 0.37 %
-     - 0.84 %
-     - 1.51 %
-     - 1.49 %
+     - 0.33 %
+     - 0.87 %
+     - 1.50 %
+     - 1.50 %
    * - ``VSS``
-     - 0.41 %
-     - 0.98 %
-     - 1.73 %
-     - 1.27 %
+     - 0.25 %
+     - 0.99 %
+     - 1.55 %
+     - 1.45 %
 
 The scaling takes the run to draw nothing outside the workload's steady
 window and the hungriest tile copy for every tile, so it is an upper bound
@@ -316,28 +316,28 @@ the latest less the earliest.
      - limit
    * - ``clk_core``
      - SS
-     - 577
-     - 98
+     - 610
+     - 93
      - 650 and 120
    * - ``clk_core``
      - FF
-     - 309
-     - 60
+     - 333
+     - 56
      - 650 and 120
    * - ``clk_ring``
      - SS
-     - 397
-     - 54
+     - 437
+     - 58
      - not judged
    * - ``clk_ring``
      - FF
-     - 230
+     - 247
      - 33
      - not judged
 
 All four rows come from ``check-flat`` after the sign-off run of commit
-b2b0930 (``runs/11_signoff_release.rst``), which the README's table of
-targets also gives.
+7fd97a9 (``runs/14_signoff.rst``), which the README's table of targets also
+gives.
 
 In the flat run every endpoint is timed. The first stages of the reset
 synchronizers (``u_reset.u_sync_core.stage1``, ``u_reset.u_sync_ring.stage1``)
@@ -496,10 +496,12 @@ for the block.
 Status
 ------
 
-The block is signed off. The sequential sign-off of commit b2b0930 in a
-clean clone (``runs/11_signoff_release.rst``) gave SIGNOFF PASS at
-``ord_tile`` (27 checks) and at ``paonia_ord`` (29 checks, ``levels`` among
-them), and every project check passed. ``signoff/pending`` is empty.
+Both levels are signed off. The sequential sign-off of commit 7fd97a9
+(``runs/14_signoff.rst``) gave SIGNOFF PASS at ``ord_tile`` (27 checks) and
+at ``paonia_ord`` (29 checks, ``levels`` among them). Every project check
+passed but the power check: idle is 24.5 % of full load after traffic and
+two busy tiles 52.3 %, against 15 % and 40 %, and both stand in
+``signoff/pending``. Release 1.0 (commit 4dae8b8) is the last release.
 
 The top's abstract and timing views are new. Sign-off judges the tile's views
 where the top uses them, but nothing judges the top's own beyond the checks

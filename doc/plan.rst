@@ -653,7 +653,7 @@ of release 1.0 the lane logic behind S1 then switched although no lane was
 active, and idle drew 4.11 mW, 33.9 % of full load, with two busy tiles at
 61.1 %. The lane head copies and the origin's banked return register
 (Tile, Lane heads) hold that logic still. The budget after traffic is set
-against the full load of the changed design, 12.48 mW, which gives 1.87 mW
+against the full load of the changed design, 12.49 mW, which gives 1.87 mW
 at idle and 4.99 mW with two tiles busy. The figures are the routed build of
 the change at TT (power report, Budget after traffic).
 
@@ -713,12 +713,12 @@ copies cost a tile about 0.01 mW right after reset (their gates and
 low-threshold cells another 0.01 mW, so idle right after reset rose from
 14.6 % to 15.8 % and misses its limit too.
 
-With two tiles busy the top draws 1.69 mW and the busy tiles 1.44 and
-1.45 mW, 4.58 mW together. That leaves 0.41 mW of the 4.99 mW limit for the
+With two tiles busy the top draws 1.70 mW and the busy tiles 1.44 and
+1.45 mW, 4.59 mW together. That leaves 0.40 mW of the 4.99 mW limit for the
 six idle tiles, 0.068 mW each, against 0.179 mW for an idle tile right after
 reset and 0.318 to 0.341 mW measured. The two-tile point is short by
 1.53 mW. With the idle tiles at the budget above (0.165 mW), the top and the
-busy tiles would have to fall from 4.58 to 4.00 mW. A busy tile draws more
+busy tiles would have to fall from 4.59 to 4.00 mW. A busy tile draws more
 there than a tile at full load (1.15 to 1.24 mW), although both take 1,000
 completions per kilocycle, and we have not found why.
 

@@ -4,8 +4,8 @@ Paonia-ord power
 The block's power is given at the specification's load points for the
 routed build, at TT (0.70 V, 25 C) with the routed parasitics of each level.
 All figures on this page come from the run of ``make check-power`` in the
-sequential ``make signoff`` of commit a304d85 in a clean clone
-(``runs/14_signoff.rst``), unless a row names another run. ``runs/13_power_recovery.rst`` gives the builds on
+sequential ``make signoff`` of commit 7fd97a9 (``runs/14_signoff.rst``),
+unless a row names another run. ``runs/13_power_recovery.rst`` gives the builds on
 the way there.
 
 Load points
@@ -27,27 +27,27 @@ flight. The target is judged at the higher of the two.
      - of full load
      - limit
    * - full load (``workload``)
-     - 2.906 mW
+     - 2.918 mW
      - 1.152 to 1.241 mW
-     - 12.475 mW
+     - 12.487 mW
      - 100 %
      -
    * - idle right after reset (``idle``)
-     - 0.537 mW
+     - 0.538 mW
      - 0.178 to 0.180 mW
-     - 1.970 mW
+     - 1.972 mW
      - 15.8 %
      - 15 %
    * - idle after traffic (``idle_after_traffic``)
-     - 0.601 mW
+     - 0.603 mW
      - 0.306 to 0.307 mW
-     - 3.051 mW
+     - 3.053 mW
      - 24.5 %
      - 15 %
    * - two tiles busy (``two_tiles``)
-     - 1.688 mW
+     - 1.696 mW
      - 1.443 and 1.451 mW busy, 0.318 to 0.341 mW idle
-     - 6.519 mW
+     - 6.527 mW
      - 52.3 %
      - 40 %
 
@@ -68,7 +68,7 @@ eight other heads at every pass. In release 1.0 the lane logic behind S1
 on a copy of its head that loads only when the lane will start (plan, Lane
 heads), and the origin keeps its return register in four banks, one a beat.
 After traffic the mean tile copy fell from 0.436 to 0.306 mW and the top's
-own logic from 0.626 to 0.601 mW.
+own logic from 0.626 to 0.603 mW.
 
 What still switches with the heads is the token's movement: the input
 ports' fan-out to S1 and the copies, S1's fan-out to the output ports, the
@@ -114,8 +114,8 @@ the reset gating at S1's inputs, so the token's share is a lower bound.
 Budget after traffic
 --------------------
 
-The budget is set against the present full load, 12.475 mW, which gives
-1.871 mW at idle and 4.990 mW with two tiles busy. The measured column is
+The budget is set against the present full load, 12.487 mW, which gives
+1.873 mW at idle and 4.995 mW with two tiles busy. The measured column is
 the build above, with the tile figures the mean of the eight copies.
 
 .. list-table::
@@ -126,8 +126,8 @@ the build above, with the tile figures the mean of the eight copies.
      - budget that closes
      - rests on
    * - top, trunk and tree above the first gates
-     - 0.333
-     - 0.333
+     - 0.334
+     - 0.334
      - clock classes, measured
    * - top, gates and trees below them, ``clk_ring`` network, leakage
      - 0.104
@@ -138,8 +138,8 @@ the build above, with the tile figures the mean of the eight copies.
      - 0.073
      - the origin right after reset
    * - top, other units, registers and logic
-     - 0.046
-     - 0.026
+     - 0.047
+     - 0.027
      - right after reset
    * - tile, tree above and between the gates
      - 0.080
@@ -158,11 +158,11 @@ the build above, with the tile figures the mean of the eight copies.
      - 0.010
      - right after reset
    * - block (top and eight tiles)
-     - 3.051
-     - 1.856
+     - 3.053
+     - 1.858
      -
 
-The budget that closes sums to 1.856 mW, 0.015 mW (0.8 %) under the limit,
+The budget that closes sums to 1.858 mW, 0.015 mW (0.8 %) under the limit,
 and only if the passing heads cost nothing, as when every head is 0, and
 the tile's trees come back to release 1.0's figure. The always-on clock
 alone, the top's trunk and tree above its first gates and each tile's trees
@@ -177,12 +177,12 @@ can only come down by moving fewer bits at each beat (the token's format is
 fixed by the interface), and the trees only with a clock structure that we
 have not found (``runs/13_power_recovery.rst``, A4).
 
-With two tiles busy, the top draws 1.688 mW and the busy tiles 1.443 and
-1.451 mW, 4.582 mW together. That leaves 0.408 mW of the limit for the six
+With two tiles busy, the top draws 1.696 mW and the busy tiles 1.443 and
+1.451 mW, 4.590 mW together. That leaves 0.405 mW of the limit for the six
 idle tiles, 0.068 mW each, against 0.179 mW for a tile right after reset and
 0.318 to 0.341 mW measured. The two-tile point misses by 1.53 mW. With the
 idle tiles at the budget above (0.165 mW), the top and the busy tiles would
-have to fall from 4.58 to 4.00 mW at the full completion rate, which no
+have to fall from 4.59 to 4.00 mW at the full completion rate, which no
 attempt so far touches. A busy tile there draws more than a tile at full
 load (1.152 to 1.241 mW), although both take 1,000 completions per
 kilocycle, and we have not found why.
@@ -206,10 +206,10 @@ Power). In mW:
      - tile, idle after traffic
      - idle tile, two tiles
    * - clock trunk, port to tile pins
-     - 0.132
-     - 0.132
-     - 0.132
-     - 0.132
+     - 0.133
+     - 0.133
+     - 0.133
+     - 0.133
      - 0
      - 0
      - 0
@@ -233,10 +233,10 @@ Power). In mW:
      - 0.033
      - 0.033
    * - leaf clock gates and their trees
-     - 0.457
+     - 0.458
      - 0.030
      - 0.030
-     - 0.216
+     - 0.217
      - 0.185
      - 0.016
      - 0.018
@@ -251,19 +251,19 @@ Power). In mW:
      - 0.008
      - 0.008
    * - registers
-     - 0.728
+     - 0.729
      - 0.067
      - 0.076
-     - 0.396
+     - 0.397
      - 0.408
      - 0.032
      - 0.059
      - 0.066
    * - combinational logic
-     - 1.208
+     - 1.218
      - 0.033
-     - 0.088
-     - 0.627
+     - 0.089
+     - 0.633
      - 0.353
      - 0.037
      - 0.135
@@ -351,15 +351,56 @@ whose rails are in series. It is an upper bound.
      - block, 1.25 times full load
      - limit
    * - ``VDD``
-     - 0.369 %
-     - 0.839 %
-     - 1.510 %
+     - 0.334 %
+     - 0.867 %
+     - 1.501 %
      - 3 %
    * - ``VSS``
-     - 0.406 %
-     - 0.979 %
-     - 1.731 %
+     - 0.245 %
+     - 0.991 %
+     - 1.545 %
      - 3 %
+
+Other heads after traffic
+-------------------------
+
+The check's runs hold one set of heads after traffic (seed 2 for the idle
+run, seed 3 for the two-tile run). The same check was run for seeds 4, 5
+and 6 in both runs, on a working build of commit 7fd97a9 whose routed DEF
+and SPEF files equal those of the sign-off clone, each into a folder of its
+own::
+
+    make check-power CHECKS_BUILD=build/checks-seedN power_seed_idle=N power_seed_two_tiles=N
+
+Every run moved all 32 heads apart (``FIGURE heads_apart 32`` in both bench
+logs) and ended in ``BENCH PASS``. The full load is the workload's (seed 1)
+in all four, 12.487 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - idle after reset
+     - idle after traffic
+     - two tiles busy
+   * - 2 / 3 (sign-off run)
+     - 1.972 mW, 15.8 %
+     - 3.053 mW, 24.5 %
+     - 6.527 mW, 52.3 %
+   * - 4
+     - 1.974 mW, 15.8 %
+     - 2.998 mW, 24.0 %
+     - 6.468 mW, 51.8 %
+   * - 5
+     - 1.972 mW, 15.8 %
+     - 3.043 mW, 24.4 %
+     - 6.437 mW, 51.6 %
+   * - 6
+     - 1.973 mW, 15.8 %
+     - 3.065 mW, 24.5 %
+     - 6.498 mW, 52.0 %
+
+All four miss both limits, and the spread is under a point.
 
 What was not measured
 ---------------------
@@ -368,9 +409,8 @@ What was not measured
 * Corner-specific parasitics: the three SPEF files of the flow carry one
   extraction, so TT reads the same RC as the other corners.
 * Dynamic IR drop. Only static drop is measured.
-* Idle after the worst traffic. The check's window after traffic holds one
-  set of heads (seed 2); four random sets gave 32.8 to 34.5 % idle and 60.0
-  to 61.6 % with two tiles busy (``runs/12_idle_after_traffic.rst``, Other
-  heads after traffic). Heads that differ in more bits from beat to beat
-  switch more of the S1 fan-out.
+* Idle after the worst traffic. Four random sets of heads gave 24.0 to
+  24.5 % idle and 51.6 to 52.3 % with two tiles busy (Other heads after
+  traffic). Heads that differ in more bits from beat to beat switch more of
+  the token hop.
 * Glitch power. Activity is propagated through the cells without delays.

@@ -109,12 +109,12 @@ Routed, at TT with the extracted parasitics:
      - 1.941 mW, 15.7 %
      - 3.029 mW, 24.5 %
      - 6.479 mW, 52.5 %
-   * - A8, a304d85 (A6 with the tile's free-clock registers on two drive
-       cells)
-     - 12.475 mW
-     - 1.970 mW, 15.8 %
-     - 3.051 mW, 24.5 %
-     - 6.519 mW, 52.3 %
+   * - A8, 7fd97a9 (A6 with the tile's free-clock registers on two drive
+       cells, and the top's unloaded buffers deleted)
+     - 12.487 mW
+     - 1.972 mW, 15.8 %
+     - 3.053 mW, 24.5 %
+     - 6.527 mW, 52.3 %
 
 The estimate reads about 10 % less than the routed build at full load and
 at idle, so the ratios of the two methods differ by a point or so. Each
@@ -180,8 +180,10 @@ reset register 83.4 ps at TT (limit 60). Registers within 20 um of each
 other now share a drive cell, which gives two, and the sign-off's clock
 check passes on the tile. The tile's tree above its gates rose from 0.043
 to 0.047 mW, and the top, laid out again around the new tile views, drew
-0.02 mW more in its tree above the first gates. This is the build that is
-signed off (``runs/14_signoff.rst``).
+0.02 mW more in its tree above the first gates. The top's sign-off of that
+build failed on a chain of two unloaded buffers that hold repair had left,
+which commit 7fd97a9 deletes. That commit is the build that is signed off
+(``runs/14_signoff.rst``), and the routed figures of A8 are its own.
 
 Where the power of A6 goes
 --------------------------

@@ -12,19 +12,19 @@ ord_tile,bench_steady_end_ns,2564
 ord_tile,bench_steady_start_ns,383
 ord_tile,bench_token_lap_cycles,44
 ord_tile,bench_two_tiles_completions_per_kcycle,2000
-ord_tile,cell_area_um2,3273.46
+ord_tile,cell_area_um2,3378.03
 ord_tile,core_area_um2,4441.65
 ord_tile,die_area_um2,4735.58
 ord_tile,excepted_endpoints,216
 ord_tile,exceptions,14
-ord_tile,hold_slack_ns,0.013712
+ord_tile,hold_slack_ns,0.014619
 ord_tile,max_delays_ns,0.909
 ord_tile,period_ns,0.909
-ord_tile,power_mw,0.999591
-ord_tile,setup_slack_ns,0.024712
-ord_tile,synth_cells,18386
-ord_tile,timed_endpoints,14948
-ord_tile,wire_length_um,155644
+ord_tile,power_mw,1.03365
+ord_tile,setup_slack_ns,0.02523
+ord_tile,synth_cells,19559
+ord_tile,timed_endpoints,15380
+ord_tile,wire_length_um,173761
 paonia_ord,bench_after_traffic_end_ns,8511
 paonia_ord,bench_after_traffic_start_ns,6671
 paonia_ord,bench_completion_offset_max,91
@@ -38,16 +38,16 @@ paonia_ord,bench_steady_end_ns,2564
 paonia_ord,bench_steady_start_ns,383
 paonia_ord,bench_token_lap_cycles,44
 paonia_ord,bench_two_tiles_completions_per_kcycle,2000
-paonia_ord,cell_area_um2,4761.26
+paonia_ord,cell_area_um2,5028.13
 paonia_ord,core_area_um2,51237.6
 paonia_ord,die_area_um2,52250.6
 paonia_ord,excepted_endpoints,224
 paonia_ord,exceptions,14
-paonia_ord,hold_slack_ns,0.013192
+paonia_ord,hold_slack_ns,0.013879
 paonia_ord,max_delays_ns,0.909
 paonia_ord,period_ns,0.909
-paonia_ord,power_mw,10.5425
-paonia_ord,setup_slack_ns,0.036443
-paonia_ord,synth_cells,22027
-paonia_ord,timed_endpoints,24956
-paonia_ord,wire_length_um,240178
+paonia_ord,power_mw,10.9036
+paonia_ord,setup_slack_ns,0.021489
+paonia_ord,synth_cells,22829
+paonia_ord,timed_endpoints,26212
+paonia_ord,wire_length_um,251168
