@@ -42,5 +42,9 @@ if missing:
 for cell in layout.top_cells():
     if cell.cell_index() != top_cell.cell_index():
         cell.prune_cell()
-layout.write(gds_file)
+# Without timestamps the same layout always gives the same file, so the
+# hand-off manifest can hold the GDS's checksum.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print("gds: wrote %s with %d cells" % (gds_file, layout.cells()))

@@ -244,6 +244,18 @@ views-fault:
 	    grep -q "^FAIL cpl_ready from clk_core: .* is not faster" build/views-fault/manifest.log && \
 	    echo "views-fault: the stale copy and the slow fast view were both reported, as they should be"
 
+# COMMITTED VIEWS
+# The abstract, the timing views and the manifest of each level are kept in views/LEVEL, so that
+# integration can take them from the repository. The manifest holds the checksums of the GDS,
+# netlist, parasitics and constraints, which are not committed. Sign-off compares the committed
+# files with the ones just built (rebuilt). This target copies them after a change that moves them.
+committed_views = $(1).lef $(foreach corner,$(views_corners),$(1)_$(corner).lib) MANIFEST.txt
+
+.PHONY: views-commit
+views-commit: views
+	$(foreach level,$(LEVELS),mkdir -p views/$(level) && \
+	    cp -f $(addprefix build/$(level)/views/,$(call committed_views,$(level))) views/$(level)/ && ) true
+
 # PICTURES
 $(addprefix picture-,$(LEVELS)): picture-%: place-%
 	scripts/stage picture-$* \

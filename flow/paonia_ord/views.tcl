@@ -34,9 +34,27 @@ read_kit_rc
 read_spef $final_dir/paonia_ord_$corner.spef
 write_timing_model -library_name paonia_ord_[string tolower $corner] $out_dir/paonia_ord_$corner.lib
 
+# HAND-OFF HEADER
+# The writer's own first line names the tool and its version, which the project
+# keeps to its tools folder. The hand-off views carry a line that names the
+# stage instead.
+proc set_view_header {path header} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  if {[string match "*generated-by:*" [lindex $lines 0]]} {
+    set lines [lreplace $lines 0 0 $header]
+  }
+  set channel [open $path w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+}
+set_view_header $out_dir/paonia_ord_$corner.lib "/* paonia_ord timing view at $corner, written by make views from the routed database */"
+
 # ABSTRACT
 # The abstract does not change with the corner. The supply pins are the
 # top's M9 straps, where the bumps land.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/paonia_ord.lef
+  set_view_header $out_dir/paonia_ord.lef "# paonia_ord abstract, written by make views from the routed database"
 }
