@@ -106,14 +106,15 @@ ci-layout:
 
 # SIGN-OFF
 # The levels run strictly one after the other, since the top's run reads the tile's report, and the project's own
-# checks (SIGNOFF_CHECKS) follow. SIGNOFF_ARGS passes options such as --record to both runs.
-SIGNOFF_CHECKS = checks checks-faults
+# checks (SIGNOFF_CHECKS) follow, every one of them even after a failure (make -k). SIGNOFF_ARGS passes
+# options such as --record to both runs.
+SIGNOFF_CHECKS = checks check-pin-order checks-faults check-pin-order-fault
 SIGNOFF_ARGS =
 
 signoff:
 	$(MAKE) signoff-ord_tile
 	$(MAKE) signoff-paonia_ord
-	$(MAKE) $(SIGNOFF_CHECKS)
+	$(MAKE) -k $(SIGNOFF_CHECKS)
 
 layout_ord_tile = build/ord_tile
 layout_paonia_ord = build/ord_tile build/signoff/ord_tile/report.json build/paonia_ord
