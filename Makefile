@@ -129,5 +129,15 @@ signoff-paonia_ord: layout views
 	scripts/stage signoff-paonia_ord --in $(SIGNOFF_SOURCES) $(layout_paonia_ord) --out build/signoff/paonia_ord/report.json \
 	    -- $(SIGNOFF) run signoff/paonia_ord.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+# RELEASE BARS
+# After make signoff, on the same build: nothing may be open, so an item on signoff/pending fails here.
+# Each level writes to a folder of its own and leaves the sign-off's reports as they are.
+.PHONY: release
+release:
+	-$(SIGNOFF) run signoff/ord_tile.toml -j $(SIGNOFF_JOBS) --release --out build/signoff-release/ord_tile
+	-$(SIGNOFF) run signoff/paonia_ord.toml -j $(SIGNOFF_JOBS) --release --out build/signoff-release/paonia_ord
+	@grep -q '"verdict": *"PASS"' build/signoff-release/ord_tile/report.json && \
+	    grep -q '"verdict": *"PASS"' build/signoff-release/paonia_ord/report.json
+
 clean:
 	rm -rf build/*
