@@ -27,7 +27,7 @@ check_run = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 check_fault = $(1) > $(2) 2>&1; status=$$?; cat $(2); \
     if [ $$status -eq 1 ]; then echo "fault seen: $(3)"; else echo "FAIL: $(3) gave exit $$status, 1 expected"; exit 1; fi
 
-include checks/scan/scan.mk checks/flat/flat.mk checks/ir/ir.mk
+include checks/scan/scan.mk checks/flat/flat.mk checks/ir/ir.mk checks/ports/ports.mk
 
 checks:
 	@status=0; for check in $(CHECKS); do $(check_make) $$check || status=1; done; exit $$status
