@@ -185,7 +185,363 @@ idle tiles at the budget above (0.165 mW), the top and the busy tiles would
 have to fall from 4.59 to 4.00 mW at the full completion rate, which no
 attempt so far touches. A busy tile there draws more than a tile at full
 load (1.152 to 1.241 mW), although both take 1,000 completions per
-kilocycle, and we have not found why.
+kilocycle, because the two-tile point starts from heads that are apart and
+the full-load point from heads together (Busy tiles at two tiles).
+
+Busy tiles at two tiles
+-----------------------
+
+A busy tile copy draws 1.443 and 1.451 mW at the two-tile point and 1.152 to
+1.241 mW at full load. The load on the copy is the same. Copy 0 takes 44
+completions a lap at both points, the token laps 22.7 times a kilocycle at
+both (44 cycles a lap), and each pass of a beat through copy 0 releases 11
+slots on average. Only the heads' progress differs. Over all copies they
+advance 351 numbers a lap at full load and 88 at two tiles, 11.0 and 2.75 a
+domain.
+
+What differs between the two windows is the heads. The full-load run starts
+right after reset, and its 32 heads move together from 0. The two-tile run
+first moves every head apart (Load points). We ran both tests again from a
+copy of the testbench with the heads in three states (``runs/17_busy_tile.rst``), with the check's
+seeds, windows and power script, and read copy 0:
+
+.. list-table:: Tile copy 0, mW
+   :header-rows: 1
+
+   * - heads
+     - full load
+     - two tiles busy
+   * - together, as after reset
+     - 1.152 (power check)
+     - 1.134
+   * - apart, on multiples of 8
+     - 1.350
+     - 1.303
+   * - apart, as in the power check
+     - 1.374
+     - 1.443 (power check)
+
+With the heads in the same state, a busy copy at two tiles draws 1.6 % and
+3.5 % less than at full load, or 5.0 % more with the check's heads. Moving
+the heads apart adds 0.22 mW to copy 0 at full load and 0.31 mW at two
+tiles. With the check's spread the full-load run reaches only 7,675
+completions per kilocycle against the bench's 8,000, so that cell carries 5 %
+fewer completions. With the heads on multiples of 8 it reaches 8,000. The
+idle copies at two tiles behave in the same way. Copy 7 draws 0.207 mW with
+the heads together and 0.318 mW in the check.
+
+Heads that are apart cost a busy copy in two ways, both seen in the activity
+of copy 0 (tables below):
+
+* Values. Each beat brings S1 eight heads that differ from those of the beat
+  before, 169 bits a lap against 23, about as many as in the idle window
+  after traffic (163). The token output switches 284 bits a lap against 47,
+  and every head-copy load now changes the copy. The token hop with the core
+  reset's share rises from 0.121 to 0.224 mW, the completion path (kept
+  heads and their compares) by 0.049 mW and the descriptor queue by
+  0.023 mW. This is the token's movement that the budget after traffic
+  already counts.
+* Split runs. Copy 0 releases its 44 slots a lap in 11.0 lane starts instead
+  of 6.3. Of these, 3.0 release nothing, and a start with a run releases 5.6
+  slots against 6.9. In every start with run 0 the head stood in a block
+  dealt to cluster 1 while copy 0 held a later block of the same domain. Set
+  slots stay in the banks more than twice as long (56 held on average
+  against 24), so the idle lanes' window muxes switch 47 bits a lap against
+  16, the run registers 78 against 15 and S5 50 against 7. The lanes rise
+  from 0.057 to 0.156 mW.
+
+At full load with the check's heads the runs split less (7.3 starts a lap,
+1.5 of them with run 0, lanes 0.102 mW). That difference in the lanes,
+0.054 mW, is most of the 0.069 mW by which the busy copy at two tiles
+exceeds full load with the same heads. We take the cause to be the order of
+the blocks against the ring. At full load a run that stops at a block
+boundary goes on in the next copy in the same lap. At two tiles, a block
+that copy 0 holds while the head still waits in a block of cluster 1 is
+released a lap later at the earliest, and its lane starts at every pass of
+its beat until then. With the heads together no lane started with run 0 in
+either test, which fits every domain's requests of 16 numbers then beginning
+on a block of cluster 0. This explanation is inferred from the counts, and
+no single domain was traced.
+
+The clock network is not the cause. It rises by 0.018 mW. The root,
+completion and registers gates are open in every cycle at both points,
+because a completion arrives every cycle, and the token, S1 and bank gates
+keep their duty. The gates that open more often are those that follow the
+extra starts: the lanes' gate, the lanes' S2 gates, the head copies' gates
+and the queue's gate.
+
+.. list-table:: Activity of tile copy 0, per lap unless noted
+   :header-rows: 1
+
+   * - figure
+     - full load (check)
+     - two tiles busy (check)
+     - two tiles, heads together
+   * - completions taken
+     - 44.0
+     - 44.0
+     - 44.0
+   * - heads' advance, all copies
+     - 351
+     - 88
+     - 89
+   * - slots cleared (runs released)
+     - 44.0
+     - 44.3
+     - 44.0
+   * - set slots held, mean
+     - 24
+     - 56
+     - 24
+   * - lane starts
+     - 6.3
+     - 11.0
+     - 6.3
+   * - lane starts with run 0
+     - 0
+     - 3.0
+     - 0
+   * - head-copy loads
+     - 6.4
+     - 11.0
+     - 6.3
+   * - head-copy bits changed
+     - 5.6
+     - 53.9
+     - 5.2
+   * - S1 head bits changed
+     - 23
+     - 169
+     - 24
+   * - token output head bits changed
+     - 47
+     - 284
+     - 47
+   * - window mux bits of idle lanes
+     - 16
+     - 47
+     - 15
+   * - rotator output bits
+     - 101
+     - 116
+     - 98
+   * - clear mask bits
+     - 88
+     - 89
+     - 88
+   * - run register bits
+     - 15
+     - 78
+     - 15
+   * - S5 head bits
+     - 7
+     - 50
+     - 7
+   * - kept-head bits
+     - 24
+     - 36
+     - 24
+   * - toggles, token hop
+     - 123
+     - 434
+     - 124
+   * - toggles, lanes
+     - 135
+     - 304
+     - 134
+   * - toggles, completion path
+     - 809
+     - 973
+     - 807
+   * - toggles, banks
+     - 88
+     - 88
+     - 88
+   * - toggles, descriptor queue
+     - 145
+     - 262
+     - 144
+   * - toggles, registers and ring node
+     - 93
+     - 94
+     - 93
+   * - toggles, output ports
+     - 134
+     - 447
+     - 133
+   * - toggles, clock gate outputs
+     - 1,114
+     - 1,178
+     - 1,113
+   * - lanes' gate open, % of cycles
+     - 19.0
+     - 25.6
+     - 18.8
+   * - lane S2 gates open, %
+     - 3.6
+     - 6.3
+     - 3.6
+   * - head-copy gates open, %
+     - 1.8
+     - 3.1
+     - 1.8
+   * - queue gate open, %
+     - 19.6
+     - 23.8
+     - 19.5
+   * - bank gates open, %
+     - 25.4
+     - 25.7
+     - 25.4
+   * - token gate open, %
+     - 54.6
+     - 54.5
+     - 54.5
+   * - S1 gate open, %
+     - 9.1
+     - 9.1
+     - 9.1
+   * - root, completion and registers gates open, %
+     - 100
+     - 100
+     - 100
+
+The toggles are grouped as ``make power-parts`` groups the drivers
+(``checks/power/parts.tcl``), with the output ports and clock gates apart.
+
+.. list-table:: Power of tile copy 0 by part, registers and logic, mW
+   :header-rows: 1
+
+   * - part
+     - full load (check)
+     - full load, heads apart
+     - two tiles busy (check)
+     - two tiles, heads together
+   * - token hop (ports, S1, hop, parity)
+     - 0.090
+     - 0.177
+     - 0.175
+     - 0.090
+   * - core reset, its share
+     - 0.030
+     - 0.049
+     - 0.049
+     - 0.030
+   * - lanes
+     - 0.057
+     - 0.102
+     - 0.156
+     - 0.059
+   * - completion path
+     - 0.341
+     - 0.381
+     - 0.390
+     - 0.333
+   * - banks
+     - 0.135
+     - 0.135
+     - 0.135
+     - 0.127
+   * - descriptor queue
+     - 0.058
+     - 0.075
+     - 0.080
+     - 0.056
+   * - registers and ring node
+     - 0.049
+     - 0.047
+     - 0.049
+     - 0.049
+   * - clock network (all classes)
+     - 0.385
+     - 0.401
+     - 0.402
+     - 0.384
+   * - leakage
+     - 0.007
+     - 0.007
+     - 0.007
+     - 0.007
+   * - tile copy
+     - 1.152
+     - 1.374
+     - 1.443
+     - 1.134
+
+The two-tile excess is therefore not a property of busy tiles. It is the
+cost of heads that are apart, which the two-tile point pays and the
+full-load point, as measured, does not. The full-load reference is the low
+case for the same reason. With the heads apart a copy at full load draws
+1.350 to 1.399 mW (copies 0 and 7, both spreads), against 1.152 to
+1.241 mW in the check. We have not measured the block at full load with the
+heads apart.
+
+Next candidate
+~~~~~~~~~~~~~~
+
+The split runs point to the lanes' start. A lane starts when its window in
+the beat's bank holds any set slot. Starting it only when the slot at its
+head is set would remove the 3.0 starts a lap that release nothing. Run-0
+hops carry 24 % of the S2 to S5 register toggles of copy 0 at two tiles and
+28 % of those stages' gate pulses. Applied to the lanes' register and logic
+power (0.156 mW), this gives at most 0.037 mW a busy copy, because the head
+copies and rotators that the change keeps are in that figure. The start
+would then wait for the rotator's output in the S1 cycle, which the S2
+gates' enables do not see today, so timing is a risk.
+
+For the token's movement we estimated, in the same way, the variant that
+``runs/13_power_recovery.rst`` left untried: S1 in four banks, one a beat,
+with S1 itself kept for the output ports. The banks would take over S1's
+fan-out other than the output path and the completion path's head read
+(``checks/power/s1_fanout.tcl``), whose power falls with the bits that the
+banks change (none after traffic, 22 % of S1's at two tiles). The banks'
+clock pins take S1's power right after reset, their data scales like the
+fan-out, and their D pins cost four times what the lanes' 104 unclocked
+head-copy flops cost after traffic (0.002 mW). At two tiles the fan-out
+also holds cells that other inputs switch, so the saving there is high.
+The banks' gates and tree, and 416 more flops in the frozen outline, are
+not in the estimate.
+
+.. list-table:: Estimated saving of the block, mW (``checks/power/bank_estimate.py``)
+   :header-rows: 1
+
+   * - change
+     - idle after traffic
+     - two tiles busy
+     - full load
+   * - lanes start only on a set head slot
+     - 0 (no lane starts)
+     - 0.074 at most (6.453 mW, 51.7 %)
+     - not estimated
+   * - S1 in four beat banks, S1 kept for the output
+     - 0.120 (2.933 mW, 23.5 %)
+     - 0.044 (6.483 mW, 51.9 %)
+     - -0.169
+
+Neither change closes a limit. Idle after traffic misses by 1.18 mW and the
+two-tile point by 1.53 mW.
+
+What was measured and what was inferred:
+
+* Measured: every figure in the first three tables. The counts come from
+  the check's windows and from our runs' windows, cut by
+  ``checks/power/activity.py``. The window mux, rotator output and clear mask
+  are evaluated per cycle from the registers that feed them
+  (``checks/power/busy_compare.py``). The power comes from the check's own
+  scripts on the routed tile at TT, with the other pins' activity propagated
+  through the cells as in the check.
+* Inferred: the order of the blocks against the ring as the reason for the
+  split runs, and both estimates, which scale measured power by measured
+  activity.
+* The extra runs use a bench option that ``checks/power/heads.patch`` adds to a copy of the testbench (``+heads=together``,
+  ``+heads=aligned`` and, for the workload, ``+heads=apart``). The full-load
+  run with the check's spread ended in ``BENCH FAIL`` on its rate alone
+  (7,675 of 8,000 per kilocycle), and its window was cut with
+  ``activity.py``'s functions without the pass check. Every other run ended
+  in ``BENCH PASS``. The rebuilt bench gave the sign-off's port digests for
+  both tests, and the same two-tile window byte for byte.
+* Not measured: the top and the block in our runs, copies other than 0
+  and 7, and other seeds.
 
 Where the power goes
 --------------------
