@@ -8,9 +8,8 @@ the top's own logic. Both outlines are frozen (README, section RTL freeze). The 
 reaches the block only at its edge pins, and its supply only through bumps on
 the block's M9 straps.
 
-The clock trees of both levels will change with the power work that is still
-open (see Status), so every figure below names the run or check that produced
-it, and we refresh them with the views.
+This note is for release 1.1 (README, Release). Every figure below names the
+run or check that produced it.
 
 Placement and pins
 ------------------
@@ -122,6 +121,16 @@ and ``make views-LEVEL-CORNER`` one timing view. LEVEL is ``ord_tile`` or
      - ``LEVEL/views/MANIFEST.txt``
      - ``flow/manifest.py`` over every file above
      -
+
+The abstract, the three timing views and the manifest of each level are also
+committed, in ``views/ord_tile`` and ``views/paonia_ord``, so that integration
+can take them from the repository at the release commit. The GDS, netlist,
+parasitics and routed database are not committed. The committed manifest holds
+their SHA-256, and every build of the release commit writes them again with the
+same checksums, because the flow runs with a fixed thread count and the GDS is
+written without timestamps. The sign-off command's ``rebuilt`` check compares
+the committed files with the ones just built at every sign-off, and
+``make views-commit`` copies them after a change that moves them.
 
 Each abstract and timing view is written in a session that loads only its own
 corner's libraries, because with a second corner loaded the fast view takes
@@ -258,12 +267,54 @@ south of it on horizontal ones, and the core's lowest rail (y = 1.08 um) is
 ``VSS``. The top's M5 and M6 straps stop 0.2 um short of each tile
 (``runs/03_top_grid_halo.rst``).
 
+The block's standard-cell power at the load points, at TT with the routed
+parasitics of release 1.1 (``make check-power`` in the release run,
+``runs/16_release_1_1.rst``; activity and method in the power report,
+``doc/power.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - activity
+     - block
+     - of full load
+     - limit
+   * - full load
+     - 8,000 completions per kilocycle over all eight clusters, heads
+       together from reset
+     - 12.487 mW (top 2.918, tiles 1.152 to 1.241 each)
+     - 100 %
+     -
+   * - idle right after reset
+     - token circulating, no completions, every head at 0
+     - 1.972 mW
+     - 15.8 %
+     - 15 %, not met
+   * - idle after traffic
+     - token circulating, no completions, the 32 heads apart after traffic
+     - 3.053 mW
+     - 24.5 %
+     - 15 %, not met
+   * - two tiles busy
+     - clusters 0 and 1 at 1,000 completions per kilocycle each, heads
+       apart
+     - 6.527 mW (busy tiles 1.443 and 1.451)
+     - 52.3 %
+     - 40 %, not met
+
+Power is measured at TT only, with one extraction for all corners. Leakage
+at SS is about seven times that at TT. The busy tiles at two tiles draw more
+than a tile at full load because that point starts from heads that are
+apart (power report, Busy tiles at two tiles).
+
 The requirements bound static IR drop at 3 % of the supply at 1.25 times the
 full-load power. The plan (Power) splits the 2.4 % that this leaves at full
 load into 0.6 % for the tile and 1.8 % for the top. The drops are measured
 from the bump feed points to the cells, so the bumps, the package and the
-board ahead of them are not counted. The sign-off runs of commit 7fd97a9,
-scaled to full load by ``check-ir`` (``runs/14_signoff.rst``), gave:
+board ahead of them are not counted. The sign-off runs of release 1.1's
+release run, scaled to full load by ``check-ir`` (``runs/16_release_1_1.rst``),
+gave:
 
 .. list-table::
    :header-rows: 1
@@ -335,8 +386,8 @@ the latest less the earliest.
      - 33
      - not judged
 
-All four rows come from ``check-flat`` after the sign-off run of commit
-7fd97a9 (``runs/14_signoff.rst``), which the README's table of targets also
+All four rows come from ``check-flat`` in release 1.1's release run
+(``runs/16_release_1_1.rst``), which the README's table of targets also
 gives.
 
 In the flat run every endpoint is timed. The first stages of the reset
@@ -496,13 +547,18 @@ for the block.
 Status
 ------
 
-Both levels are signed off. The sequential sign-off of commit 7fd97a9
-(``runs/14_signoff.rst``) gave SIGNOFF PASS at ``ord_tile`` (27 checks) and
-at ``paonia_ord`` (29 checks, ``levels`` among them). Every project check
-passed but the power check: idle is 24.5 % of full load after traffic and
-two busy tiles 52.3 %, against 15 % and 40 %, and both stand in
-``signoff/pending``. Release 1.0 (commit 4dae8b8) is the last release.
+This note is for release 1.1, commit 41d0e3f. Its release run, ``make
+signoff SIGNOFF_ARGS=--record`` in a fresh clone (``runs/16_release_1_1.rst``),
+gave SIGNOFF PASS at ``ord_tile`` (28 checks) and at ``paonia_ord`` (30
+checks, ``levels`` and ``rebuilt`` among them). Every project check passed
+but the power check, and the pin order check passed. The block is not signed
+off for two power targets, which stand in ``signoff/pending``:
 
-The top's abstract and timing views are new. Sign-off judges the tile's views
-where the top uses them, but nothing judges the top's own beyond the checks
-of the manifest step, and no chip-level run has read them yet.
+* idle: 24.5 % of full load after traffic (3.053 mW) and 15.8 % right after
+  reset (1.972 mW), against 15 % (1.873 mW);
+* two tiles busy: 52.3 % of full load (6.527 mW), against 40 % (4.995 mW).
+
+The top's abstract and timing views are checked by the manifest step and by
+the sign-off's ``rebuilt`` check against the committed copies, but nothing
+judges their timing beyond the top's own sign-off, and no chip-level run
+has read them yet.

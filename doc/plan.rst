@@ -720,7 +720,10 @@ reset and 0.318 to 0.341 mW measured. The two-tile point is short by
 1.53 mW. With the idle tiles at the budget above (0.165 mW), the top and the
 busy tiles would have to fall from 4.59 to 4.00 mW. A busy tile draws more
 there than a tile at full load (1.15 to 1.24 mW), although both take 1,000
-completions per kilocycle, and we have not found why.
+completions per kilocycle, because the two-tile point starts from heads
+that are apart and the full-load point from heads together. With the heads
+in the same state the busy tile draws within 4 % of a tile at full load
+(power report, Busy tiles at two tiles).
 
 Power is read at TT with each level's routed SPEF. The flow writes SPEF for
 SS, TT and FF from one extraction, so no corner has its own RC. That leaves

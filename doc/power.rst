@@ -5,7 +5,9 @@ The block's power is given at the specification's load points for the
 routed build, at TT (0.70 V, 25 C) with the routed parasitics of each level.
 All figures on this page come from the run of ``make check-power`` in the
 sequential ``make signoff`` of commit 7fd97a9 (``runs/14_signoff.rst``),
-unless a row names another run. ``runs/13_power_recovery.rst`` gives the builds on
+unless a row names another run. The release run of release 1.1 (commit
+41d0e3f, the same design, ``runs/16_release_1_1.rst``) gave the same table
+to the microwatt. ``runs/13_power_recovery.rst`` gives the builds on
 the way there.
 
 Load points

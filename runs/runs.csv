@@ -49,3 +49,5 @@ place_tile_reset,paonia_ord,place,0.033,0.000,,0,,,ideal clocks; global route wi
 13_power_recovery,paonia_ord,final,0.0340,0.000,0.0138,0,0,,A7 origin bank gates below the return gate (patch): idle 15.7 % and 24.5 %; two tiles 52.5 % of 12.35 mW
 14_signoff,ord_tile,final,0.0252,0.000,0.0146,0,0,3378,sign-off of 7fd97a9 (tile built from a304d85): SIGNOFF PASS 27
 14_signoff,paonia_ord,final,0.0215,0.000,0.0139,0,0,,sign-off of 7fd97a9: SIGNOFF PASS 29; idle 15.8 % after reset and 24.5 % after traffic; two tiles 52.3 % of 12.49 mW
+16_release_1_1,ord_tile,final,0.0252,0.000,0.0146,0,0,3378,release run of release 1.1 (41d0e3f) in a fresh clone: SIGNOFF PASS 28; release bars SIGNOFF PASS 29
+16_release_1_1,paonia_ord,final,0.0215,0.000,0.0139,0,0,,release run of release 1.1: SIGNOFF PASS 30; release bars SIGNOFF PASS 31; power check fails (idle 24.5 % after traffic; two tiles 52.3 %)
