@@ -15,6 +15,10 @@ CHECK_TOP_SPEF ?= build/paonia_ord/final/paonia_ord_TT.spef
 CHECK_TILE_VIEWS = build/ord_tile/views
 CHECK_KIT_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 CHECK_SIM_FILES = tb/kit/ICGx1_ASAP7_75t_R.v $(RTL)
+CHECK_MODEL = model/ord_ref_model.sv
+CHECK_BENCH = tb
+CHECK_TILE_SYNTH = build/ord_tile/synth/ord_tile.v
+CHECK_TOP_SYNTH = build/paonia_ord/synth/paonia_ord.v
 comma := ,
 check_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -43,7 +47,7 @@ check-slvt:
 check-gating:
 	@mkdir -p $(CHECKS_BUILD)/gating
 	@python3 checks/gating/gating.py --run "synthesis netlists" --lef $(CHECK_KIT_LEFS) \
-	    --tile build/ord_tile/synth/ord_tile.v --top build/paonia_ord/synth/paonia_ord.v \
+	    --tile $(CHECK_TILE_SYNTH) --top $(CHECK_TOP_SYNTH) \
 	    > $(CHECKS_BUILD)/gating/synth.log 2>&1; synth=$$?; cat $(CHECKS_BUILD)/gating/synth.log; echo; \
 	python3 checks/gating/gating.py --run "$(CHECK_STAGE) DEF" --lef $(CHECK_KIT_LEFS) \
 	    --tile $(CHECK_TILE_DEF) --top $(CHECK_TOP_DEF) \
@@ -84,11 +88,11 @@ REGIONS_BENCH = $(REGIONS_BUILD)/obj/Vpaonia_ord_regions
 # Each run with the seed that the sign-off bench gives it
 REGIONS_RUNS = workload:1 idle:2 two_tiles:3 reset_core:4 reset_ring:5 window:7 backpressure:8 completions:11 ring:12
 
-$(REGIONS_BENCH): $(CHECK_SIM_FILES) model/ord_ref_model.sv tb/paonia_ord_tb.sv $(wildcard tb/*.svh) \
+$(REGIONS_BENCH): $(CHECK_SIM_FILES) $(CHECK_MODEL) $(CHECK_BENCH)/paonia_ord_tb.sv $(wildcard $(CHECK_BENCH)/*.svh) \
     checks/regions_open/paonia_ord_regions.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module paonia_ord_regions \
-	    -Itb -Mdir $(@D) $(CHECK_SIM_FILES) model/ord_ref_model.sv tb/paonia_ord_tb.sv checks/regions_open/paonia_ord_regions.sv \
+	    -I$(CHECK_BENCH) -Mdir $(@D) $(CHECK_SIM_FILES) $(CHECK_MODEL) $(CHECK_BENCH)/paonia_ord_tb.sv checks/regions_open/paonia_ord_regions.sv \
 	    > $(REGIONS_BUILD)/verilator.log 2>&1 || { tail -20 $(REGIONS_BUILD)/verilator.log; exit 2; }
 
 regions-open-runs: $(REGIONS_BENCH)
@@ -124,11 +128,11 @@ power_tables = $(foreach point,$(POWER_POINTS),$(POWER_BUILD)/ord_tile_$(point).
 power_parts = $(foreach point,$(POWER_POINTS),$(POWER_BUILD)/ord_tile_$(point)_parts.csv) $(POWER_BUILD)/paonia_ord_parts.csv
 power_env = env PLATFORM_DIR=$(PLATFORM_DIR) POWER_THREADS=1 POWER_VCD_DIR=$(POWER_BUILD)
 
-$(POWER_BENCH): $(CHECK_SIM_FILES) model/ord_ref_model.sv tb/paonia_ord_tb.sv $(wildcard tb/*.svh) checks/power/paonia_ord_power.sv
+$(POWER_BENCH): $(CHECK_SIM_FILES) $(CHECK_MODEL) $(CHECK_BENCH)/paonia_ord_tb.sv $(wildcard $(CHECK_BENCH)/*.svh) checks/power/paonia_ord_power.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	    --trace --trace-max-width 4096 --trace-max-array 4096 --top-module paonia_ord_power -Itb -Mdir $(@D) \
-	    $(CHECK_SIM_FILES) model/ord_ref_model.sv tb/paonia_ord_tb.sv checks/power/paonia_ord_power.sv \
+	    --trace --trace-max-width 4096 --trace-max-array 4096 --top-module paonia_ord_power -I$(CHECK_BENCH) -Mdir $(@D) \
+	    $(CHECK_SIM_FILES) $(CHECK_MODEL) $(CHECK_BENCH)/paonia_ord_tb.sv checks/power/paonia_ord_power.sv \
 	    > $(POWER_BUILD)/verilator.log 2>&1 || { tail -20 $(POWER_BUILD)/verilator.log; exit 2; }
 
 $(POWER_BUILD)/%/window.vcd: $(POWER_BENCH) $(CHECK_TILE_DEF) $(CHECK_TOP_DEF) checks/power/activity.py checks/netlist.py
