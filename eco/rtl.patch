@@ -121,7 +121,7 @@ diff -ru a/rtl/ord_tile_regs.v b/rtl/ord_tile_regs.v
  
 +    // LAST DROP
 +    // A drop overwrites both registers. A write to either clears both, unless a drop comes in
-+    // the same cycle, which is then held.
++    // the same cycle, which is then held. Every other edge keeps them, so the gate only saves power.
 +    wire drop = cpl_range_drop | cpl_dup_drop;
 +    wire clear = store & ((access_addr == ADDR_LAST_DROP) | (access_addr == ADDR_LAST_DROP_SEQ));
 +    wire clk_last_drop;
@@ -152,7 +152,7 @@ diff -ru a/rtl/ord_tile_regs.v b/rtl/ord_tile_regs.v
 +            last_dup <= cpl_dup_drop;
 +            last_domain <= cpl_domain;
 +            last_sequence <= cpl_sequence;
-+        end else begin
++        end else if (clear) begin
 +            last_held <= 1'b0;
 +            last_range <= 1'b0;
 +            last_dup <= 1'b0;
