@@ -1,0 +1,3 @@
++test=last_drop +seed=13
++test=last_drop_reset +seed=14
++test=last_drop_traffic +seed=15
