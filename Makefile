@@ -16,6 +16,7 @@ export PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES
 
 include tools/tools.mk
 -include flow/layout.mk
+include eco/sources.mk eco/layout.mk
 
 RTL = $(wildcard rtl/*.v)
 SIGNOFF = signoff
@@ -114,7 +115,9 @@ SIGNOFF_ARGS =
 signoff:
 	$(MAKE) signoff-ord_tile
 	$(MAKE) signoff-paonia_ord
-	$(MAKE) -k $(SIGNOFF_CHECKS)
+	$(MAKE) signoff-ord_tile_eco
+	$(MAKE) signoff-paonia_ord_eco
+	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS)
 
 layout_ord_tile = build/ord_tile
 layout_paonia_ord = build/ord_tile build/signoff/ord_tile/report.json build/paonia_ord
@@ -128,6 +131,23 @@ signoff-paonia_ord: layout views
 	    || { echo "signoff-paonia_ord: the tile's sign-off report is missing; run make signoff-ord_tile first" >&2; exit 2; }
 	scripts/stage signoff-paonia_ord --in $(SIGNOFF_SOURCES) $(layout_paonia_ord) --out build/signoff/paonia_ord/report.json \
 	    -- $(SIGNOFF) run signoff/paonia_ord.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# The ECO's configurations sign off the ECO tile and the top with it, after release 1.1's.
+ECO_SIGNOFF_CHECKS = eco-checks eco-top-unchanged eco-top-unchanged-fault
+layout_ord_tile_eco = build/eco/ord_tile build/eco/equiv-final
+layout_paonia_ord_eco = build/eco/ord_tile build/signoff/ord_tile_eco/report.json build/eco/paonia_ord
+
+signoff-ord_tile_eco: eco
+	scripts/stage signoff-ord_tile_eco --in $(SIGNOFF_SOURCES) eco $(ECO_SRC) $(layout_ord_tile_eco) \
+	    --out build/signoff/ord_tile_eco/report.json \
+	    -- $(SIGNOFF) run signoff/ord_tile_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-paonia_ord_eco: eco
+	@test -s build/signoff/ord_tile_eco/report.json \
+	    || { echo "signoff-paonia_ord_eco: the ECO tile's sign-off report is missing; run make signoff-ord_tile_eco first" >&2; exit 2; }
+	scripts/stage signoff-paonia_ord_eco --in $(SIGNOFF_SOURCES) eco $(ECO_SRC) $(layout_paonia_ord_eco) \
+	    --out build/signoff/paonia_ord_eco/report.json \
+	    -- $(SIGNOFF) run signoff/paonia_ord_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # RELEASE BARS
 # After make signoff, on the same build: nothing may be open, so an item on signoff/pending fails here.

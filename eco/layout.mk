@@ -4,8 +4,6 @@
 # so that the release's synthesis and equivalence scripts run unchanged. Its new and changed registers'
 # cones are copied into the routed tile, and the ECO's layout goes to build/eco, where the release's final,
 # GDS and view scripts run on it. The top keeps its layout, and takes the ECO tile's views and GDS.
-ECO_BUILD = build/eco
-ECO_SRC = $(ECO_BUILD)/src
 ECO_TREE = $(ECO_BUILD)/tree
 ECO_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_BUILD=$(ECO_BUILD) LAYOUT_THREADS=$(LAYOUT_THREADS)
 eco_rtl = $(addprefix $(ECO_SRC)/,$(RTL))

@@ -307,6 +307,50 @@ foreach inst $added {
 }
 puts "eco: $rebound inputs of new cells moved to a nearer buffer of their signal"
 
+# LOAD ISOLATION
+# An existing signal that now feeds two or more new cells feeds them through
+# a buffer of its own beside its driver, so that its old paths keep their
+# load and timing.
+set new_loads {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK" \
+        || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && ![dict exists $added_names [$driver getName]]} {
+      dict lappend new_loads [$net getName] $iterm
+    }
+  }
+}
+set isolated 0
+foreach net_name [dict keys $new_loads] {
+  set loads [dict get $new_loads $net_name]
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set net [$block findNet $net_name]
+  set driver [net_driver $net]
+  set buffer_name eco_isolate_$isolated
+  set buffer [odb::dbInst_create $block [$db findMaster [expr {[llength $loads] > 4 ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]] $buffer_name]
+  set buffered [odb::dbNet_create $block ${buffer_name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  dict set added_names $buffer_name 1
+  dict set touched_nets $net_name $net
+  incr isolated
+}
+puts "eco: $isolated existing signals buffered for their new loads"
+
 # CLOCK LOADS
 # New flops that join an existing leaf of the clock tree hang on a copy of
 # that leaf's buffer, placed beside it, so that the leaf's own flops keep
