@@ -1,0 +1,110 @@
+include = "signoff/ord_tile.limits.toml"
+design = "designs/ord_tile_eco.json"
+
+[files]
+synth = "build/eco/ord_tile/synth/ord_tile.v"
+def = "build/eco/ord_tile/final/ord_tile.def"
+gds = "build/eco/ord_tile/final/ord_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ord_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ord_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+
+# Partition budgets of the tile's ports, from the plan's split of each link
+[[timing.port]]
+name = "cpl*"
+input_ns = [0.0, 0.395]
+output_ns = [0.0, 0.395]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "tok_*"
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rel_*"
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_*"
+input_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+
+# Reserved bits of the completion word, which the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["cpl_data[17]", "cpl_data[18]", "cpl_data[19]", "cpl_data[20]", "cpl_data[21]", "cpl_data[22]", "cpl_data[23]", "cpl_data[24]", "cpl_data[25]", "cpl_data[26]", "cpl_data[27]", "cpl_data[28]", "cpl_data[29]", "cpl_data[30]", "cpl_data[31]"]
+reason = "bits 31 to 17 of a completion are reserved and ignored, so the tile reads only the domain and the sequence"
+
+# CLOCK CROSSINGS
+# The register handshake between the ring node (clk_ring) and the tile's registers (clk_core)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_tile_regs.ack"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer in the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.data", "u_ring_node.header"]
+to = ["u_tile_regs.access_wdata", "u_tile_regs.access_addr", "u_tile_regs.access_write"]
+reason = "the ring node holds the access from the request's rise until the acknowledge; the core side loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tile_regs.response_data", "u_tile_regs.response_error"]
+to = ["u_ring_node.data", "u_ring_node.header"]
+reason = "the registers hold the response from the acknowledge's rise until the request falls; the ring node loads it on the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_ring_node.u_sync_core_reset.stage1"]
+reason = "the registered core reset is seen by the ring node through its own synchronizer, which ends the handshake of a core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_ring_n"]
+to = ["u_sync_ring_reset.stage1", "u_tile_regs.u_sync_ring_reset.stage1"]
+reason = "the ring reset, synchronized at the top in clk_ring, is synchronized again in clk_core for the root gate and the registers"
+
+[[crossing]]
+scheme = "static"
+from = ["tile_id"]
+reason = "tied at the top to the tile's position on the ring, so it never changes"
+
