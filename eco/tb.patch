@@ -31,8 +31,8 @@ diff -ruN a/tb/paonia_ord_tb_agents.svh b/tb/paonia_ord_tb_agents.svh
      end else if (level == AuditCounters) begin
 diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 --- a/tb/paonia_ord_tb_last_drop.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/paonia_ord_tb_last_drop.svh	2026-12-25 03:51:33.925226656 +0000
-@@ -0,0 +1,415 @@
++++ b/tb/paonia_ord_tb_last_drop.svh	2026-12-25 04:17:56.561527194 +0000
+@@ -0,0 +1,465 @@
 +  // LAST DROP
 +  localparam int StreamLength = 120;
 +  localparam int TrafficDrops = 24;
@@ -90,6 +90,44 @@ diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 +  task automatic settle_drops();
 +    wait_clusters_idle();
 +    wait_core(8);
++  endtask
++
++  task automatic saturate_drop_counters();
++    int tickets [$];
++    for (int n = 0; n < Tiles; n++)
++      for (int a = 0; a < 2; a++)
++        tickets.push_back(ring_post(n, 1, RegCplRangeDrops + a, CounterMax));
++    wait_tickets(tickets);
++    foreach (tickets[i]) begin
++      if (ticket_error[tickets[i]] || ticket_data[tickets[i]] != CounterMax)
++        fail($sformatf("write of %04h to node %0d register %02h answered %04h", CounterMax, i / 2,
++                       RegCplRangeDrops + i % 2, ticket_data[tickets[i]]));
++      model.write_register(i / 2, RegCplRangeDrops + i % 2, CounterMax);
++    end
++  endtask
++
++  // The neighbours of both registers, 0x14 and 0x17, and the accepted count
++  task automatic write_other_registers();
++    int tickets [$];
++    int unsigned values [$];
++    byte unsigned addresses [3];
++    addresses = '{RegCplAccepted, RegDescQueued, 8'h17};
++    for (int n = 0; n < Tiles; n++)
++      foreach (addresses[a]) begin
++        values.push_back(random_below(65536));
++        tickets.push_back(ring_post(n, 1, addresses[a], values[values.size() - 1]));
++      end
++    wait_tickets(tickets);
++    foreach (tickets[i]) begin
++      int node;
++      byte unsigned address;
++      node = i / 3;
++      address = addresses[i % 3];
++      if (address == 8'h17 ? !ticket_error[tickets[i]] : ticket_error[tickets[i]] || ticket_data[tickets[i]] != values[i])
++        fail($sformatf("write of %04h to node %0d register %02h answered %04h, error %0d", values[i], node, address,
++                       ticket_data[tickets[i]], ticket_error[tickets[i]]));
++      model.write_register(node, address, values[i]);
++    end
 +  endtask
 +
 +  // A number ahead of every kept head of the domain by the range or more, but short of a wrap
@@ -249,7 +287,8 @@ diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 +    settle_drops();
 +    check_last_drops();
 +
-+    // two drops in consecutive cycles, the second stands
++    // two drops in consecutive cycles, the second stands, with both drop counters saturated
++    saturate_drop_counters();
 +    for (int n = 0; n < Tiles; n++) begin
 +      int domain;
 +      domain = random_below(Domains);
@@ -262,6 +301,10 @@ diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 +      end
 +    end
 +    settle_drops();
++    check_last_drops();
++
++    // other writes leave them
++    write_other_registers();
 +    check_last_drops();
 +    for (int n = 0; n < Tiles; n++)
 +      release_held(n, domains[n], firsts[n]);
@@ -319,6 +362,13 @@ diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 +        fail($sformatf("ring request %04h in a core reset answered %04h, error %0d", ticket_header[tickets[i]],
 +                       ticket_data[tickets[i]], ticket_error[tickets[i]]));
 +    wait_core_ready();
++    check_last_drops();
++
++    // a ring reset keeps them
++    range_drop_everywhere();
++    settle_drops();
++    pulse_resets(0, 1);
++    wait_ring_ready();
 +    check_last_drops();
 +
 +    // accesses as a core reset ends
