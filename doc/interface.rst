@@ -437,6 +437,23 @@ Tile registers (node N for tile N):
      - ``DESC_QUEUED``
      - counter
      - descriptors queued by the lanes
+   * - 0x15
+     - ``LAST_DROP``
+     - read, write
+     - the last dropped completion: [4:0] domain, [13] out of range, [14]
+       duplicate, [15] a drop is held, [12:5] read as 0
+   * - 0x16
+     - ``LAST_DROP_SEQUENCE``
+     - read, write
+     - [11:0] sequence of the last dropped completion, [15:12] read as 0
+
+A dropped completion is one that ``CPL_RANGE_DROPS`` or ``CPL_DUP_DROPS``
+counts. It overwrites both last-drop registers on the edge on which its
+counter steps, which ends cycle n + 5 for a completion that transferred in
+cycle n. This holds also where the counter is saturated or written in that
+cycle. A write of any value to either register clears both and is answered
+with 0. A drop in the cycle of that write is held instead, so both registers
+hold the drop and the write's response carries it.
 
 Top registers (node 8):
 
