@@ -13,33 +13,34 @@ start = "build/ord_tile/final/ord_tile.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the top keeps its layout, so the tile keeps its ports, their shapes and order, and its outline"
 
-# Size of the change. The patch brings 215 cells (49 flops, two clock gates and 164 gates of their
-# cones) and leaves 58 gates of the old read multiplexer dead. Repair adds hold buffers on the new
-# scan links and resizes a few drivers. Each bound is about one and a half times what the patch
-# alone needs, so that a script that rebuilt more of the tile than the change would fail here.
+# Size of the change. The patched netlist's cones bring 218 cells (49 flops, two clock gates and 167
+# gates), the script adds a buffer for each existing signal that feeds two or more of them (43) and one
+# leaf clock buffer, and 58 gates of the old read multiplexer fall dead. Repair adds hold buffers on the
+# new scan links and paths and resizes a few drivers. The bounds leave about a quarter more than that,
+# so that a script that rebuilt more of the tile than the change would fail here.
 [[goal]]
 figure = "cells_added"
-max = 330
+max = 360
 
 [[goal]]
 figure = "cells_removed"
-max = 90
+max = 75
 
 [[goal]]
 figure = "cells_resized"
-max = 50
+max = 30
 
 # Legalization moves only new and resized cells. A start cell that moves is one that a repair
 # resized, or one that the placer shifted to make room.
 [[goal]]
 figure = "cells_moved"
-max = 50
+max = 30
 
-# The nets of the new cells and of the cells around them, about 1,100 with the clock and scan
-# enable nets that the new flops join.
+# The nets of the new and resized cells, the nets whose loads the edits moved, and the clock and
+# scan enable nets that the new flops join: about 700.
 [[goal]]
 figure = "nets_rerouted"
-max = 1600
+max = 900
 
 [[mode]]
 name = "func"
