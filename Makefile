@@ -91,12 +91,14 @@ endif
 # CI
 # Two groups run side by side, each in order (-j 1 inside a group): the bench runs, and the layout with the checks on its results.
 # The routed levels must pass the gate and the equivalence of their last netlists, the scan chains shift, and every
-# hand-off view is written.
-CI_SIM = bench coverage mutants-paonia_ord equiv
+# hand-off view is written. The ECO's patched sources are made first, since both groups read them: its bench
+# runs beside the released ones, and its layout and equivalence follow release 1.1's.
+CI_SIM = bench coverage mutants-paonia_ord equiv eco-bench eco-digests
 CI_LAYOUT = layout views views-fault gate gate-fault equiv-final early check-floorplan check-floorplan-fault \
-    check-scan check-scan-fault check-pin-order check-pin-order-fault
+    check-scan check-scan-fault check-pin-order check-pin-order-fault eco eco-top-unchanged eco-top-unchanged-fault
 
 ci:
+	$(MAKE) eco-sources
 	$(MAKE) -j 2 --output-sync=recurse ci-sim ci-layout
 
 ci-sim:
