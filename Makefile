@@ -153,13 +153,14 @@ signoff-paonia_ord_eco: eco
 
 # RELEASE BARS
 # After make signoff, on the same build: nothing may be open, so an item on signoff/pending fails here.
-# Each level writes to a folder of its own and leaves the sign-off's reports as they are.
+# Each configuration writes to a folder of its own and leaves the sign-off's reports as they are.
+RELEASE_CONFIGS = ord_tile paonia_ord ord_tile_eco paonia_ord_eco
+
 .PHONY: release
 release:
-	-$(SIGNOFF) run signoff/ord_tile.toml -j $(SIGNOFF_JOBS) --release --out build/signoff-release/ord_tile
-	-$(SIGNOFF) run signoff/paonia_ord.toml -j $(SIGNOFF_JOBS) --release --out build/signoff-release/paonia_ord
-	@grep -q '"verdict": *"PASS"' build/signoff-release/ord_tile/report.json && \
-	    grep -q '"verdict": *"PASS"' build/signoff-release/paonia_ord/report.json
+	@status=0; for config in $(RELEASE_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/signoff-release/$$config; \
+	    grep -q '"verdict": *"PASS"' build/signoff-release/$$config/report.json || status=1; done; exit $$status
 
 clean:
 	rm -rf build/*
