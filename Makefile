@@ -16,6 +16,7 @@ export PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES
 
 include tools/tools.mk
 -include flow/layout.mk
+include eco/sources.mk eco/layout.mk
 
 RTL = $(wildcard rtl/*.v)
 SIGNOFF = signoff
@@ -90,12 +91,14 @@ endif
 # CI
 # Two groups run side by side, each in order (-j 1 inside a group): the bench runs, and the layout with the checks on its results.
 # The routed levels must pass the gate and the equivalence of their last netlists, the scan chains shift, and every
-# hand-off view is written.
-CI_SIM = bench coverage mutants-paonia_ord equiv
+# hand-off view is written. The ECO's patched sources are made first, since both groups read them: its bench
+# runs beside the released ones, and its layout and equivalence follow release 1.1's.
+CI_SIM = bench coverage mutants-paonia_ord equiv eco-bench eco-digests
 CI_LAYOUT = layout views views-fault gate gate-fault equiv-final early check-floorplan check-floorplan-fault \
-    check-scan check-scan-fault check-pin-order check-pin-order-fault
+    check-scan check-scan-fault check-pin-order check-pin-order-fault eco eco-top-unchanged eco-top-unchanged-fault
 
 ci:
+	$(MAKE) eco-sources
 	$(MAKE) -j 2 --output-sync=recurse ci-sim ci-layout
 
 ci-sim:
@@ -114,7 +117,9 @@ SIGNOFF_ARGS =
 signoff:
 	$(MAKE) signoff-ord_tile
 	$(MAKE) signoff-paonia_ord
-	$(MAKE) -k $(SIGNOFF_CHECKS)
+	$(MAKE) signoff-ord_tile_eco
+	$(MAKE) signoff-paonia_ord_eco
+	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS)
 
 layout_ord_tile = build/ord_tile
 layout_paonia_ord = build/ord_tile build/signoff/ord_tile/report.json build/paonia_ord
@@ -129,15 +134,33 @@ signoff-paonia_ord: layout views
 	scripts/stage signoff-paonia_ord --in $(SIGNOFF_SOURCES) $(layout_paonia_ord) --out build/signoff/paonia_ord/report.json \
 	    -- $(SIGNOFF) run signoff/paonia_ord.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+# The ECO's configurations sign off the ECO tile and the top with it, after release 1.1's.
+ECO_SIGNOFF_CHECKS = eco-checks eco-top-unchanged eco-top-unchanged-fault
+layout_ord_tile_eco = build/eco/ord_tile build/eco/equiv-final
+layout_paonia_ord_eco = build/eco/ord_tile build/signoff/ord_tile_eco/report.json build/eco/paonia_ord
+
+signoff-ord_tile_eco: eco
+	scripts/stage signoff-ord_tile_eco --in $(SIGNOFF_SOURCES) eco $(ECO_SRC) $(layout_ord_tile_eco) \
+	    --out build/signoff/ord_tile_eco/report.json \
+	    -- $(SIGNOFF) run signoff/ord_tile_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-paonia_ord_eco: eco
+	@test -s build/signoff/ord_tile_eco/report.json \
+	    || { echo "signoff-paonia_ord_eco: the ECO tile's sign-off report is missing; run make signoff-ord_tile_eco first" >&2; exit 2; }
+	scripts/stage signoff-paonia_ord_eco --in $(SIGNOFF_SOURCES) eco $(ECO_SRC) $(layout_paonia_ord_eco) \
+	    --out build/signoff/paonia_ord_eco/report.json \
+	    -- $(SIGNOFF) run signoff/paonia_ord_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
 # RELEASE BARS
 # After make signoff, on the same build: nothing may be open, so an item on signoff/pending fails here.
-# Each level writes to a folder of its own and leaves the sign-off's reports as they are.
+# Each configuration writes to a folder of its own and leaves the sign-off's reports as they are.
+RELEASE_CONFIGS = ord_tile paonia_ord ord_tile_eco paonia_ord_eco
+
 .PHONY: release
 release:
-	-$(SIGNOFF) run signoff/ord_tile.toml -j $(SIGNOFF_JOBS) --release --out build/signoff-release/ord_tile
-	-$(SIGNOFF) run signoff/paonia_ord.toml -j $(SIGNOFF_JOBS) --release --out build/signoff-release/paonia_ord
-	@grep -q '"verdict": *"PASS"' build/signoff-release/ord_tile/report.json && \
-	    grep -q '"verdict": *"PASS"' build/signoff-release/paonia_ord/report.json
+	@status=0; for config in $(RELEASE_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/signoff-release/$$config; \
+	    grep -q '"verdict": *"PASS"' build/signoff-release/$$config/report.json || status=1; done; exit $$status
 
 clean:
 	rm -rf build/*
