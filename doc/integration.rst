@@ -544,6 +544,25 @@ found no mismatch (README, Targets). Shift timing is covered by the ``shift``
 mode of sign-off and of ``check-flat``. No test patterns have been generated
 for the block.
 
+The last-drop ECO
+-----------------
+
+Release 1.2 adds two registers to every tile by a functional ECO on release
+1.1's routed tile (plan, Last-drop ECO). The tile keeps its ports, pins, pin
+order and outline, and the top keeps its netlist, DEF and parasitics. What
+integration must take again:
+
+* the tile's views: GDS, abstract, the three timing views, netlist and
+  parasitics, from ``build/eco/ord_tile/views`` and ``build/eco/ord_tile/final``
+  (``make eco-layout``);
+* the top's GDS, merged with the ECO tile's GDS, and the top's three
+  timing views and abstract, written against the ECO tile's views, from
+  ``build/eco/paonia_ord``.
+
+The top's netlist, DEF, parasitics and constraints are release 1.1's, and
+the pin order note is unchanged. The ECO's views are built, not committed:
+``views/`` holds release 1.1's.
+
 Status
 ------
 

@@ -767,6 +767,49 @@ one through each tile's ``clk_core`` flops, one through its own ``clk_core``
 flops, and one ``clk_ring`` chain through the tiles in ring order and then
 the top.
 
+Last-drop ECO
+-------------
+
+After release 1.1 every tile gains ``LAST_DROP`` and ``LAST_DROP_SEQUENCE``
+(interface specification, Tile registers). The change is made as a
+functional ECO on release 1.1's routed tile, so that the top keeps its
+layout. The RTL, model and bench of release 1.1 stay in ``rtl/``,
+``model/`` and ``tb/``, and the change is three patches in ``eco/`` that
+``make eco-sources`` applies to copies in ``build/eco/src``.
+
+* RTL. The judge stage of ``ord_cpl_in`` learns the domain and sequence
+  of the completion that it judges: the sequence joins C3 (12 flops behind
+  C3's gate) and a new stage behind a gate of its own holds both (17 flops),
+  in step with the counters' steps. ``ord_tile_regs`` holds the last drop
+  in 20 flops behind a gate that opens on a drop, a clearing write or core
+  reset, and the read multiplexer gains the two addresses. That is 49 flops
+  and two clock gates in a tile.
+* Layout. The patched RTL is synthesized with release 1.1's script and
+  settings. ``eco/cones.py`` takes the new registers and the registers
+  whose next state changed (``eco/ord_tile_changed.txt``) from that
+  netlist and copies their fan-in cones into the routed tile, back to
+  registers and ports, which it finds by name. ``eco/ord_tile.tcl`` then
+  builds the cells, sweeps the old read multiplexer, places each new cell
+  at the centre of what it connects to (each new gate beside its clock
+  source), feeds existing signals to two or more new cells through a
+  buffer of their own, hangs new flops of an existing leaf on a copy of
+  that leaf's buffer, puts the new flops on the tile's core chain behind
+  their nearest chain flop, repairs timing with only new and resized cells
+  free to move, and routes the changed nets again. The release's final,
+  GDS and view scripts then run on the result in ``build/eco``.
+* The tile keeps its ports, pin shapes, pin order and outline, so the top
+  keeps its netlist and layout. The top's GDS is merged again with the ECO
+  tile's GDS, and its views are written again against the ECO tile's views.
+* Sign-off. ``signoff/ord_tile_eco.toml`` and ``signoff/paonia_ord_eco.toml``
+  include the same locked limits. The tile's frozen table holds ports,
+  pins, pin order and outline against release 1.1's routed DEF, and its
+  goals bound the cells added, removed, resized and moved and the nets
+  rerouted. The top's frozen table holds ports, netlist, clock tree and
+  logic against release 1.1's netlist, and ``make eco-top-unchanged`` holds
+  its DEF, netlist and parasitics to release 1.1's byte for byte. The
+  equivalence check proves the ECO tile's netlist equal to the patched RTL
+  (``make eco``).
+
 Protocol models
 ---------------
 
