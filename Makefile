@@ -108,18 +108,32 @@ ci-layout:
 	$(MAKE) -j 1 $(CI_LAYOUT)
 
 # SIGN-OFF
-# The levels run strictly one after the other, since the top's run reads the tile's report, and the project's own
-# checks (SIGNOFF_CHECKS) follow, every one of them even after a failure (make -k). SIGNOFF_ARGS passes
-# options such as --record to both runs.
+# Every layout is built first. Each top's run reads its tile's report, so a tile signs off before its top, and
+# release 1.1's pair runs beside the ECO's pair. The project's own checks of both designs follow, every one of
+# them even after a failure (make -k). SIGNOFF_ARGS passes options such as --record to every run.
 SIGNOFF_CHECKS = checks check-pin-order checks-faults check-pin-order-fault
 SIGNOFF_ARGS =
 
 signoff:
+	$(MAKE) layout views eco
+	$(MAKE) -j 2 signoff-release-levels signoff-eco-levels
+	$(MAKE) -j 2 -k signoff-release-checks signoff-eco-checks
+
+# Release 1.1's levels and the ECO's run side by side once every layout is built, each tile before its top.
+.PHONY: signoff-release-levels signoff-eco-levels signoff-release-checks signoff-eco-checks
+signoff-release-levels:
 	$(MAKE) signoff-ord_tile
 	$(MAKE) signoff-paonia_ord
+
+signoff-eco-levels:
 	$(MAKE) signoff-ord_tile_eco
 	$(MAKE) signoff-paonia_ord_eco
-	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS)
+
+signoff-release-checks:
+	$(MAKE) -k $(SIGNOFF_CHECKS)
+
+signoff-eco-checks:
+	$(MAKE) -k $(ECO_SIGNOFF_CHECKS)
 
 layout_ord_tile = build/ord_tile
 layout_paonia_ord = build/ord_tile build/signoff/ord_tile/report.json build/paonia_ord
