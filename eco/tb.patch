@@ -31,8 +31,8 @@ diff -ruN a/tb/paonia_ord_tb_agents.svh b/tb/paonia_ord_tb_agents.svh
      end else if (level == AuditCounters) begin
 diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 --- a/tb/paonia_ord_tb_last_drop.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/paonia_ord_tb_last_drop.svh	2026-12-25 04:17:56.561527194 +0000
-@@ -0,0 +1,465 @@
++++ b/tb/paonia_ord_tb_last_drop.svh	2026-12-25 04:47:26.549371059 +0000
+@@ -0,0 +1,475 @@
 +  // LAST DROP
 +  localparam int StreamLength = 120;
 +  localparam int TrafficDrops = 24;
@@ -364,11 +364,21 @@ diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 +    wait_core_ready();
 +    check_last_drops();
 +
-+    // a ring reset keeps them
++    // a ring reset keeps them, and takes a drop that comes during it
 +    range_drop_everywhere();
 +    settle_drops();
-+    pulse_resets(0, 1);
++    check_last_drops();
++    assert_resets(0, 1);
++    for (int n = 0; n < Tiles; n++)
++      if (n[0]) begin
++        int domain;
++        domain = random_below(Domains);
++        push_completion(n, domain, far_number(domain), 0, 30 + n);
++      end
++    #(minimum_reset_ns());
++    release_resets(0, 1);
 +    wait_ring_ready();
++    settle_drops();
 +    check_last_drops();
 +
 +    // accesses as a core reset ends
