@@ -1,6 +1,6 @@
 diff -ruN a/model/ord_ref_model.sv b/model/ord_ref_model.sv
 --- a/model/ord_ref_model.sv	2026-12-25 03:32:46.816415770 +0000
-+++ b/model/ord_ref_model.sv	2026-12-25 03:33:14.920656874 +0000
++++ b/model/ord_ref_model.sv	2026-12-25 05:03:00.075148966 +0000
 @@ -35,6 +35,8 @@
    localparam byte unsigned RegCplDupDrops   = 8'h12;
    localparam byte unsigned RegParityErrors  = 8'h13;
@@ -65,13 +65,14 @@ diff -ruN a/model/ord_ref_model.sv b/model/ord_ref_model.sv
          default:
            return $sformatf("completion of domain %0d seq %0d from cluster %0d has no predictable outcome",
                             domain, seq, tile);
-@@ -329,6 +350,47 @@
+@@ -329,6 +350,48 @@
        return "";
      endfunction
  
 +    // LAST DROP
-+    // Every drop overwrites both registers, and a write to either clears both. A drop in the
-+    // cycle of that write wins, so the caller that sees it applies the write and then the drop.
++    // Every drop overwrites both registers. A write to either clears both and is answered with
++    // what it leaves, so with 0, unless a drop comes in the write's own cycle: that drop is held and
++    // answered. A caller that sees this takes write_meets_drop in place of write_register.
 +    function void hold_drop(int tile, int domain, int unsigned seq, byte unsigned outcome);
 +      last_held[tile] = 1;
 +      last_outcome[tile] = outcome;
@@ -113,7 +114,7 @@ diff -ruN a/model/ord_ref_model.sv b/model/ord_ref_model.sv
      // RELEASE
      function string check_release(int port, logic [31:0] data);
        int domain;
-@@ -414,6 +476,8 @@
+@@ -414,6 +477,8 @@
            RegCplDupDrops:   return dup_drops[node];
            RegParityErrors:  return parity_errors[node];
            RegDescQueued:    return desc_queued[node];
@@ -122,7 +123,7 @@ diff -ruN a/model/ord_ref_model.sv b/model/ord_ref_model.sv
            default:          return 0;
          endcase
        end
-@@ -443,6 +507,17 @@
+@@ -443,6 +508,17 @@
          return $sformatf("node %0d register %02h reads %0d, expected %0d to %0d", node, address, value,
                           expected, saturate(expected + slack));
        end
@@ -140,7 +141,7 @@ diff -ruN a/model/ord_ref_model.sv b/model/ord_ref_model.sv
        if (value != expected)
          return $sformatf("node %0d register %02h reads %0d, expected %0d", node, address, value, expected);
        return "";
-@@ -468,6 +543,8 @@
+@@ -468,6 +544,8 @@
            RegCplDupDrops:   begin dup_drops[node] = value; either_drops[node] = 0; end
            RegParityErrors:  parity_errors[node] = value;
            RegDescQueued:    desc_queued[node] = value;

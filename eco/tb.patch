@@ -31,8 +31,8 @@ diff -ruN a/tb/paonia_ord_tb_agents.svh b/tb/paonia_ord_tb_agents.svh
      end else if (level == AuditCounters) begin
 diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 --- a/tb/paonia_ord_tb_last_drop.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/paonia_ord_tb_last_drop.svh	2026-12-25 04:47:26.549371059 +0000
-@@ -0,0 +1,475 @@
++++ b/tb/paonia_ord_tb_last_drop.svh	2026-12-25 05:24:00.872609576 +0000
+@@ -0,0 +1,480 @@
 +  // LAST DROP
 +  localparam int StreamLength = 120;
 +  localparam int TrafficDrops = 24;
@@ -364,17 +364,22 @@ diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 +    wait_core_ready();
 +    check_last_drops();
 +
-+    // a ring reset keeps them, and takes a drop that comes during it
++    // a ring reset keeps them
 +    range_drop_everywhere();
 +    settle_drops();
 +    check_last_drops();
++    pulse_resets(0, 1);
++    wait_ring_ready();
++    check_last_drops();
++
++    // drops in a ring reset are taken
++    // They clock the register block while the ring reset holds, with no ring access to open it.
 +    assert_resets(0, 1);
-+    for (int n = 0; n < Tiles; n++)
-+      if (n[0]) begin
-+        int domain;
-+        domain = random_below(Domains);
-+        push_completion(n, domain, far_number(domain), 0, 30 + n);
-+      end
++    for (int n = 0; n < Tiles; n++) begin
++      int domain;
++      domain = random_below(Domains);
++      push_completion(n, domain, far_number(domain), 0, 30 + n);
++    end
 +    #(minimum_reset_ns());
 +    release_resets(0, 1);
 +    wait_ring_ready();
