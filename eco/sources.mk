@@ -1,6 +1,7 @@
 # ECO SOURCES
 # rtl/, model/ and tb/ stay as released. The ECO's sources are copies of them in build/eco/src with
 # the patches of eco/ applied, and everything of the ECO builds from there.
+eco_default_goal := $(.DEFAULT_GOAL)
 ECO_BUILD = build/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
@@ -35,3 +36,6 @@ eco-digests: eco-sources
 	echo "port digests, released against patched:"; \
 	eco/digests.sh $(ECO_BUILD)/bench/released/digests $(ECO_BUILD)/bench/patched/digests eco/digest_changes || status=1; \
 	exit $$status
+
+# The including Makefile keeps its default goal, wherever it includes this.
+.DEFAULT_GOAL := $(eco_default_goal)
