@@ -154,8 +154,12 @@ slack, clocks, electrical, macros, grid and routing.
 What was not checked here
 -------------------------
 
-These figures come from the working build of the ECO, before the release
-run of release 1.2. The new flops' clock pins in the tile are timed by the
+These figures come from the working build of the ECO. The release run of
+release 1.2 (``runs/19_release_1_2.rst``) rebuilt the ECO in a fresh clone
+and gave the same sign-off figures of the ECO tile to the last digit. The
+17 hand-made mutants of the new logic (``tests/cases/eco_hand_mutants.py``)
+were run again on the final patches, and every one fails at least one of
+the three new runs. The new flops' clock pins in the tile are timed by the
 sign-off, but the top's flat timing with the ECO tile was read only at SS
 and FF in the flat check, not per port group. The top's frozen table cannot
 hold placement, pins, pin order or outline, because the sign-off refuses a

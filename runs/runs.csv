@@ -51,3 +51,6 @@ place_tile_reset,paonia_ord,place,0.033,0.000,,0,,,ideal clocks; global route wi
 14_signoff,paonia_ord,final,0.0215,0.000,0.0139,0,0,,sign-off of 7fd97a9: SIGNOFF PASS 29; idle 15.8 % after reset and 24.5 % after traffic; two tiles 52.3 % of 12.49 mW
 16_release_1_1,ord_tile,final,0.0252,0.000,0.0146,0,0,3378,release run of release 1.1 (41d0e3f) in a fresh clone: SIGNOFF PASS 28; release bars SIGNOFF PASS 29
 16_release_1_1,paonia_ord,final,0.0215,0.000,0.0139,0,0,,release run of release 1.1: SIGNOFF PASS 30; release bars SIGNOFF PASS 31; power check fails (idle 24.5 % after traffic; two tiles 52.3 %)
+18_eco_last_drop,ord_tile,eco,0.0243,0.000,0.0133,0,0,3412,last-drop ECO on release 1.1's routed tile (E6): 286 cells added, 58 removed, 684 nets rerouted; SIGNOFF PASS 28 in ord_tile_eco
+19_release_1_2,ord_tile,eco,0.0243,0.000,0.0133,0,0,3412,release run of release 1.2 (339e76d) in a fresh clone: ord_tile_eco SIGNOFF PASS 28; release bars 29
+19_release_1_2,paonia_ord,final,0.0215,0.000,0.0139,0,0,,release run of release 1.2: paonia_ord_eco SIGNOFF PASS 30; release bars 31; power check fails (idle 23.2 % after traffic of 13.230 mW; two tiles 50.9 %)
