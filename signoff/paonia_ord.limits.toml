@@ -64,6 +64,10 @@ figure = "bench_completions_per_kcycle"
 min = 8000
 
 [[goal]]
+figure = "bench_completions_after_traffic_per_kcycle"
+min = 8000
+
+[[goal]]
 figure = "bench_max_token_lap_cycles"
 max = 44
 
