@@ -61,7 +61,7 @@
       "+test=idle +seed=2",
       "+test=two_tiles +seed=3 +then=last_drop_traffic",
       "+test=reset_core +seed=4",
-      "+test=reset_ring +seed=5",
+      "+test=reset_ring +seed=5 +then=workload_apart",
       "+test=reset_both +seed=6",
       "+test=window +seed=7 +then=last_drop_reset",
       "+test=backpressure +seed=8",

@@ -306,6 +306,7 @@
   bit          lb_domain_on [Domains];
   int          lb_count;
   bit          lb_random_count;
+  bit          lb_whole_runs;          // requests end on a run boundary, room asked of the first run's cluster
   int          lb_threshold;
   int          lb_pointer;
   int          lb_pending [Domains];
@@ -343,10 +344,12 @@
       if (!lb_domain_on[d] || lb_pending[d] != 0 || domain_stalled[d])
         continue;
       count = lb_random_count ? 1 + random_below(MaxRequest) : lb_count;
+      if (lb_whole_runs && !lb_random_count && (model.tail[d] & 7) != 0)
+        count = lb_count - int'(model.tail[d] & 7);
       if (model.outstanding(d) + count > WindowSlots)
         continue;
       room = 1;
-      for (int i = 0; i < count; i += 8) begin
+      for (int i = 0; i < (lb_whole_runs ? 1 : count); i += 8) begin
         int target;
         target = deal_target(d, seq_add(model.tail[d], i));
         if (target >= 0 && cluster_load(target) >= lb_threshold)

@@ -48,6 +48,7 @@
     lb_auto = 0;
     lb_count = MaxRequest;
     lb_random_count = 0;
+    lb_whole_runs = 0;
     lb_threshold = 24;
     lb_pointer = 0;
     request_id_next = 0;
@@ -183,6 +184,47 @@
     check_lap(lap);
     if (rate < 8000)
       fail($sformatf("%0d completions per 1000 cycles with runs dealt in ring order, 8000 expected", rate));
+  endtask
+
+  // WORKLOAD FROM HEADS APART
+  // The workload's dealing, cluster latency, load threshold and request size, after traffic has moved
+  // every head apart as in the idle and two-tile runs. With tails off the run boundaries, a request of
+  // 16 deals parts of three runs, and the workload's room check on both its runs holds back every
+  // domain whose partner cluster is full, so clusters starve while the block has room. The load
+  // balancer therefore ends each request on a run boundary and asks room of its first run's cluster
+  // alone. +balancer=workload keeps the workload's rules, which miss the rate from heads apart.
+  //
+  // Settle: at 8 completions a cycle over 32 domains, a domain's 64-slot window turns over every 256
+  // cycles. After two turns no number granted while the queues filled is still outstanding.
+  localparam int ApartSettleCycles = 2 * WindowSlots * Domains / 8;
+
+  task automatic test_workload_apart();
+    int rate;
+    int unsigned lap;
+    string balancer;
+    if (!$value$plusargs("balancer=%s", balancer))
+      balancer = "whole_runs";
+    if (balancer != "whole_runs" && balancer != "workload")
+      fail($sformatf("unknown balancer %s", balancer));
+    cluster_jitter = 0;
+    cluster_pause_percent = 0;
+    egress_mode[0] = EgressOpen;
+    egress_mode[1] = EgressOpen;
+    egress_percent = 100;
+    lb_count = MaxRequest;
+    lb_random_count = 0;
+    spread_heads();
+    cluster_latency = 12;
+    lb_threshold = 24;
+    lb_whole_runs = (balancer == "whole_runs");
+    start_traffic(DealRing);
+    wait_core(ApartSettleCycles);
+    measure_rate(2400, rate, lap);
+    lb_whole_runs = 0;
+    $display("FIGURE completions_after_traffic_per_kcycle %0d", rate);
+    check_lap(lap);
+    if (rate < 8000)
+      fail($sformatf("%0d completions per 1000 cycles from heads apart, 8000 expected", rate));
   endtask
 
   // FULL LAPS
@@ -1711,6 +1753,7 @@
     ring_start = 0.1 + random_below(3800) / 1000.0;
     case (test_name)
       "workload", "parity": watchdog_us = 15;
+      "workload_apart": watchdog_us = 20;
       default: watchdog_us = 60;
     endcase
     $display("test %s seed %0d core period %0.3f ns ring phase %0.3f ns idle data %s", test_name, seed, core_period,
@@ -1727,6 +1770,7 @@
     power_on();
     case (test_name)
       "workload":     test_workload();
+      "workload_apart": test_workload_apart();
       "idle":         test_idle();
       "two_tiles":    test_two_tiles();
       "reverse":      test_reverse();
