@@ -108,32 +108,32 @@ ci-layout:
 	$(MAKE) -j 1 $(CI_LAYOUT)
 
 # SIGN-OFF
-# Every layout is built first. Each top's run reads its tile's report, so a tile signs off before its top, and
-# release 1.1's pair runs beside the ECO's pair. The project's own checks of both designs follow, every one of
-# them even after a failure (make -k). SIGNOFF_ARGS passes options such as --record to every run.
-SIGNOFF_CHECKS = checks check-pin-order checks-faults check-pin-order-fault
+# Release 1.3 is the ECO design, so make signoff signs off the ECO tile and the top with it. Release 1.1's levels are
+# built as the ECO's start and its frozen reference, and are not signed off here. The project's checks of the ECO
+# design run beside the two sign-off runs, every one of them even after a failure (make -k), and the IR drop check
+# last, since it reads both sign-off reports. SIGNOFF_ARGS passes options such as --record to every run.
+SIGNOFF_CHECKS = eco-checks-early eco-top-unchanged eco-top-unchanged-fault check-pin-order checks-faults check-pin-order-fault
 SIGNOFF_ARGS =
 
 signoff:
 	$(MAKE) layout views eco
-	$(MAKE) -j 2 signoff-release-levels signoff-eco-levels
-	$(MAKE) -j 2 -k signoff-release-checks signoff-eco-checks
+	@status=0; \
+	$(MAKE) -j 2 -k signoff-eco-levels signoff-eco-checks || status=1; \
+	$(MAKE) eco-check-ir || status=1; \
+	exit $$status
 
-# Release 1.1's levels and the ECO's run side by side once every layout is built, each tile before its top.
-.PHONY: signoff-release-levels signoff-eco-levels signoff-release-checks signoff-eco-checks
-signoff-release-levels:
-	$(MAKE) signoff-ord_tile
-	$(MAKE) signoff-paonia_ord
-
+.PHONY: signoff-eco-levels signoff-eco-checks signoff-release-levels
 signoff-eco-levels:
 	$(MAKE) signoff-ord_tile_eco
 	$(MAKE) signoff-paonia_ord_eco
 
-signoff-release-checks:
+signoff-eco-checks:
 	$(MAKE) -k $(SIGNOFF_CHECKS)
 
-signoff-eco-checks:
-	$(MAKE) -k $(ECO_SIGNOFF_CHECKS)
+# Release 1.1's own pair, signed off at its release commit, each tile before its top.
+signoff-release-levels:
+	$(MAKE) signoff-ord_tile
+	$(MAKE) signoff-paonia_ord
 
 layout_ord_tile = build/ord_tile
 layout_paonia_ord = build/ord_tile build/signoff/ord_tile/report.json build/paonia_ord
@@ -168,13 +168,15 @@ signoff-paonia_ord_eco: eco
 # RELEASE BARS
 # After make signoff, on the same build: nothing may be open, so an item on signoff/pending fails here.
 # Each configuration writes to a folder of its own and leaves the sign-off's reports as they are.
-RELEASE_CONFIGS = ord_tile paonia_ord ord_tile_eco paonia_ord_eco
+RELEASE_CONFIGS = ord_tile_eco paonia_ord_eco
 
 .PHONY: release
-release:
-	@status=0; for config in $(RELEASE_CONFIGS); do \
-	    $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/signoff-release/$$config; \
-	    grep -q '"verdict": *"PASS"' build/signoff-release/$$config/report.json || status=1; done; exit $$status
+# The configurations run side by side, since each top reads its tile's report from make signoff.
+release: $(addprefix release-,$(RELEASE_CONFIGS))
+
+release-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --release --out build/signoff-release/$*
+	@grep -q '"verdict": *"PASS"' build/signoff-release/$*/report.json
 
 clean:
 	rm -rf build/*

@@ -141,9 +141,16 @@ ECO_CHECK_SETTINGS = CHECKS_BUILD=$(ECO_BUILD)/checks \
 
 ECO_CHECKS = checks
 
-.PHONY: eco-checks
+.PHONY: eco-checks eco-checks-early eco-check-ir
 eco-checks:
 	$(MAKE) -k $(ECO_CHECKS) $(ECO_CHECK_SETTINGS)
+
+# Every check but the IR drop, which needs the ECO's sign-off reports, and that one alone.
+eco-checks-early:
+	$(MAKE) -k $(filter-out check-ir,$(CHECKS)) $(ECO_CHECK_SETTINGS)
+
+eco-check-ir:
+	$(MAKE) check-ir $(ECO_CHECK_SETTINGS)
 
 # TOP UNCHANGED
 # The ECO top's DEF, netlist and parasitics must equal release 1.1's byte for byte, which holds its
