@@ -563,6 +563,26 @@ The top's netlist, DEF, parasitics and constraints are release 1.1's, and
 the pin order note is unchanged. The ECO's views are built, not committed:
 ``views/`` holds release 1.1's.
 
+Load balancer
+-------------
+
+The block sustains 8 completions a cycle only while every cluster has work
+every cycle, and the load balancer decides that. With runs of eight dealt
+in ring order, run k of a domain (numbers 8k to 8k + 7) goes to cluster k
+mod 8. From heads that traffic has moved apart, a request of 16 numbers from
+a tail off a run boundary deals parts of three runs, and a balancer that
+then waits for room at every cluster of the request starves clusters: the
+bench measured 7,662 to 7,985 completions per kilocycle this way (plan,
+Throughput). We recommend that the load balancer:
+
+* ends each request on a run boundary, so that a cluster is given each run
+  of eight whole;
+* decides on room by the cluster of the request's first run.
+
+With both, the bench's run from heads apart reaches 8000 on every seed. The
+block itself refuses no request there and keeps about three quarters of its
+window slots free.
+
 Status
 ------
 

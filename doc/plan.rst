@@ -240,6 +240,33 @@ mod 8, and one lap can release 8 runs of 8, or 64 numbers, per domain. The
 block needs 8 numbers a cycle, so a domain must be released at 8 x 44 / 32 =
 11 numbers a lap on average, well inside the 64 that one lap can take.
 
+Throughput
+----------
+
+With runs of eight dealt in ring order, a domain's runs are released in
+sequence as a beat passes the tiles, and the block sustains 8 completions a
+cycle as long as every cluster has work. That needs every cluster's queue
+fed without a gap, since each of the eight clusters then completes one
+number every cycle. The block's own resources keep a wide margin at that
+rate: the allocator refuses nothing, the windows hold about a quarter of
+their 2048 slots, and the egress ports carry about 1.2 descriptors a cycle
+between them.
+
+From heads that traffic has moved apart, a load balancer that asks for 16
+numbers from any tail deals parts of three runs a request. If it also asks
+every cluster of the request for room, a domain waits whenever either of
+its clusters is full, and a cluster can starve while every domain that
+would feed it is held back by another cluster. The bench's workload then
+reached 7,662 to 7,985 completions per kilocycle over 12 seeds. From reset
+this does not arise, because every request deals two whole runs to a fixed
+pair of clusters.
+
+The bench's run from heads apart (``workload_apart``) therefore ends each
+request on a run boundary and asks room of the first run's cluster only. It
+reaches 8000 on every seed. The load balancer of the chip must feed its
+clusters in the same way, which we state in the integration notes (Load
+balancer).
+
 Size
 ----
 
