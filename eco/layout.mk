@@ -175,3 +175,13 @@ eco-top-unchanged-fault:
 	    if [ $$status -eq 0 ] || ! grep -q "^FAIL: .*paonia_ord.def differs" $(ECO_BUILD)/fault/unchanged.log; then \
 	    echo "eco-top-unchanged-fault: the moved cell was not reported" >&2; exit 1; fi
 	@echo "eco-top-unchanged-fault: the moved cell failed the check, as it should"
+
+# COMMITTED VIEWS
+# The ECO levels' abstracts and timing views stand in views/ beside release 1.1's, and the ECO's sign-off
+# compares them with the ones just built.
+eco_committed_views = $(1).lef $(foreach corner,$(views_corners),$(1)_$(corner).lib)
+
+.PHONY: eco-views-commit
+eco-views-commit: eco-layout
+	$(foreach level,$(LEVELS),mkdir -p views/$(level)_eco && \
+	    cp -f $(addprefix $(ECO_BUILD)/$(level)/views/,$(call eco_committed_views,$(level))) views/$(level)_eco/ && ) true

@@ -143,3 +143,12 @@ reason = "the ring reset, synchronized at the top in clk_ring, is synchronized a
 scheme = "static"
 from = ["tile_id"]
 reason = "tied at the top to the tile's position on the ring, so it never changes"
+
+# Committed hand-off views, equal to the ones just built
+[[rebuilt]]
+committed = "views/ord_tile_eco/ord_tile.lef"
+built = "build/eco/ord_tile/views/ord_tile.lef"
+
+[[rebuilt]]
+committed = "views/ord_tile_eco/ord_tile_*.lib"
+built = "build/eco/ord_tile/views/ord_tile_*.lib"

@@ -119,3 +119,12 @@ scheme = "other"
 from = ["u_reset.tile_ring_rst_n"]
 to = ["u_tile*.rst_ring_n"]
 reason = "a tile's ring reset pin feeds its ring-clock registers and, inside the tile, a two-flop synchronizer on clk_core, which the tile's own crossing list holds"
+
+# Committed hand-off views, equal to the ones just built
+[[rebuilt]]
+committed = "views/paonia_ord_eco/paonia_ord.lef"
+built = "build/eco/paonia_ord/views/paonia_ord.lef"
+
+[[rebuilt]]
+committed = "views/paonia_ord_eco/paonia_ord_*.lib"
+built = "build/eco/paonia_ord/views/paonia_ord_*.lib"
