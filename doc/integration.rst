@@ -8,8 +8,10 @@ the top's own logic. Both outlines are frozen (README, section RTL freeze). The 
 reaches the block only at its edge pins, and its supply only through bumps on
 the block's M9 straps.
 
-This note is for release 1.1 (README, Release). Every figure below names the
-run or check that produced it.
+This note is for release 1.3, which is release 1.1 with the last-drop ECO in
+every tile (section The last-drop ECO). Every figure below names the run or
+check that produced it, and those of release 1.1 hold for release 1.3 where
+the ECO section does not name others.
 
 Placement and pins
 ------------------
@@ -560,8 +562,10 @@ integration must take again:
   ``build/eco/paonia_ord``.
 
 The top's netlist, DEF, parasitics and constraints are release 1.1's, and
-the pin order note is unchanged. The ECO's views are built, not committed:
-``views/`` holds release 1.1's.
+the pin order note is unchanged. The ECO levels' abstracts and timing views
+are committed in ``views/ord_tile_eco`` and ``views/paonia_ord_eco``
+(``make eco-views-commit``), beside release 1.1's, and the ECO's sign-off
+compares them with the ones it builds. They carry no manifest.
 
 Load balancer
 -------------
