@@ -1,6 +1,6 @@
 diff -ruN a/tb/paonia_ord_tb.sv b/tb/paonia_ord_tb.sv
---- a/tb/paonia_ord_tb.sv	2026-12-25 09:34:09.777692075 +0000
-+++ b/tb/paonia_ord_tb.sv	2026-12-25 09:34:09.780858519 +0000
+--- a/tb/paonia_ord_tb.sv	2026-12-25 09:58:26.954405476 +0000
++++ b/tb/paonia_ord_tb.sv	2026-12-25 09:58:26.958029938 +0000
 @@ -103,6 +103,7 @@
      $display("PORT DIGEST %016h", port_digest);
  
@@ -10,9 +10,9 @@ diff -ruN a/tb/paonia_ord_tb.sv b/tb/paonia_ord_tb.sv
  
  endmodule
 diff -ruN a/tb/paonia_ord_tb_agents.svh b/tb/paonia_ord_tb_agents.svh
---- a/tb/paonia_ord_tb_agents.svh	2026-12-25 09:34:09.777743551 +0000
-+++ b/tb/paonia_ord_tb_agents.svh	2026-12-25 09:34:09.781184750 +0000
-@@ -631,6 +631,7 @@
+--- a/tb/paonia_ord_tb_agents.svh	2026-12-25 09:58:26.954458155 +0000
++++ b/tb/paonia_ord_tb_agents.svh	2026-12-25 09:58:26.958084159 +0000
+@@ -644,6 +644,7 @@
        cpl_first_cycle[cluster] = core_cycle;
      if (outcome == OutProbe) begin
        probes_transferred[cluster]++;
@@ -20,7 +20,7 @@ diff -ruN a/tb/paonia_ord_tb_agents.svh b/tb/paonia_ord_tb_agents.svh
        return;
      end
      if (outcome == 0)
-@@ -1320,7 +1321,7 @@
+@@ -1333,7 +1334,7 @@
      start = core_cycle;
      if (level == AuditAll) begin
        tile_registers = '{RegTileId, RegScratch, RegCplAccepted, RegCplRangeDrops, RegCplDupDrops, RegParityErrors,
@@ -31,7 +31,7 @@ diff -ruN a/tb/paonia_ord_tb_agents.svh b/tb/paonia_ord_tb_agents.svh
      end else if (level == AuditCounters) begin
 diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 --- a/tb/paonia_ord_tb_last_drop.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/paonia_ord_tb_last_drop.svh	2026-12-25 09:34:09.781280930 +0000
++++ b/tb/paonia_ord_tb_last_drop.svh	2026-12-25 09:58:26.957917848 +0000
 @@ -0,0 +1,480 @@
 +  // LAST DROP
 +  localparam int StreamLength = 120;
@@ -514,9 +514,9 @@ diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 +    set_all_domains(DealRing, 0);
 +  endtask
 diff -ruN a/tb/paonia_ord_tb_tests.svh b/tb/paonia_ord_tb_tests.svh
---- a/tb/paonia_ord_tb_tests.svh	2026-12-25 09:34:09.777828690 +0000
-+++ b/tb/paonia_ord_tb_tests.svh	2026-12-25 09:34:09.781442843 +0000
-@@ -1330,7 +1330,7 @@
+--- a/tb/paonia_ord_tb_tests.svh	2026-12-25 09:58:26.954726277 +0000
++++ b/tb/paonia_ord_tb_tests.svh	2026-12-25 09:58:26.958172384 +0000
+@@ -1342,7 +1342,7 @@
      tickets.delete();
      for (int node = 0; node < Nodes; node++) begin
        byte unsigned unknown [6];
@@ -525,7 +525,7 @@ diff -ruN a/tb/paonia_ord_tb_tests.svh b/tb/paonia_ord_tb_tests.svh
                                     '{8'h02, 8'h17, 8'h20, 8'h81, 8'hFF, 8'h0F};
        tickets.push_back(ring_post(node, node[0], unknown[node % 6], 16'hFFFF));
        tickets.push_back(ring_post(node, !node[0], unknown[(node + 3) % 6], 16'hFFFF));
-@@ -1725,14 +1725,59 @@
+@@ -1737,14 +1737,59 @@
    endtask
  
    // MAIN
@@ -585,7 +585,7 @@ diff -ruN a/tb/paonia_ord_tb_tests.svh b/tb/paonia_ord_tb_tests.svh
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("period_ns=%f", core_period))
-@@ -1751,13 +1796,11 @@
+@@ -1763,13 +1808,11 @@
      ring_low = 2.0;
      core_start = 0.2;
      ring_start = 0.1 + random_below(3800) / 1000.0;
@@ -602,7 +602,7 @@ diff -ruN a/tb/paonia_ord_tb_tests.svh b/tb/paonia_ord_tb_tests.svh
      if (idle_data != "random" && idle_data != "hold")
        fail($sformatf("unknown idle_data %s", idle_data));
      fork
-@@ -1768,23 +1811,12 @@
+@@ -1780,23 +1823,12 @@
        end
      join_none
      power_on();

@@ -306,7 +306,7 @@
   bit          lb_domain_on [Domains];
   int          lb_count;
   bit          lb_random_count;
-  bit          lb_whole_runs;          // requests end on a run boundary, room asked of the first run's cluster
+  bit          lb_whole_runs;          // requests deal whole runs, each to a cluster with room
   int          lb_threshold;
   int          lb_pointer;
   int          lb_pending [Domains];
@@ -344,12 +344,25 @@
       if (!lb_domain_on[d] || lb_pending[d] != 0 || domain_stalled[d])
         continue;
       count = lb_random_count ? 1 + random_below(MaxRequest) : lb_count;
-      if (lb_whole_runs && !lb_random_count && (model.tail[d] & 7) != 0)
-        count = lb_count - int'(model.tail[d] & 7);
+
+      // the rest of the tail's run, and the next run as well where its cluster has room
+      if (lb_whole_runs) begin
+        int rest;
+        int target;
+        rest = 8 - int'(model.tail[d] & 7);
+        target = deal_target(d, model.tail[d]);
+        if (target >= 0 && cluster_load(target) >= lb_threshold)
+          continue;
+        target = deal_target(d, seq_add(model.tail[d], rest));
+        count = rest;
+        if (rest + 8 <= lb_count && (target < 0 || cluster_load(target) < lb_threshold))
+          count = rest + 8;
+      end
+
       if (model.outstanding(d) + count > WindowSlots)
         continue;
       room = 1;
-      for (int i = 0; i < (lb_whole_runs ? 1 : count); i += 8) begin
+      for (int i = 0; i < (lb_whole_runs ? 0 : count); i += 8) begin
         int target;
         target = deal_target(d, seq_add(model.tail[d], i));
         if (target >= 0 && cluster_load(target) >= lb_threshold)

@@ -189,10 +189,11 @@
   // WORKLOAD FROM HEADS APART
   // The workload's dealing, cluster latency, load threshold and request size, after traffic has moved
   // every head apart as in the idle and two-tile runs. With tails off the run boundaries, a request of
-  // 16 deals parts of three runs, and the workload's room check on both its runs holds back every
-  // domain whose partner cluster is full, so clusters starve while the block has room. The load
-  // balancer therefore ends each request on a run boundary and asks room of its first run's cluster
-  // alone. +balancer=workload keeps the workload's rules, which miss the rate from heads apart.
+  // 16 deals parts of three runs, and the workload's room check on every run holds back each domain
+  // whose other cluster is full, so clusters starve while the block has room. The load balancer
+  // therefore deals whole runs: the rest of the tail's run to a cluster with room, and the next run in
+  // the same request where its cluster has room too. +balancer=workload keeps the workload's rules,
+  // which miss the rate from heads apart.
   //
   // Settle: at 8 completions a cycle over 32 domains, a domain's 64-slot window turns over every 256
   // cycles. After two turns no number granted while the queues filled is still outstanding.
@@ -201,6 +202,8 @@
   task automatic test_workload_apart();
     int rate;
     int unsigned lap;
+    int unsigned tails [Domains];
+    int granted;
     string balancer;
     if (!$value$plusargs("balancer=%s", balancer))
       balancer = "whole_runs";
@@ -219,12 +222,21 @@
     lb_whole_runs = (balancer == "whole_runs");
     start_traffic(DealRing);
     wait_core(ApartSettleCycles);
+    for (int d = 0; d < Domains; d++)
+      tails[d] = model.tail[d];
     measure_rate(2400, rate, lap);
     lb_whole_runs = 0;
+    granted = 0;
+    for (int d = 0; d < Domains; d++)
+      if (model.tail[d] != tails[d])
+        granted++;
     $display("FIGURE completions_after_traffic_per_kcycle %0d", rate);
+    $display("FIGURE domains_granted_after_traffic %0d", granted);
     check_lap(lap);
     if (rate < 8000)
       fail($sformatf("%0d completions per 1000 cycles from heads apart, 8000 expected", rate));
+    if (granted != Domains)
+      fail($sformatf("%0d of %0d domains granted numbers in the window from heads apart", granted, Domains));
   endtask
 
   // FULL LAPS
