@@ -84,6 +84,7 @@ def measure(cycles, passes, before):
     figures["window_no_room_for_16_pct"] = 100.0 * mean(value > WINDOW_SLOTS - REQUEST for row in occupancy for value in row)
     figures["window_full_domain_max_cycles"] = max(sum(row[d] >= WINDOW_SLOTS for row in occupancy) for d in range(DOMAINS))
     figures["refusals"] = sum(sample["refused"] >= 0 for sample in cycles)
+    figures["domains_never_outstanding"] = sum(max(row[d] for row in occupancy) == 0 for d in range(DOMAINS))
 
     for t in range(TILES):
         figures[f"tile{t}_desc_queue_mean"] = mean(sample["queue"][t] for sample in cycles)
