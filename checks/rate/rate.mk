@@ -3,6 +3,7 @@
 # patched sources under a wrapper that samples the block's queues, windows and lanes. Analysis only,
 # so neither CI nor the sign-off includes this file. From the project's root:
 #   make -f Makefile -f checks/rate/rate.mk rate-probe
+rate_default_goal := $(.DEFAULT_GOAL)
 RATE_BUILD = build/rate
 RATE_SOURCES = $(RATE_BUILD)/src
 RATE_BENCH = $(RATE_BUILD)/obj/Vpaonia_ord_rate
@@ -43,3 +44,6 @@ rate-probe: rate-runs
 rate-table: rate-runs
 	python3 checks/rate/rate.py --runs $(RATE_RUNS) --balancers $(RATE_BALANCERS) --seeds $(RATE_SEEDS) \
 	    --out $(RATE_BUILD)/tables --rates-only
+
+# The including Makefile keeps its default goal, wherever it includes this.
+.DEFAULT_GOAL := $(rate_default_goal)
