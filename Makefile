@@ -17,6 +17,8 @@ export PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES
 include tools/tools.mk
 -include flow/layout.mk
 include eco/sources.mk eco/layout.mk
+# analysis only, outside CI and the sign-off
+include checks/rate/rate.mk
 
 RTL = $(wildcard rtl/*.v)
 SIGNOFF = signoff

@@ -577,15 +577,14 @@ mod 8. From heads that traffic has moved apart, a request of 16 numbers from
 a tail off a run boundary deals parts of three runs, and a balancer that
 then waits for room at every cluster of the request starves clusters: the
 bench measured 7,662 to 7,985 completions per kilocycle this way (plan,
-Throughput). We recommend that the load balancer:
+Throughput). We recommend that the load balancer deals whole runs, each to
+a cluster with room: a request takes the rest of the tail's run when that
+run's cluster has room, and the next run as well when its cluster has room
+too, up to 16 numbers.
 
-* ends each request on a run boundary, so that a cluster is given each run
-  of eight whole;
-* decides on room by the cluster of the request's first run.
-
-With both, the bench's run from heads apart reaches 8000 on every seed. The
-block itself refuses no request there and keeps about three quarters of its
-window slots free.
+With this rule the bench's run from heads apart reaches 8000 on every seed,
+with every domain granted numbers. The block itself refuses no request
+there and keeps about three quarters of its window slots free.
 
 Status
 ------

@@ -283,12 +283,11 @@ Dealing a domain's runs against the ring order (run k to cluster 7 - (k mod
 cycle over 32 domains.
 
 The block reaches that rate only while every cluster has a completion to
-present in every cycle, which is the load balancer's part. From heads that
-traffic has moved apart, requests that end on run boundaries and ask room of
-the cluster of their first run keep every
-cluster fed. A request of 16 from a tail inside a run deals parts of three
-runs, and a balancer that then waits for room at every cluster of the
-request can leave a cluster without work while the block has room. The
+present in every cycle, which is the load balancer's part. A request of 16
+from a tail inside a run deals parts of three runs, and a balancer that
+then waits for room at every cluster of the request can leave a cluster
+without work while the block has room. A balancer that deals whole runs,
+each to a cluster with room, keeps every cluster fed from any heads. The
 block refuses no request in either case.
 
 Power

@@ -261,11 +261,12 @@ reached 7,662 to 7,985 completions per kilocycle over 12 seeds. From reset
 this does not arise, because every request deals two whole runs to a fixed
 pair of clusters.
 
-The bench's run from heads apart (``workload_apart``) therefore ends each
-request on a run boundary and asks room of the first run's cluster only. It
-reaches 8000 on every seed. The load balancer of the chip must feed its
-clusters in the same way, which we state in the integration notes (Load
-balancer).
+The bench's run from heads apart (``workload_apart``) therefore deals whole
+runs, each to a cluster with room: a request takes the rest of the tail's
+run and, where the next run's cluster has room too, that run as well. It
+reaches 8000 on every seed with every domain granted numbers. The load
+balancer of the chip must feed its clusters in the same way, which we state
+in the integration notes (Load balancer).
 
 Size
 ----

@@ -80,19 +80,86 @@ and pending request logged each cycle (instrumented copy of the bench):
   two whole runs to a fixed pair of clusters (0 and 1, 2 and 3, and so on),
   so the pairs fill and drain together and never block each other.
 
-The egress ports were not the limit: seed 1 issued about 1.2 descriptors a
-cycle over both ports (61 % of each port), a mean run of about 6.2 numbers
-against the 4 that 8 completions a cycle need.
+The block-side figures come from the rate probe (``make rate-probe``, a
+wrapper of the bench that samples the allocator, the lanes, the descriptor
+queues, the merge buffers and the egress ports over the measure window),
+seeds 1 to 12, as the mean of seeds with seed 1 beside it:
+
+.. list-table:: the workload's balancer, measure window
+   :header-rows: 1
+
+   * - figure
+     - mean
+     - seed 1
+     - limits the rate
+   * - clusters presenting nothing (of cluster-cycles)
+     - 1.27 %
+     - 4.22 %
+     - yes
+   * - cluster queue empty
+     - 0.02 %
+     - 0.25 %
+     -
+   * - window occupancy (of 64 a domain)
+     - 16.3
+     - 15.6
+     - no
+   * - domain-cycles at a full window
+     - 0.54 %
+     - 0.68 %
+     - no
+   * - allocator refusals
+     - 0
+     - 0
+     - no
+   * - balancer requests a cycle; cycles with no eligible domain
+     - 0.494; 50.6 %
+     - 0.478; 52.2 %
+     -
+   * - lane starts with no run
+     - 13.9 %
+     - 14.3 %
+     - no
+   * - mean run of lanes that release
+     - 6.03
+     - 6.17
+     - no
+   * - descriptor queue occupancy, mean and max (of 16)
+     - 0.22, 6.9
+     - 0.19, 7
+     - no
+   * - merge buffer occupancy, mean and max (of 8); cycles full
+     - 0.35, 4.6; 0
+     - 0.25, 4; 0
+     - no
+   * - egress ports 0 and 1, descriptors a cycle
+     - 0.660, 0.651
+     - 0.612, 0.634
+     - no
+   * - lane starts with the head inside a dealt block
+     - 34.6 %
+     -
+     - no
+
+Eight clusters idle 1.27 % of the time give 7,898 completions per
+kilocycle, the measured mean. No lane found its descriptor queue short of
+room, so every start with no run came from an empty head slot. A lane that
+starts with its head inside a dealt block releases only the rest of the
+block (0.5 to 4.6 numbers on average by position), yet the runs average
+6.0, and each port at 0.66 descriptors a cycle keeps about a third of its
+capacity. Every window of 400 cycles showed the same figures (7,876 to
+7,919 per kilocycle), so the state is steady.
 
 The fix
 -------
 
 The run's balancer keeps the workload's dealing, latency, threshold and
-request size, with two rules (``lb_whole_runs`` in the bench):
-
-* a request whose domain's tail is off a run boundary ends on the next one
-  (9 to 15 numbers), so every later request deals two whole runs;
-* room is asked of the cluster of the request's first run alone.
+largest request, and deals whole runs, each to a cluster with room
+(``lb_whole_runs`` in the bench): a request takes the rest of the tail's
+run when that run's cluster has room, and adds the next run where its
+cluster has room too, up to 16 numbers. The run also checks that every
+domain is granted numbers in the window. Two simpler rule sets were tried
+first.
 
 .. list-table:: completions per kilocycle from heads apart, seeds 1 to 12
    :header-rows: 1
@@ -100,41 +167,85 @@ request size, with two rules (``lb_whole_runs`` in the bench):
    * - balancer
      - settle
      - figures
+     - domains granted in the window
    * - the workload's
      - 512
      - 7662 to 7985, every seed short
-   * - requests end on run boundaries only
+     - 32
+   * - requests end on run boundaries, room asked of both runs
      - 300 to 4000
      - 7968 to 8000, seeds 1 and 12 short at every settle time
+     - not counted
    * - room asked of the first run only
      - 300, 2000
      - 6655 to 7954
-   * - both rules (the run)
+     - not counted
+   * - requests end on run boundaries, room asked of the first run only
+     - 300 to 2000
+     - 8000 on every seed
+     - 14 to 21 on 11 seeds, 32 on seed 9
+   * - whole runs, each to a cluster with room (the run)
      - 512
      - 8000 on every seed
-   * - both rules
-     - 300, 1000, 2000
+     - 32 on every seed
+   * - the same, instrumented copy
+     - 2000
      - 8000 on every seed
+     - 32 on every seed
 
-The first rule alone left cycles in which every domain that could feed a
-starving cluster was held back by its partner cluster (45 of the 51 idle
-cluster-cycles of seed 12's window). With both rules, every 100-cycle window
-after the first ran at 8000 on every seed. The settle of 512 cycles is two
-turns of a domain's window (64 numbers at a quarter of a number a cycle).
+The first rule set left cycles in which every domain that could feed a
+starving cluster was held back by its other cluster (45 of the 51 idle
+cluster-cycles of seed 12's window). The second reached 8000 but starved
+whole domains, which the rate probe showed. With room asked of the first
+run only, a domain's first runs stay on clusters of one parity, the other
+parity's clusters are filled without a check by the second runs, and the
+domains whose first runs fall there never find room. Dealing a run only to
+a cluster with room removes both faults.
 
-In the sign-off's runs the test follows ``reset_ring`` (``+then``), after
-which it sets the workload's traffic settings again; joined after each of
-eight other runs it also gave 8000.
+.. list-table:: the run's balancer, measure window (rate probe)
+   :header-rows: 1
 
-What was not checked
---------------------
+   * - figure
+     - mean
+     - seed 1
+   * - clusters presenting nothing
+     - 0 %
+     - 0 %
+   * - window occupancy; domain-cycles at a full window; refusals
+     - 15.9; 0 %; 0
+     - 15.6; 0 %; 0
+   * - balancer requests a cycle; cycles with no eligible domain
+     - 0.981; 1.9 %
+     - 1.000; 0 %
+   * - lane starts with no run; mean run
+     - 1.2 %; 6.97
+     - 0 %; 6.89
+   * - descriptor queue mean and max; merge buffer mean and max
+     - 0.23, 6.5; 0.45, 3.6
+     - 0.25, 7; 0.56, 4
+   * - egress ports 0 and 1, descriptors a cycle
+     - 0.573, 0.575
+     - 0.582, 0.581
 
-* The block-side figures (lane starts, descriptor queues, merge buffers,
-  heads against the dealt blocks) were not probed in this analysis, which
-  read the bench's own state.
-* The balancer's rules are the bench's. A load balancer that deals runs of
-  eight but asks for 16 numbers from any tail starves clusters in the same
-  way; the block cannot prevent it, and the figures above with the
-  workload's balancer stand as a listed miss of such a balancer.
-* The trace and the settle sweep ran in an instrumented copy of the bench
-  that is not committed; the committed run gave the 512-cycle rows.
+The settle of 512 cycles is two turns of a domain's window (64 numbers at a
+quarter of a number a cycle). With the run's balancer every 100-cycle
+window after the first ran at 8000. In the sign-off's runs the test follows
+``reset_ring`` (``+then``), after which it sets the workload's traffic
+settings again. Joined after each of the other eleven released runs it also
+gave 8000 with every domain granted.
+
+What failed or was not checked
+------------------------------
+
+* With the workload's balancer the run fails on every seed. It stays
+  runnable as ``+balancer=workload``, and ``make rate-probe`` runs it. A
+  load balancer that asks for 16 numbers from any tail and waits for room
+  at every cluster of the request starves clusters in the same way, and
+  the block cannot prevent it.
+* The run's balancer needs almost one request a cycle (0.981 on average,
+  one in every cycle of seed 1's window), because most requests take a
+  single run while the clusters stand near their threshold. The request
+  port takes one a cycle, so this balancer has no margin left there.
+* The trace of single domains and the settle sweep ran in an instrumented
+  copy of the bench that is not committed. The committed run and the rate
+  probe gave the other figures.
