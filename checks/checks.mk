@@ -113,13 +113,15 @@ check-regions-open:
 # POWER AT THE LOAD POINTS
 # The bench runs under a wrapper that dumps the design, and each point's window is renamed to the
 # pins of the placed netlists. The idle run gives two points, one window right after reset and
-# one after traffic has moved every head. Power is read at TT in one session per tile load point and
-# one for the top, run side by side.
+# one after traffic has moved every head. Full load is measured twice, from reset with the heads
+# together and after the heads have been moved apart. Power is read at TT in one session per tile
+# load point and one for the top, run side by side.
 POWER_BUILD = $(CHECKS_BUILD)/power
 POWER_BENCH = $(POWER_BUILD)/obj/Vpaonia_ord_power
-POWER_POINTS = workload idle idle_after_traffic two_tiles
+POWER_POINTS = workload workload_apart idle idle_after_traffic two_tiles
 POWER_DUT = paonia_ord_power/bench/dut
 power_seed_workload = 1
+power_seed_workload_apart = 5
 power_seed_idle = 2
 power_seed_two_tiles = 3
 power_test = $(if $(filter idle_after_traffic,$(1)),idle,$(1))
@@ -220,6 +222,8 @@ checks-faults:
 	    $(CHECKS_BUILD)/faults/power.log,power table over both ratios)
 	@$(call check_fault,python3 checks/power/power.py --run fault --table tests/cases/power_over_after_traffic.csv,\
 	    $(CHECKS_BUILD)/faults/power_after_traffic.log,power table over the idle ratio after traffic only)
+	@$(call check_fault,python3 checks/power/power.py --run fault --table tests/cases/power_idle_between_full_loads.csv,\
+	    $(CHECKS_BUILD)/faults/power_between_full_loads.log,power table with idle over 15 % of the workload but not of the heads-apart load)
 	@$(call check_fault,python3 checks/gating/gating.py --run fault --lef $(CHECK_KIT_LEFS) \
 	    --tile tests/cases/gating_ungated.v --top tests/cases/gating_ungated.v,\
 	    $(CHECKS_BUILD)/faults/gating.log,tile netlist with its clock gates taken out)

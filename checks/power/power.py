@@ -7,7 +7,8 @@ import sys
 
 MAX_IDLE = 0.15
 MAX_TWO_TILES = 0.40
-POINTS = ("workload", "idle", "idle_after_traffic", "two_tiles")
+POINTS = ("workload", "workload_apart", "idle", "idle_after_traffic", "two_tiles")
+FULL_LOAD_POINTS = ("workload", "workload_apart")
 IDLE_POINTS = ("idle", "idle_after_traffic")
 CLASSES = (
     ("clock_trunk", "clock trunk, port to tile pins"),
@@ -87,6 +88,7 @@ def breakdown(parts, points, busy_tile, idle_tile):
     for point in POINTS:
         columns.append((f"top {point}", ("paonia_ord", point, None)))
     columns.append(("tile workload", ("ord_tile", "workload", busy_tile)))
+    columns.append(("tile workload_apart", ("ord_tile", "workload_apart", busy_tile)))
     columns.append(("tile idle", ("ord_tile", "idle", busy_tile)))
     columns.append(("tile idle after traffic", ("ord_tile", "idle_after_traffic", busy_tile)))
     columns.append(("busy tile two_tiles", ("ord_tile", "two_tiles", busy_tile)))
@@ -149,6 +151,10 @@ def main():
         except (OSError, KeyError, ValueError):
             print(f"FAIL: cannot read the window from {path}")
             return 2
+    missing = [point for point in POINTS if args.mapping and point not in windows]
+    if missing:
+        print(f"FAIL: no mapping summary for {', '.join(missing)}")
+        return 2
 
     full = points["workload"]["total"]
     lines = [
@@ -167,6 +173,7 @@ def main():
     lines.append("Standard-cell power at TT from the DEFs read, with the routed SPEF of each level. The dump of the RTL")
     lines.append("annotates flop outputs, clock-gate outputs and ports only, and the rest is propagated.")
     lines.append(f"Pins left to propagation at the workload: {points['workload']['unannotated']}.")
+    lines.append("Every ratio is taken to the workload from reset, the lower of the two full-load draws.")
     if args.parts:
         try:
             lines.append("")
@@ -188,10 +195,18 @@ def main():
     idle = idle_points[idle_point]
     two_tiles = points["two_tiles"]["total"] / full
     print()
+    for point in FULL_LOAD_POINTS:
+        print(f"FIGURE power_{point}_mw {1e3 * points[point]['total']:.3f}")
+        print(f"FIGURE power_{point}_tile_min_mw {1e3 * points[point]['tile_min']:.3f}")
+        print(f"FIGURE power_{point}_tile_max_mw {1e3 * points[point]['tile_max']:.3f}")
+    print(f"FIGURE power_workload_apart_pct_of_workload {100 * points['workload_apart']['total'] / full:.1f}")
     print(f"FIGURE power_idle_after_reset_pct_of_workload {100 * idle_points['idle']:.1f}")
     print(f"FIGURE power_idle_after_traffic_pct_of_workload {100 * idle_points['idle_after_traffic']:.1f}")
     print(f"FIGURE power_idle_pct_of_workload {100 * idle:.1f}")
     print(f"FIGURE power_two_tiles_pct_of_workload {100 * two_tiles:.1f}")
+    if points["workload_apart"]["total"] < full:
+        print("note: the workload from heads apart drew less than the workload from reset, so the ratios are not"
+              " taken to the lower full load")
     status = 0
     if idle > MAX_IDLE:
         print(f"FAIL: idle power is {100 * idle:.1f}% of full load at {idle_point}, at most {100 * MAX_IDLE:.0f}%"
