@@ -14,7 +14,9 @@ LOAD_MARGIN = 1.25
 MAX_RAIL_PCT = 3.0
 BUDGET_PCT = {"ord_tile": 0.6, "paonia_ord": 1.8}
 RAILS = ("VDD", "VSS")
-COLUMNS = ["level", "rail", "measured_pct", "measured_mv", "full_load_factor", "place"]
+MEASURED_POINT = "workload"
+FULL_LOAD_POINTS = ("workload", "workload_apart")
+COLUMNS = ["level", "rail", "measured_pct", "measured_mv", "window_factor", "full_load_factor", "place"]
 DROP_ITEM = re.compile(r"^([0-9.]+) % \(at most [0-9.]+\), ([0-9.]+) mV at (.+)$")
 SOLVER_DROP = re.compile(r"^Worstcase IR drop\s*: ([0-9.eE+-]+) V$", re.M)
 
@@ -80,7 +82,7 @@ def read_drops(level, folder, report, path):
     return drops
 
 
-def full_load_factor(level, report, path, copy_factor):
+def window_factor(level, report, path, copy_factor):
     start = figure(report, "bench_steady_start_ns", path)
     end = figure(report, "bench_steady_end_ns", path)
     run = figure(report, "workload_ns", path)
@@ -92,56 +94,87 @@ def full_load_factor(level, report, path, copy_factor):
             print(f"  {level} power: {item.get('text')}")
     print(f"  {level}: power averaged over {run:.0f} ns, steady window {start:.0f}-{end:.0f} ns, "
           f"window factor {window:.3f}, copy factor {copy_factor:.3f}")
-    return window * copy_factor
+    return window
 
 
-def copy_factor(table, design):
-    """Worst tile copy's power at the workload over that of the copy that the tile's sign-off measures."""
-    print(f"  tile copies: {describe(table)}")
+# FULL LOAD
+def copy_factor(tables, top_table, design):
+    """Worst tile copy's power at the chosen full-load point over the workload power of the copy that the
+    tile's sign-off measures, and the point chosen."""
+    for path in tables + [top_table]:
+        print(f"  power table: {describe(path)}")
     print(f"  tile design: {describe(design)}")
+    tiles = {point: {} for point in FULL_LOAD_POINTS}
+    top = {}
     try:
         with open(design) as handle:
             copy = json.load(handle)["bench"]["instance"].split(".")[-1]
-        with open(table, newline="") as handle:
-            power = {row["scope"].split("/")[-1]: float(row["total_w"])
-                     for row in csv.DictReader(handle) if row["point"] == "workload"}
-    except (OSError, ValueError, KeyError) as error:
-        raise CheckError(f"cannot read the tile's copies from {table} and {design}: {error}")
-    if copy not in power:
-        raise CheckError(f"{table}: no workload row for {copy}")
-    worst = max(power, key=power.get)
-    print(f"  tile copies: {len(power)}, sign-off measures {copy} ({1000 * power[copy]:.3f} mW), "
-          f"worst {worst} ({1000 * power[worst]:.3f} mW)")
-    return power[worst] / power[copy]
+        for path in tables + [top_table]:
+            with open(path, newline="") as handle:
+                for row in csv.DictReader(handle):
+                    if row["point"] not in FULL_LOAD_POINTS:
+                        continue
+                    if row["level"] == "ord_tile":
+                        tiles[row["point"]][row["scope"].split("/")[-1]] = float(row["total_w"])
+                    elif row["level"] == "paonia_ord":
+                        top[row["point"]] = float(row["total_w"]) - float(row["macro_w"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"cannot read the full-load power from {', '.join(tables + [top_table])} and {design}: {error}")
+    copies = sorted(tiles[MEASURED_POINT])
+    for point in FULL_LOAD_POINTS:
+        if not tiles[point]:
+            raise CheckError(f"no tile rows for {point}")
+        if sorted(tiles[point]) != copies:
+            raise CheckError(f"the tile copies at {point} are not those at {MEASURED_POINT}")
+        if point not in top:
+            raise CheckError(f"{top_table}: no top row for {point}")
+    if copy not in tiles[MEASURED_POINT]:
+        raise CheckError(f"no {MEASURED_POINT} row for {copy}")
+
+    block = {point: top[point] + sum(tiles[point].values()) for point in FULL_LOAD_POINTS}
+    for point in FULL_LOAD_POINTS:
+        worst = max(tiles[point], key=tiles[point].get)
+        print(f"  {point}: block {1000 * block[point]:.3f} mW, worst copy {worst} ({1000 * tiles[point][worst]:.3f} mW)")
+    # Both levels take the point with the higher block total, because their drops add on one rail.
+    point = max(FULL_LOAD_POINTS, key=block.get)
+    worst = max(tiles[point], key=tiles[point].get)
+    print(f"  full load from {point}: sign-off measures {copy} ({1000 * tiles[MEASURED_POINT][copy]:.3f} mW at "
+          f"{MEASURED_POINT}), worst copy {worst} ({1000 * tiles[point][worst]:.3f} mW at {point})")
+    return tiles[point][worst] / tiles[MEASURED_POINT][copy], point
 
 
-def read_signoff(tile_dir, top_dir, table, design):
+def read_signoff(tile_dir, top_dir, factor):
     """Rows of the levels that could be read, and what stopped the others."""
     rows = []
     errors = []
-    factor = copy_factor(table, design)
     for level, folder in (("ord_tile", tile_dir), ("paonia_ord", top_dir)):
         try:
             report, path = read_report(level, folder)
             drops = read_drops(level, folder, report, path)
-            scale = full_load_factor(level, report, path, factor)
+            window = window_factor(level, report, path, factor)
         except CheckError as error:
             errors.append(str(error))
             continue
         for rail in RAILS:
             pct, mv, place = drops[rail]
             rows.append({"level": level, "rail": rail, "measured_pct": pct, "measured_mv": mv,
-                         "full_load_factor": scale, "place": place})
+                         "window_factor": window, "full_load_factor": window * factor, "place": place})
     return rows, errors
 
 
-def read_table(path):
+def read_table(path, factor):
+    """The drop table as written, or scaled again by the copy factor from the window factor."""
     print(f"  table: {describe(path)}")
     try:
         with open(path, newline="") as handle:
             rows = list(csv.DictReader(handle, delimiter="\t"))
         for row in rows:
-            for name in ("measured_pct", "measured_mv", "full_load_factor"):
+            if factor is None:
+                row["full_load_factor"] = float(row["full_load_factor"])
+            else:
+                row["window_factor"] = float(row["window_factor"])
+                row["full_load_factor"] = row["window_factor"] * factor
+            for name in ("measured_pct", "measured_mv"):
                 row[name] = float(row[name])
     except (OSError, KeyError, TypeError, ValueError) as error:
         raise CheckError(f"cannot read {path}: {error}")
@@ -156,21 +189,29 @@ def main():
     parser.add_argument("--run", default="")
     parser.add_argument("--tile", help="sign-off output folder of ord_tile")
     parser.add_argument("--top", help="sign-off output folder of paonia_ord")
-    parser.add_argument("--copies", help="power table of the tile copies at the workload")
+    parser.add_argument("--copies", nargs="+", help="power tables of the tile copies at both full-load points")
+    parser.add_argument("--top-power", help="power table of the top at both full-load points")
     parser.add_argument("--design", help="design file of ord_tile, which names the copy that its bench measures")
-    parser.add_argument("--table", help="drop table instead of the sign-off folders")
+    parser.add_argument("--table", help="drop table instead of the sign-off folders, scaled again when --copies is given")
     parser.add_argument("--write", help="where to write the drop table")
     args = parser.parse_args()
 
     print(f"IR drop at {LOAD_MARGIN} times full-load power: {args.run}")
     errors = []
+    point = None
     try:
+        scaled = args.copies or args.top_power or args.design
+        if scaled and not (args.copies and args.top_power and args.design):
+            raise CheckError("give --copies, --top-power and --design together")
+        factor = None
+        if scaled:
+            factor, point = copy_factor(args.copies, args.top_power, args.design)
         if args.table:
-            rows = read_table(args.table)
-        elif args.tile and args.top and args.copies and args.design:
-            rows, errors = read_signoff(args.tile, args.top, args.copies, args.design)
+            rows = read_table(args.table, factor)
+        elif args.tile and args.top and scaled:
+            rows, errors = read_signoff(args.tile, args.top, factor)
         else:
-            raise CheckError("give --table, or --tile, --top, --copies and --design")
+            raise CheckError("give --table, or --tile, --top, --copies, --top-power and --design")
     except CheckError as error:
         print(f"FAIL: {error}")
         return 2
@@ -198,6 +239,8 @@ def main():
             misses.append(f"{row['level']} {row['rail']} drops {full:.3f}% at full load, at most {budget}% allowed")
     print("Drops in % of the supply. The factor takes the sign-off run's power to the full-load power of the worst "
           "tile copy, and is an upper bound (no draw outside the steady window).")
+    if point:
+        print(f"Full load is the point {point}, the higher block total of {', '.join(FULL_LOAD_POINTS)}.")
     if errors:
         print()
         for row in rows:
