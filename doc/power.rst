@@ -19,6 +19,18 @@ bench run: right after reset, when every head is 0, and after traffic has
 taken the 32 heads to non-zero values that all differ, with nothing in
 flight. The target is judged at the higher of the two.
 
+Full load is also measured twice. The workload run starts from reset with
+the 32 heads together. The run ``workload_apart`` first moves every head
+apart as the idle run does, lets the queues settle for 512 cycles and then
+takes 2400 cycles at 8000 completions per kilocycle. Heads that are apart
+cost more (Busy tiles at two tiles), so this is the block's sustained peak
+and the load of the IR drop check. The ratios keep the full load from reset
+as their denominator, because it is the lower and so gives the stricter
+ratios. The heads-apart row below comes from our run of ``make check-power``
+with the ECO design's check settings on release 1.2's routed ECO design,
+the design now signed off, in which the full load from reset drew
+13.230 mW. Its share is taken to that figure.
+
 .. list-table::
    :header-rows: 1
 
@@ -33,6 +45,12 @@ flight. The target is judged at the higher of the two.
      - 1.152 to 1.241 mW
      - 12.487 mW
      - 100 %
+     -
+   * - full load, heads apart (``workload_apart``, ECO design)
+     - 3.946 mW
+     - 1.443 to 1.482 mW
+     - 15.667 mW
+     - 118.4 % of 13.230 mW
      -
    * - idle right after reset (``idle``)
      - 0.538 mW
@@ -475,8 +493,8 @@ cost of heads that are apart, which the two-tile point pays and the
 full-load point, as measured, does not. The full-load reference is the low
 case for the same reason. With the heads apart a copy at full load draws
 1.350 to 1.399 mW (copies 0 and 7, both spreads), against 1.152 to
-1.241 mW in the check. We have not measured the block at full load with the
-heads apart.
+1.241 mW in the check. The block at full load with the heads apart is now
+the fifth point of the check (Load points).
 
 Next candidate
 ~~~~~~~~~~~~~~
@@ -663,6 +681,10 @@ as the interface specification's section Power assumes).
      - ``+test=workload +seed=1``
      - ``steady``, 383 to 2564 ns (2400 cycles)
      - ``build/checks/power/workload/window.vcd``
+   * - full load, heads apart
+     - ``+test=workload_apart +seed=5``
+     - ``steady``, 3168 to 5350 ns (2400 cycles)
+     - ``build/checks/power/workload_apart/window.vcd``
    * - idle right after reset
      - ``+test=idle +seed=2``
      - ``steady``, 118 to 2051 ns (2127 cycles, one register read of
@@ -685,7 +707,7 @@ differ (figure ``heads_apart``) and that nothing transfers on the core ports
 in the window. The two-tile run moves its heads apart in the same way before
 its clusters 0 and 1 start.
 
-``make power-tables`` rebuilds the four activity files from the bench runs
+``make power-tables`` rebuilds the five activity files from the bench runs
 and the power tables from them. Only the named window of each run is kept.
 The dump annotates, for each tile copy, the outputs of its flops, clock gates
 and ports, and for the top its own flops, clock gates and ports and the
@@ -698,7 +720,10 @@ IR drop
 
 ``check-ir`` scales the static drop of each level's sign-off run to full
 load, with the hungriest tile copy for every tile, and adds the levels,
-whose rails are in series. It is an upper bound.
+whose rails are in series. It is an upper bound. Full load is the point with
+the higher block total of the two full-load points, for both levels. The
+table below is the sign-off run of commit 7fd97a9, which took the full load
+from reset.
 
 .. list-table::
    :header-rows: 1
@@ -718,6 +743,36 @@ whose rails are in series. It is an upper bound.
      - 0.991 %
      - 1.545 %
      - 3 %
+
+On release 1.2's ECO design, our run of ``make check-ir`` with the ECO
+design's check settings took ``workload_apart`` (15.667 mW against
+13.230 mW). The factor was 1.971 (window 1.654, copy 1.192 from copy 3's
+1.482 mW over copy 0's 1.244 mW at the workload), against 1.773 from the
+workload alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tile, full load
+     - top, full load
+     - block, 1.25 times full load
+     - limit
+   * - ``VDD``
+     - 0.377 %
+     - 0.963 %
+     - 1.674 %
+     - 3 %
+   * - ``VSS``
+     - 0.276 %
+     - 1.118 %
+     - 1.742 %
+     - 3 %
+
+Note that the top's own logic rises more than the tile copies with the
+heads apart (3.946 against 2.918 mW, 1.35 times), while the factor follows
+the copies. Scaled by 1.35, the top's ``VSS`` drop would be 1.27 % and the
+block's 1.93 % at 1.25 times full load, still within both limits.
 
 Other heads after traffic
 -------------------------
