@@ -85,14 +85,18 @@ check-four-state:
 # show the same values on every core edge.
 REGIONS_BUILD = $(CHECKS_BUILD)/regions_open
 REGIONS_BENCH = $(REGIONS_BUILD)/obj/Vpaonia_ord_regions
-# Each run with the seed that the sign-off bench gives it
-REGIONS_RUNS = workload:1 idle:2 two_tiles:3 reset_core:4 reset_ring:5 window:7 backpressure:8 completions:11 ring:12
+# Each run with the seed that the sign-off bench gives it. A design with gates of its own adds their
+# forces (REGIONS_DEFINES) and its own runs (REGIONS_MORE_RUNS).
+REGIONS_DEFINES ?=
+REGIONS_MORE_RUNS ?=
+REGIONS_RUNS = workload:1 idle:2 two_tiles:3 reset_core:4 reset_ring:5 window:7 backpressure:8 completions:11 ring:12 \
+    $(REGIONS_MORE_RUNS)
 
 $(REGIONS_BENCH): $(CHECK_SIM_FILES) $(CHECK_MODEL) $(CHECK_BENCH)/paonia_ord_tb.sv $(wildcard $(CHECK_BENCH)/*.svh) \
     checks/regions_open/paonia_ord_regions.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module paonia_ord_regions \
-	    -I$(CHECK_BENCH) -Mdir $(@D) $(CHECK_SIM_FILES) $(CHECK_MODEL) $(CHECK_BENCH)/paonia_ord_tb.sv checks/regions_open/paonia_ord_regions.sv \
+	    $(REGIONS_DEFINES) -I$(CHECK_BENCH) -Mdir $(@D) $(CHECK_SIM_FILES) $(CHECK_MODEL) $(CHECK_BENCH)/paonia_ord_tb.sv checks/regions_open/paonia_ord_regions.sv \
 	    > $(REGIONS_BUILD)/verilator.log 2>&1 || { tail -20 $(REGIONS_BUILD)/verilator.log; exit 2; }
 
 regions-open-runs: $(REGIONS_BENCH)

@@ -137,7 +137,11 @@ ECO_CHECK_SETTINGS = CHECKS_BUILD=$(ECO_BUILD)/checks \
     SCAN_TILE="$(ECO_BUILD)/ord_tile/final/ord_tile.v $(ECO_BUILD)/ord_tile/cts/scan_chains.txt" \
     SCAN_TOP="$(ECO_BUILD)/paonia_ord/final/paonia_ord.v $(ECO_BUILD)/paonia_ord/cts/scan_chains.txt" \
     FLAT_TOP_DIR=$(ECO_BUILD)/paonia_ord/final FLAT_TILE_DIR=$(ECO_BUILD)/ord_tile/final \
-    IR_TILE_DIR=build/signoff/ord_tile_eco IR_TOP_DIR=build/signoff/paonia_ord_eco
+    IR_TILE_DIR=build/signoff/ord_tile_eco IR_TOP_DIR=build/signoff/paonia_ord_eco \
+    REGIONS_DEFINES=+define+REGIONS_LAST_DROP REGIONS_MORE_RUNS="$(eco_regions_runs)"
+
+# The ECO's runs join the region gate check with the seeds of eco/runs.
+eco_regions_runs = $(shell sed -n 's/^+test=\([a-z_]*\) +seed=\([0-9]*\)$$/\1:\2/p' eco/runs)
 
 ECO_CHECKS = checks
 

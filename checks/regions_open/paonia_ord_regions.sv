@@ -8,7 +8,9 @@ module paonia_ord_regions;
   // every edge. Their enables are the OR of the enables below them, so the ports must show
   // exactly what they show with those gates at work. So do the reset pipe's, the register
   // handshake's, the parity injection's and each tile's completion port gate, whose enables
-  // cover every change of the registers below them.
+  // cover every change of the registers below them. The last-drop ECO's judge and last-drop gates
+  // are of that kind too, and are forced only where REGIONS_LAST_DROP is defined, because the
+  // released tile has neither.
   initial begin
     if ($test$plusargs("regions_open")) begin
       force bench.dut.u_merge.g_tile_region[0].u_gate_region.enable = 1'b1;
@@ -75,6 +77,24 @@ module paonia_ord_regions;
       force bench.dut.u_tile5.u_cpl_in.u_gate_port.enable = 1'b1;
       force bench.dut.u_tile6.u_cpl_in.u_gate_port.enable = 1'b1;
       force bench.dut.u_tile7.u_cpl_in.u_gate_port.enable = 1'b1;
+`ifdef REGIONS_LAST_DROP
+      force bench.dut.u_tile0.u_cpl_in.u_gate_judge.enable = 1'b1;
+      force bench.dut.u_tile1.u_cpl_in.u_gate_judge.enable = 1'b1;
+      force bench.dut.u_tile2.u_cpl_in.u_gate_judge.enable = 1'b1;
+      force bench.dut.u_tile3.u_cpl_in.u_gate_judge.enable = 1'b1;
+      force bench.dut.u_tile4.u_cpl_in.u_gate_judge.enable = 1'b1;
+      force bench.dut.u_tile5.u_cpl_in.u_gate_judge.enable = 1'b1;
+      force bench.dut.u_tile6.u_cpl_in.u_gate_judge.enable = 1'b1;
+      force bench.dut.u_tile7.u_cpl_in.u_gate_judge.enable = 1'b1;
+      force bench.dut.u_tile0.u_tile_regs.u_gate_last_drop.enable = 1'b1;
+      force bench.dut.u_tile1.u_tile_regs.u_gate_last_drop.enable = 1'b1;
+      force bench.dut.u_tile2.u_tile_regs.u_gate_last_drop.enable = 1'b1;
+      force bench.dut.u_tile3.u_tile_regs.u_gate_last_drop.enable = 1'b1;
+      force bench.dut.u_tile4.u_tile_regs.u_gate_last_drop.enable = 1'b1;
+      force bench.dut.u_tile5.u_tile_regs.u_gate_last_drop.enable = 1'b1;
+      force bench.dut.u_tile6.u_tile_regs.u_gate_last_drop.enable = 1'b1;
+      force bench.dut.u_tile7.u_tile_regs.u_gate_last_drop.enable = 1'b1;
+`endif
     end
   end
 
