@@ -1,6 +1,6 @@
 diff -ruN a/tb/paonia_ord_tb.sv b/tb/paonia_ord_tb.sv
---- a/tb/paonia_ord_tb.sv	2026-12-25 09:34:09.777692075 +0000
-+++ b/tb/paonia_ord_tb.sv	2026-12-25 09:34:09.780858519 +0000
+--- a/tb/paonia_ord_tb.sv	2026-12-25 09:47:03.410468697 +0000
++++ b/tb/paonia_ord_tb.sv	2026-12-25 09:47:03.418077965 +0000
 @@ -103,6 +103,7 @@
      $display("PORT DIGEST %016h", port_digest);
  
@@ -10,8 +10,8 @@ diff -ruN a/tb/paonia_ord_tb.sv b/tb/paonia_ord_tb.sv
  
  endmodule
 diff -ruN a/tb/paonia_ord_tb_agents.svh b/tb/paonia_ord_tb_agents.svh
---- a/tb/paonia_ord_tb_agents.svh	2026-12-25 09:34:09.777743551 +0000
-+++ b/tb/paonia_ord_tb_agents.svh	2026-12-25 09:34:09.781184750 +0000
+--- a/tb/paonia_ord_tb_agents.svh	2026-12-25 09:47:03.410551843 +0000
++++ b/tb/paonia_ord_tb_agents.svh	2026-12-25 09:47:03.418451624 +0000
 @@ -631,6 +631,7 @@
        cpl_first_cycle[cluster] = core_cycle;
      if (outcome == OutProbe) begin
@@ -31,8 +31,8 @@ diff -ruN a/tb/paonia_ord_tb_agents.svh b/tb/paonia_ord_tb_agents.svh
      end else if (level == AuditCounters) begin
 diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 --- a/tb/paonia_ord_tb_last_drop.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/paonia_ord_tb_last_drop.svh	2026-12-25 09:34:09.781280930 +0000
-@@ -0,0 +1,480 @@
++++ b/tb/paonia_ord_tb_last_drop.svh	2026-12-25 09:49:35.311382597 +0000
+@@ -0,0 +1,650 @@
 +  // LAST DROP
 +  localparam int StreamLength = 120;
 +  localparam int TrafficDrops = 24;
@@ -264,6 +264,170 @@ diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 +      fail($sformatf("tile %0d: no single drop fell in the cycle of a write", tile));
 +  endtask
 +
++  // COUNTER WRITE IN THE CYCLE OF A DROP
++  // A write to a drop counter answers with the written value whatever drop meets it, so its cycle
++  // is measured on the counter instead. In a stream of drops of the counter's kind, one every
++  // cycle, the counter ends at the written value plus the drops after the write's cycle. A single
++  // drop of that kind then goes into that cycle and, in the next trial, into the cycle after, which
++  // must count. Drops of the other kind fill the cycles before it, so that the register block is
++  // clocked as in the stream and no drop of the kind follows.
++  // The write's cycle follows the phase at which the header meets the core clock, and that phase
++  // drifts, so each write is held back by ring gaps to the phase of the trial before it. A trial
++  // that misses that phase, or a count that disagrees with the measured cycle, measures again.
++  localparam int CounterTrials = 16;
++  localparam real PhaseSlack = 0.1;
++
++  function automatic real core_phase_at(real when);
++    real cycles;
++    cycles = (when - core_start) / core_period;
++    return cycles - $floor(cycles);
++  endfunction
++
++  function automatic bit near_phase(real first, real second);
++    real distance;
++    distance = first - second;
++    distance = distance - $floor(distance);
++    return distance < PhaseSlack || distance > 1.0 - PhaseSlack;
++  endfunction
++
++  // Ring gap that brings a header posted now nearest to the target phase
++  function automatic int gap_to_phase(real target, real last_phase, longint last_cycle, int lead);
++    real best;
++    int gap;
++    best = 2.0;
++    gap = 0;
++    for (int g = 0; g < 12; g++) begin
++      real phase;
++      real distance;
++      phase = last_phase + (ring_cycle + lead + g - last_cycle) * ring_period / core_period;
++      distance = phase - target;
++      distance = distance - $floor(distance);
++      if (distance > 0.5)
++        distance = 1.0 - distance;
++      if (distance < best) begin
++        best = distance;
++        gap = g;
++      end
++    end
++    return gap;
++  endfunction
++
++  task automatic counter_write_meets_drop(int tile, bit duplicate);
++    byte unsigned address;
++    int dup_domain;
++    int range_domain;
++    int unsigned dup_first;
++    int unsigned dup_seq;
++    int met;
++    real target;
++    real last_phase;
++    longint last_cycle;
++    int lead;
++    bit at_write;
++    bit past_write;
++    int trials;
++    address = duplicate ? RegCplDupDrops : RegCplRangeDrops;
++    dup_domain = random_below(Domains);
++    range_domain = (dup_domain + 1 + random_below(Domains - 1)) % Domains;
++    hold_behind(tile, dup_domain, dup_first);
++    dup_seq = seq_add(dup_first, 1);
++    met = -1;
++    lead = 2;
++    last_cycle = -1;
++    at_write = 0;
++    past_write = 0;
++
++    for (trials = 0; trials < CounterTrials && !(at_write && past_write); trials++) begin
++      int ticket;
++      int unsigned value;
++      int unsigned range_seq;
++      int unsigned count;
++      int unsigned word;
++      int unsigned seq;
++      real phase;
++      longint posted;
++      int gap;
++      int offset;
++      int reads [$];
++
++      // the write, at the phase of the last trial
++      value = random_below(CounterMax - 2 * StreamLength);
++      gap = (last_cycle < 0) ? 0 : gap_to_phase(target, last_phase, last_cycle, lead);
++      posted = ring_cycle;
++      ring_post_gap(gap);
++      ticket = ring_post(tile, 1, address, value);
++      while (ticket_status[ticket] == TicketQueued)
++        @(posedge clk_core);
++      lead = int'(ticket_in_cycle[ticket] - posted) - gap;
++      phase = core_phase_at(ticket_in_time[ticket]);
++      if (met >= 0 && !near_phase(phase, target)) begin
++        met = -1;
++        at_write = 0;
++      end
++
++      // a stream of drops of the kind, or drops of the other kind up to a single one of the kind
++      range_seq = far_number(range_domain);
++      offset = (met < 0) ? -1 : at_write ? met + 1 : met;
++      for (int k = 0; k < ((offset < 0) ? StreamLength : offset + 1); k++)
++        if ((offset < 0 || k == offset) == duplicate)
++          push_completion(tile, dup_domain, dup_seq, 0, k);
++        else
++          push_completion(tile, range_domain, (k == offset) ? range_seq : far_number(range_domain), 0, k);
++      ring_wait(ticket);
++      settle_drops();
++      reads.push_back(ring_post(tile, 0, address, 0));
++      reads.push_back(ring_post(tile, 0, RegLastDrop, 0));
++      reads.push_back(ring_post(tile, 0, RegLastDropSequence, 0));
++      wait_tickets(reads);
++      count = ticket_data[reads[0]];
++      if (ticket_error[ticket] || ticket_data[ticket] != value)
++        fail($sformatf("tile %0d: write of %04h to register %02h among drops answered %04h, error %0d", tile, value,
++                       address, ticket_data[ticket], ticket_error[ticket]));
++
++      // the cycle of the write
++      if (offset < 0) begin
++        if (count <= value || count >= value + StreamLength)
++          fail($sformatf("tile %0d: register %02h read %0d after a write of %0d in a stream of %0d drops", tile,
++                         address, count, value, StreamLength));
++        else
++          met = StreamLength - 1 - int'(count - value);
++      end else if (count != value && count != value + 1) begin
++        fail($sformatf("tile %0d: register %02h read %0d after a write of %0d and one drop", tile, address, count,
++                       value));
++      end else if ((count == value) == (offset == met)) begin
++        at_write |= offset == met;
++        past_write |= offset == met + 1;
++      end else begin
++        met = -1;
++        at_write = 0;
++      end
++
++      // a drop in the write's cycle is held although the counter keeps the write
++      if (offset == met && count == value) begin
++        word = {1'b1, duplicate, !duplicate, 8'd0, 5'(duplicate ? dup_domain : range_domain)};
++        seq = duplicate ? dup_seq : range_seq;
++        if (ticket_data[reads[1]] != word || ticket_data[reads[2]] != seq)
++          fail($sformatf("tile %0d: a drop in the cycle of a write to register %02h left %04h %04h, not %04h %04h",
++                         tile, address, ticket_data[reads[1]], ticket_data[reads[2]], word, seq));
++      end
++      model.write_register(tile, address, count);
++      foreach (reads[i]) begin
++        string message;
++        message = model.check_register(tile, ticket_header[reads[i]][7:0], ticket_data[reads[i]]);
++        if (message != "")
++          fail(message);
++      end
++      target = phase;
++      last_phase = phase;
++      last_cycle = ticket_in_cycle[ticket];
++    end
++    release_held(tile, dup_domain, dup_first);
++    note($sformatf("tile %0d: a write to register %02h met drop %0d of a stream and a single drop after %0d writes",
++                   tile, address, met, trials));
++    if (!(at_write && past_write))
++      fail($sformatf("tile %0d: no single drop fell in the cycle of a write to register %02h", tile, address));
++  endtask
++
 +  task automatic test_last_drop();
 +    int domains [Tiles];
 +    int unsigned firsts [Tiles];
@@ -323,6 +487,12 @@ diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 +    // a write in the cycle of a drop
 +    for (int n = 0; n < Tiles; n++)
 +      write_during_drops(n);
++
++    // a counter write in the cycle of a drop of its kind
++    counter_write_meets_drop(random_below(Tiles / 2), 1);
++    counter_write_meets_drop(Tiles / 2 + random_below(Tiles / 2), 1);
++    counter_write_meets_drop(random_below(Tiles / 2), 0);
++    counter_write_meets_drop(Tiles / 2 + random_below(Tiles / 2), 0);
 +    set_all_domains(DealRing, 0);
 +  endtask
 +
@@ -514,8 +684,8 @@ diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 +    set_all_domains(DealRing, 0);
 +  endtask
 diff -ruN a/tb/paonia_ord_tb_tests.svh b/tb/paonia_ord_tb_tests.svh
---- a/tb/paonia_ord_tb_tests.svh	2026-12-25 09:34:09.777828690 +0000
-+++ b/tb/paonia_ord_tb_tests.svh	2026-12-25 09:34:09.781442843 +0000
+--- a/tb/paonia_ord_tb_tests.svh	2026-12-25 09:47:03.410769069 +0000
++++ b/tb/paonia_ord_tb_tests.svh	2026-12-25 09:47:03.419362197 +0000
 @@ -1330,7 +1330,7 @@
      tickets.delete();
      for (int node = 0; node < Nodes; node++) begin

@@ -25,6 +25,7 @@ MUTANTS = {
  "M15_held_no_reset": ("rtl/ord_tile_regs.v", "        if (!rst_core_n) begin\n            last_held <= 1'b0;\n", "        if (!rst_core_n) begin\n"),
  "M16_read_bits_swapped": ("rtl/ord_tile_regs.v", "{last_held, last_dup, last_range, 8'd0, last_domain}", "{last_held, last_range, last_dup, 8'd0, last_domain}"),
  "M17_judge_gate_late": ("rtl/ord_cpl_in.v", ".enable     (c3_valid | ~rst_n),\n        .test_enable(scan_en),\n        .clk_gated  (judge_clk)", ".enable     (c2_valid | ~rst_n),\n        .test_enable(scan_en),\n        .clk_gated  (judge_clk)"),
+ "M18_drop_lost_to_counter_write": ("rtl/ord_tile_regs.v", "wire drop = cpl_range_drop | cpl_dup_drop;", "wire drop = (cpl_range_drop & ~(store & (access_addr == ADDR_CPL_RANGE_DROPS))) | (cpl_dup_drop & ~(store & (access_addr == ADDR_CPL_DUP_DROPS)));"),
 }
 
 if len(sys.argv) == 1:
