@@ -29,6 +29,7 @@ def main():
     print(f"region and root gates open against at work: {args.run}")
     status = 0
     differing = 0
+    width = max(len(pair.partition("=")[0]) for pair in args.pairs)
     for pair in args.pairs:
         name, _, logs = pair.partition("=")
         paths = logs.split(",")
@@ -51,7 +52,7 @@ def main():
                 status = 1
         gated, opened = results[0][0], results[1][0]
         same = gated is not None and gated == opened
-        print(f"  {name:<14} gated {gated}  open {opened}  {'same' if same else 'DIFFERENT'}")
+        print(f"  {name:<{width}} gated {gated}  open {opened}  {'same' if same else 'DIFFERENT'}")
         if not same:
             differing += 1
             status = 1
