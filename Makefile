@@ -149,7 +149,7 @@ signoff-paonia_ord: layout views
 	    -- $(SIGNOFF) run signoff/paonia_ord.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The ECO's configurations sign off the ECO tile and the top with it, after release 1.1's.
-ECO_SIGNOFF_CHECKS = eco-checks eco-top-unchanged eco-top-unchanged-fault
+ECO_SIGNOFF_CHECKS = eco-checks eco-top-unchanged eco-top-unchanged-fault eco-regions-open-fault
 layout_ord_tile_eco = build/eco/ord_tile build/eco/equiv-final
 layout_paonia_ord_eco = build/eco/ord_tile build/signoff/ord_tile_eco/report.json build/eco/paonia_ord
 

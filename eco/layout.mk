@@ -149,6 +149,23 @@ ECO_CHECKS = checks
 eco-checks:
 	$(MAKE) -k $(ECO_CHECKS) $(ECO_CHECK_SETTINGS)
 
+# REGION GATE FAULT
+# In a copy of the patched RTL the last-drop registers load on every edge of their clock but a
+# clearing write's, so only their gate keeps them. With that gate forced open, last_drop must differ.
+ECO_REGIONS_FAULT = $(ECO_BUILD)/fault/regions_open
+
+.PHONY: eco-regions-open-fault
+eco-regions-open-fault: eco-sources
+	@rm -rf $(ECO_REGIONS_FAULT) && mkdir -p $(ECO_REGIONS_FAULT)
+	cp -r $(ECO_SRC) $(ECO_REGIONS_FAULT)/src
+	patch -d $(ECO_REGIONS_FAULT)/src -p1 --batch --fuzz=0 -s < tests/cases/regions_open_gate_needed.patch
+	@$(MAKE) --no-print-directory regions-open-runs $(ECO_CHECK_SETTINGS) CHECKS_BUILD=$(ECO_REGIONS_FAULT)/checks \
+	    CHECK_SIM_FILES="tb/kit/ICGx1_ASAP7_75t_R.v $(addprefix $(ECO_REGIONS_FAULT)/src/,$(RTL))" REGIONS_RUNS=last_drop:13 \
+	    || { echo "FAIL: the bench could not be built"; exit 1; }
+	@$(call check_fault,python3 checks/regions_open/regions_open.py --run fault \
+	    last_drop=$(ECO_REGIONS_FAULT)/checks/regions_open/last_drop.gated.log$(comma)$(ECO_REGIONS_FAULT)/checks/regions_open/last_drop.open.log,\
+	    $(ECO_REGIONS_FAULT)/check.log,last-drop registers that rely on their gate)
+
 # TOP UNCHANGED
 # The ECO top's DEF, netlist and parasitics must equal release 1.1's byte for byte, which holds its
 # placement, pins, pin order and outline where the sign-off's frozen check cannot (its start may not
