@@ -114,7 +114,8 @@ ci-layout:
 # built as the ECO's start and its frozen reference, and are not signed off here. The project's checks of the ECO
 # design run beside the two sign-off runs, every one of them even after a failure (make -k), and the IR drop check
 # last, since it reads both sign-off reports. SIGNOFF_ARGS passes options such as --record to every run.
-SIGNOFF_CHECKS = eco-checks-early eco-top-unchanged eco-top-unchanged-fault check-pin-order checks-faults check-pin-order-fault
+SIGNOFF_CHECKS = eco-checks-early eco-top-unchanged eco-top-unchanged-fault eco-regions-open-fault check-pin-order checks-faults \
+    check-pin-order-fault
 SIGNOFF_ARGS =
 
 signoff:
@@ -151,7 +152,6 @@ signoff-paonia_ord: layout views
 	    -- $(SIGNOFF) run signoff/paonia_ord.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The ECO's configurations sign off the ECO tile and the top with it, after release 1.1's.
-ECO_SIGNOFF_CHECKS = eco-checks eco-top-unchanged eco-top-unchanged-fault
 layout_ord_tile_eco = build/eco/ord_tile build/eco/equiv-final
 layout_paonia_ord_eco = build/eco/ord_tile build/signoff/ord_tile_eco/report.json build/eco/paonia_ord
 

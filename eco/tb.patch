@@ -1,6 +1,112 @@
+diff -ruN a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst	2026-12-25 10:28:35.142717027 +0000
++++ b/tb/README.rst	2026-12-25 10:28:35.147302677 +0000
+@@ -159,17 +159,11 @@
+ The last-drop ECO gives every tile ``LAST_DROP`` and ``LAST_DROP_SEQUENCE``
+ (0x15 and 0x16). Its bench is ``tb/`` with ``eco/tb.patch`` applied, in
+ ``build/eco/src`` (``make eco-sources``), and it has the three runs below
+-besides the twelve. The ECO's sign-off also runs ``workload_apart``, which
+-the released bench has as well. ``eco/runs`` lists the four with their seeds,
+-and ``make eco-bench`` runs all sixteen there. The ECO's
++besides the twelve. ``make eco-bench`` runs all fifteen there. The ECO's
+ sign-off (``designs/ord_tile_eco.json``, ``designs/paonia_ord_eco.json``)
+ still has twelve runs, and takes each new one after a run of the twelve with
+ ``+then=NAME``: ``last_drop_traffic`` after ``two_tiles``,
+-``workload_apart`` after ``reset_ring``, ``last_drop_reset`` after
+-``window`` and ``last_drop`` after ``parity``. The region gate check of the
+-ECO design (``make eco-checks``) runs the four as well, with the same seeds,
+-and forces the ECO's judge and last-drop gates open besides the release's
+-(Project checks, Region and root gates). In
++``last_drop_reset`` after ``window`` and ``last_drop`` after ``parity``. In
+ the patched bench the ``ring`` run sends 0x17 and 0x1F to the tiles as
+ unknown addresses instead of 0x15, and the audit of every register reads both
+ new registers. ``make eco-digests`` compares the port digests of the twelve
+@@ -179,7 +173,7 @@
+ .. list-table::
+    :header-rows: 1
+ 
+-   * - run
++   * - run (patched design only)
+      - what it checks
+      - covers
+    * - ``last_drop``
+@@ -188,9 +182,7 @@
+        stands, with both drop counters saturated; writes to 0x10, 0x14 and
+        0x17 and releases, which leave both; writes of any value to either
+        register, with a drop held and without, answered with 0 and clearing
+-       both; in every tile a write in the cycle of a drop, and in two tiles
+-       each a write to ``CPL_DUP_DROPS`` and to ``CPL_RANGE_DROPS`` in the
+-       cycle in which a drop of its kind steps the counter (below)
++       both; in every tile a write in the cycle of a drop (below)
+      - ECO
+    * - ``last_drop_reset``
+      - a drop held in every tile, then a long core reset in which reads and
+@@ -210,15 +202,6 @@
+        traffic, every fourth followed by a write that clears both registers;
+        ``LAP_CYCLES`` still 44
+      - ECO
+-   * - ``workload_apart``
+-     - the workload's dealing, cluster latency, threshold and request size
+-       after traffic has spread the heads, with a load balancer whose
+-       requests end on run boundaries and ask room of the first run's
+-       cluster only; completions per 1000 cycles after traffic
+-       (``completions_after_traffic_per_kcycle``, 8000 required). With
+-       ``+balancer=workload`` it keeps the workload's own balancer, which
+-       reaches 7,662 to 7,985 over seeds 1 to 12 and so fails.
+-     - R2
+ 
+ Writes in the cycle of a drop
+ -----------------------------
+@@ -237,43 +220,16 @@
+ a single drop met a write after 2 to 4 writes in 61 of 64 tiles, and after 8
+ in the other three. The sweep gives up after 15 writes.
+ 
+-Counter writes in the cycle of a drop
+--------------------------------------
+-
+-A drop overwrites both registers also when its counter is written in the
+-same cycle, although the write wins over the counter's step. The response of
+-a counter write carries the written value whatever drop meets it, so here the
+-bench reads the write's cycle off the counter. The cluster sends a drop of
+-the counter's kind in every cycle after the write's header has entered the
+-ring, 120 in all (duplicates of one held number, or range drops), and the
+-counter then reads the written value plus the drops after the write's cycle.
+-This gives the place k of the drop of that cycle. The next write gets drops
+-of the other kind in places 0 to k - 1 and one of the counter's kind at k,
+-and the counter must read the written value while both registers hold that
+-drop. The write after it gets its drop at k + 1, which must step the counter.
+-
+-The write's cycle follows the phase of the ring clock against the core clock
+-at which the header enters, and that phase drifts by about 0.0001 of a core
+-cycle per core cycle. Each write is therefore held back by ring gaps until its
+-header enters within 0.1 of a core cycle of the previous write's phase. A
+-write that misses that phase, or a count that disagrees with k, starts again
+-with a new stream. The case runs for ``CPL_DUP_DROPS`` and for
+-``CPL_RANGE_DROPS`` in one tile of 0 to 3 and one of 4 to 7, and gives up
+-after 16 writes. Over seeds 13 and 22 to 28 a drop met a counter write at
+-the third write, the fewest possible, in 30 of 32 cases, and at the sixth in
+-the other two.
+-
+ The sign-off's draws of the patched design fell on none of the new logic, so
+-we also ran the three runs on 18 hand-made mutants of it (each kind of drop
++we also ran the three runs on 17 hand-made mutants of it (each kind of drop
+ alone, either address alone clearing, a read clearing, a clear that wins over
+ the drop of its cycle, swapped kind bits, lost resets, a clear on the ring
+ reset, a gate without the drop term, a judged domain or sequence a stage
+-early, a drop lost to a write of its counter). They are listed in ``tests/cases/eco_hand_mutants.py``, which makes
++early). They are listed in ``tests/cases/eco_hand_mutants.py``, which makes
+ each one as a copy of ``build/eco/src`` for ``eco/bench.sh``. Every one fails
+ at least one run. The clear on the ring reset first
+ survived, because no drop opened the registers' gate during a ring reset, so
+-``last_drop_reset`` now makes a drop in every tile during one. The drop lost
+-to a write of its counter fails only the counter writes of ``last_drop``.
++``last_drop_reset`` now makes a drop in every tile during one.
+ 
+ Runs out of ring order
+ ----------------------
 diff -ruN a/tb/paonia_ord_tb.sv b/tb/paonia_ord_tb.sv
---- a/tb/paonia_ord_tb.sv	2026-12-25 09:58:26.954405476 +0000
-+++ b/tb/paonia_ord_tb.sv	2026-12-25 09:58:26.958029938 +0000
+--- a/tb/paonia_ord_tb.sv	2026-12-25 10:28:35.143049569 +0000
++++ b/tb/paonia_ord_tb.sv	2026-12-25 10:28:35.147662410 +0000
 @@ -103,6 +103,7 @@
      $display("PORT DIGEST %016h", port_digest);
  
@@ -10,8 +116,8 @@ diff -ruN a/tb/paonia_ord_tb.sv b/tb/paonia_ord_tb.sv
  
  endmodule
 diff -ruN a/tb/paonia_ord_tb_agents.svh b/tb/paonia_ord_tb_agents.svh
---- a/tb/paonia_ord_tb_agents.svh	2026-12-25 09:58:26.954458155 +0000
-+++ b/tb/paonia_ord_tb_agents.svh	2026-12-25 09:58:26.958084159 +0000
+--- a/tb/paonia_ord_tb_agents.svh	2026-12-25 10:28:35.143102548 +0000
++++ b/tb/paonia_ord_tb_agents.svh	2026-12-25 10:28:35.147718124 +0000
 @@ -644,6 +644,7 @@
        cpl_first_cycle[cluster] = core_cycle;
      if (outcome == OutProbe) begin
@@ -31,8 +137,8 @@ diff -ruN a/tb/paonia_ord_tb_agents.svh b/tb/paonia_ord_tb_agents.svh
      end else if (level == AuditCounters) begin
 diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 --- a/tb/paonia_ord_tb_last_drop.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/paonia_ord_tb_last_drop.svh	2026-12-25 09:58:26.957917848 +0000
-@@ -0,0 +1,480 @@
++++ b/tb/paonia_ord_tb_last_drop.svh	2026-12-25 10:28:35.147540251 +0000
+@@ -0,0 +1,650 @@
 +  // LAST DROP
 +  localparam int StreamLength = 120;
 +  localparam int TrafficDrops = 24;
@@ -264,6 +370,170 @@ diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 +      fail($sformatf("tile %0d: no single drop fell in the cycle of a write", tile));
 +  endtask
 +
++  // COUNTER WRITE IN THE CYCLE OF A DROP
++  // A write to a drop counter answers with the written value whatever drop meets it, so its cycle
++  // is measured on the counter instead. In a stream of drops of the counter's kind, one every
++  // cycle, the counter ends at the written value plus the drops after the write's cycle. A single
++  // drop of that kind then goes into that cycle and, in the next trial, into the cycle after, which
++  // must count. Drops of the other kind fill the cycles before it, so that the register block is
++  // clocked as in the stream and no drop of the kind follows.
++  // The write's cycle follows the phase at which the header meets the core clock, and that phase
++  // drifts, so each write is held back by ring gaps to the phase of the trial before it. A trial
++  // that misses that phase, or a count that disagrees with the measured cycle, measures again.
++  localparam int CounterTrials = 16;
++  localparam real PhaseSlack = 0.1;
++
++  function automatic real core_phase_at(real when);
++    real cycles;
++    cycles = (when - core_start) / core_period;
++    return cycles - $floor(cycles);
++  endfunction
++
++  function automatic bit near_phase(real first, real second);
++    real distance;
++    distance = first - second;
++    distance = distance - $floor(distance);
++    return distance < PhaseSlack || distance > 1.0 - PhaseSlack;
++  endfunction
++
++  // Ring gap that brings a header posted now nearest to the target phase
++  function automatic int gap_to_phase(real target, real last_phase, longint last_cycle, int lead);
++    real best;
++    int gap;
++    best = 2.0;
++    gap = 0;
++    for (int g = 0; g < 12; g++) begin
++      real phase;
++      real distance;
++      phase = last_phase + (ring_cycle + lead + g - last_cycle) * ring_period / core_period;
++      distance = phase - target;
++      distance = distance - $floor(distance);
++      if (distance > 0.5)
++        distance = 1.0 - distance;
++      if (distance < best) begin
++        best = distance;
++        gap = g;
++      end
++    end
++    return gap;
++  endfunction
++
++  task automatic counter_write_meets_drop(int tile, bit duplicate);
++    byte unsigned address;
++    int dup_domain;
++    int range_domain;
++    int unsigned dup_first;
++    int unsigned dup_seq;
++    int met;
++    real target;
++    real last_phase;
++    longint last_cycle;
++    int lead;
++    bit at_write;
++    bit past_write;
++    int trials;
++    address = duplicate ? RegCplDupDrops : RegCplRangeDrops;
++    dup_domain = random_below(Domains);
++    range_domain = (dup_domain + 1 + random_below(Domains - 1)) % Domains;
++    hold_behind(tile, dup_domain, dup_first);
++    dup_seq = seq_add(dup_first, 1);
++    met = -1;
++    lead = 2;
++    last_cycle = -1;
++    at_write = 0;
++    past_write = 0;
++
++    for (trials = 0; trials < CounterTrials && !(at_write && past_write); trials++) begin
++      int ticket;
++      int unsigned value;
++      int unsigned range_seq;
++      int unsigned count;
++      int unsigned word;
++      int unsigned seq;
++      real phase;
++      longint posted;
++      int gap;
++      int offset;
++      int reads [$];
++
++      // the write, at the phase of the last trial
++      value = random_below(CounterMax - 2 * StreamLength);
++      gap = (last_cycle < 0) ? 0 : gap_to_phase(target, last_phase, last_cycle, lead);
++      posted = ring_cycle;
++      ring_post_gap(gap);
++      ticket = ring_post(tile, 1, address, value);
++      while (ticket_status[ticket] == TicketQueued)
++        @(posedge clk_core);
++      lead = int'(ticket_in_cycle[ticket] - posted) - gap;
++      phase = core_phase_at(ticket_in_time[ticket]);
++      if (met >= 0 && !near_phase(phase, target)) begin
++        met = -1;
++        at_write = 0;
++      end
++
++      // a stream of drops of the kind, or drops of the other kind up to a single one of the kind
++      range_seq = far_number(range_domain);
++      offset = (met < 0) ? -1 : at_write ? met + 1 : met;
++      for (int k = 0; k < ((offset < 0) ? StreamLength : offset + 1); k++)
++        if ((offset < 0 || k == offset) == duplicate)
++          push_completion(tile, dup_domain, dup_seq, 0, k);
++        else
++          push_completion(tile, range_domain, (k == offset) ? range_seq : far_number(range_domain), 0, k);
++      ring_wait(ticket);
++      settle_drops();
++      reads.push_back(ring_post(tile, 0, address, 0));
++      reads.push_back(ring_post(tile, 0, RegLastDrop, 0));
++      reads.push_back(ring_post(tile, 0, RegLastDropSequence, 0));
++      wait_tickets(reads);
++      count = ticket_data[reads[0]];
++      if (ticket_error[ticket] || ticket_data[ticket] != value)
++        fail($sformatf("tile %0d: write of %04h to register %02h among drops answered %04h, error %0d", tile, value,
++                       address, ticket_data[ticket], ticket_error[ticket]));
++
++      // the cycle of the write
++      if (offset < 0) begin
++        if (count <= value || count >= value + StreamLength)
++          fail($sformatf("tile %0d: register %02h read %0d after a write of %0d in a stream of %0d drops", tile,
++                         address, count, value, StreamLength));
++        else
++          met = StreamLength - 1 - int'(count - value);
++      end else if (count != value && count != value + 1) begin
++        fail($sformatf("tile %0d: register %02h read %0d after a write of %0d and one drop", tile, address, count,
++                       value));
++      end else if ((count == value) == (offset == met)) begin
++        at_write |= offset == met;
++        past_write |= offset == met + 1;
++      end else begin
++        met = -1;
++        at_write = 0;
++      end
++
++      // a drop in the write's cycle is held although the counter keeps the write
++      if (offset == met && count == value) begin
++        word = {1'b1, duplicate, !duplicate, 8'd0, 5'(duplicate ? dup_domain : range_domain)};
++        seq = duplicate ? dup_seq : range_seq;
++        if (ticket_data[reads[1]] != word || ticket_data[reads[2]] != seq)
++          fail($sformatf("tile %0d: a drop in the cycle of a write to register %02h left %04h %04h, not %04h %04h",
++                         tile, address, ticket_data[reads[1]], ticket_data[reads[2]], word, seq));
++      end
++      model.write_register(tile, address, count);
++      foreach (reads[i]) begin
++        string message;
++        message = model.check_register(tile, ticket_header[reads[i]][7:0], ticket_data[reads[i]]);
++        if (message != "")
++          fail(message);
++      end
++      target = phase;
++      last_phase = phase;
++      last_cycle = ticket_in_cycle[ticket];
++    end
++    release_held(tile, dup_domain, dup_first);
++    note($sformatf("tile %0d: a write to register %02h met drop %0d of a stream and a single drop after %0d writes",
++                   tile, address, met, trials));
++    if (!(at_write && past_write))
++      fail($sformatf("tile %0d: no single drop fell in the cycle of a write to register %02h", tile, address));
++  endtask
++
 +  task automatic test_last_drop();
 +    int domains [Tiles];
 +    int unsigned firsts [Tiles];
@@ -323,6 +593,12 @@ diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 +    // a write in the cycle of a drop
 +    for (int n = 0; n < Tiles; n++)
 +      write_during_drops(n);
++
++    // a counter write in the cycle of a drop of its kind
++    counter_write_meets_drop(random_below(Tiles / 2), 1);
++    counter_write_meets_drop(Tiles / 2 + random_below(Tiles / 2), 1);
++    counter_write_meets_drop(random_below(Tiles / 2), 0);
++    counter_write_meets_drop(Tiles / 2 + random_below(Tiles / 2), 0);
 +    set_all_domains(DealRing, 0);
 +  endtask
 +
@@ -514,8 +790,8 @@ diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 +    set_all_domains(DealRing, 0);
 +  endtask
 diff -ruN a/tb/paonia_ord_tb_tests.svh b/tb/paonia_ord_tb_tests.svh
---- a/tb/paonia_ord_tb_tests.svh	2026-12-25 09:58:26.954726277 +0000
-+++ b/tb/paonia_ord_tb_tests.svh	2026-12-25 09:58:26.958172384 +0000
+--- a/tb/paonia_ord_tb_tests.svh	2026-12-25 10:28:35.143188519 +0000
++++ b/tb/paonia_ord_tb_tests.svh	2026-12-25 10:28:35.147814084 +0000
 @@ -1342,7 +1342,7 @@
      tickets.delete();
      for (int node = 0; node < Nodes; node++) begin
