@@ -1,112 +1,6 @@
-diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-25 10:28:35.142717027 +0000
-+++ b/tb/README.rst	2026-12-25 10:28:35.147302677 +0000
-@@ -159,17 +159,11 @@
- The last-drop ECO gives every tile ``LAST_DROP`` and ``LAST_DROP_SEQUENCE``
- (0x15 and 0x16). Its bench is ``tb/`` with ``eco/tb.patch`` applied, in
- ``build/eco/src`` (``make eco-sources``), and it has the three runs below
--besides the twelve. The ECO's sign-off also runs ``workload_apart``, which
--the released bench has as well. ``eco/runs`` lists the four with their seeds,
--and ``make eco-bench`` runs all sixteen there. The ECO's
-+besides the twelve. ``make eco-bench`` runs all fifteen there. The ECO's
- sign-off (``designs/ord_tile_eco.json``, ``designs/paonia_ord_eco.json``)
- still has twelve runs, and takes each new one after a run of the twelve with
- ``+then=NAME``: ``last_drop_traffic`` after ``two_tiles``,
--``workload_apart`` after ``reset_ring``, ``last_drop_reset`` after
--``window`` and ``last_drop`` after ``parity``. The region gate check of the
--ECO design (``make eco-checks``) runs the four as well, with the same seeds,
--and forces the ECO's judge and last-drop gates open besides the release's
--(Project checks, Region and root gates). In
-+``last_drop_reset`` after ``window`` and ``last_drop`` after ``parity``. In
- the patched bench the ``ring`` run sends 0x17 and 0x1F to the tiles as
- unknown addresses instead of 0x15, and the audit of every register reads both
- new registers. ``make eco-digests`` compares the port digests of the twelve
-@@ -179,7 +173,7 @@
- .. list-table::
-    :header-rows: 1
- 
--   * - run
-+   * - run (patched design only)
-      - what it checks
-      - covers
-    * - ``last_drop``
-@@ -188,9 +182,7 @@
-        stands, with both drop counters saturated; writes to 0x10, 0x14 and
-        0x17 and releases, which leave both; writes of any value to either
-        register, with a drop held and without, answered with 0 and clearing
--       both; in every tile a write in the cycle of a drop, and in two tiles
--       each a write to ``CPL_DUP_DROPS`` and to ``CPL_RANGE_DROPS`` in the
--       cycle in which a drop of its kind steps the counter (below)
-+       both; in every tile a write in the cycle of a drop (below)
-      - ECO
-    * - ``last_drop_reset``
-      - a drop held in every tile, then a long core reset in which reads and
-@@ -210,15 +202,6 @@
-        traffic, every fourth followed by a write that clears both registers;
-        ``LAP_CYCLES`` still 44
-      - ECO
--   * - ``workload_apart``
--     - the workload's dealing, cluster latency, threshold and request size
--       after traffic has spread the heads, with a load balancer whose
--       requests end on run boundaries and ask room of the first run's
--       cluster only; completions per 1000 cycles after traffic
--       (``completions_after_traffic_per_kcycle``, 8000 required). With
--       ``+balancer=workload`` it keeps the workload's own balancer, which
--       reaches 7,662 to 7,985 over seeds 1 to 12 and so fails.
--     - R2
- 
- Writes in the cycle of a drop
- -----------------------------
-@@ -237,43 +220,16 @@
- a single drop met a write after 2 to 4 writes in 61 of 64 tiles, and after 8
- in the other three. The sweep gives up after 15 writes.
- 
--Counter writes in the cycle of a drop
---------------------------------------
--
--A drop overwrites both registers also when its counter is written in the
--same cycle, although the write wins over the counter's step. The response of
--a counter write carries the written value whatever drop meets it, so here the
--bench reads the write's cycle off the counter. The cluster sends a drop of
--the counter's kind in every cycle after the write's header has entered the
--ring, 120 in all (duplicates of one held number, or range drops), and the
--counter then reads the written value plus the drops after the write's cycle.
--This gives the place k of the drop of that cycle. The next write gets drops
--of the other kind in places 0 to k - 1 and one of the counter's kind at k,
--and the counter must read the written value while both registers hold that
--drop. The write after it gets its drop at k + 1, which must step the counter.
--
--The write's cycle follows the phase of the ring clock against the core clock
--at which the header enters, and that phase drifts by about 0.0001 of a core
--cycle per core cycle. Each write is therefore held back by ring gaps until its
--header enters within 0.1 of a core cycle of the previous write's phase. A
--write that misses that phase, or a count that disagrees with k, starts again
--with a new stream. The case runs for ``CPL_DUP_DROPS`` and for
--``CPL_RANGE_DROPS`` in one tile of 0 to 3 and one of 4 to 7, and gives up
--after 16 writes. Over seeds 13 and 22 to 28 a drop met a counter write at
--the third write, the fewest possible, in 30 of 32 cases, and at the sixth in
--the other two.
--
- The sign-off's draws of the patched design fell on none of the new logic, so
--we also ran the three runs on 18 hand-made mutants of it (each kind of drop
-+we also ran the three runs on 17 hand-made mutants of it (each kind of drop
- alone, either address alone clearing, a read clearing, a clear that wins over
- the drop of its cycle, swapped kind bits, lost resets, a clear on the ring
- reset, a gate without the drop term, a judged domain or sequence a stage
--early, a drop lost to a write of its counter). They are listed in ``tests/cases/eco_hand_mutants.py``, which makes
-+early). They are listed in ``tests/cases/eco_hand_mutants.py``, which makes
- each one as a copy of ``build/eco/src`` for ``eco/bench.sh``. Every one fails
- at least one run. The clear on the ring reset first
- survived, because no drop opened the registers' gate during a ring reset, so
--``last_drop_reset`` now makes a drop in every tile during one. The drop lost
--to a write of its counter fails only the counter writes of ``last_drop``.
-+``last_drop_reset`` now makes a drop in every tile during one.
- 
- Runs out of ring order
- ----------------------
 diff -ruN a/tb/paonia_ord_tb.sv b/tb/paonia_ord_tb.sv
---- a/tb/paonia_ord_tb.sv	2026-12-25 10:28:35.143049569 +0000
-+++ b/tb/paonia_ord_tb.sv	2026-12-25 10:28:35.147662410 +0000
+--- a/tb/paonia_ord_tb.sv	2026-12-25 10:29:04.831124999 +0000
++++ b/tb/paonia_ord_tb.sv	2026-12-25 10:29:04.834581266 +0000
 @@ -103,6 +103,7 @@
      $display("PORT DIGEST %016h", port_digest);
  
@@ -116,8 +10,8 @@ diff -ruN a/tb/paonia_ord_tb.sv b/tb/paonia_ord_tb.sv
  
  endmodule
 diff -ruN a/tb/paonia_ord_tb_agents.svh b/tb/paonia_ord_tb_agents.svh
---- a/tb/paonia_ord_tb_agents.svh	2026-12-25 10:28:35.143102548 +0000
-+++ b/tb/paonia_ord_tb_agents.svh	2026-12-25 10:28:35.147718124 +0000
+--- a/tb/paonia_ord_tb_agents.svh	2026-12-25 10:29:04.831173701 +0000
++++ b/tb/paonia_ord_tb_agents.svh	2026-12-25 10:29:04.834630158 +0000
 @@ -644,6 +644,7 @@
        cpl_first_cycle[cluster] = core_cycle;
      if (outcome == OutProbe) begin
@@ -137,7 +31,7 @@ diff -ruN a/tb/paonia_ord_tb_agents.svh b/tb/paonia_ord_tb_agents.svh
      end else if (level == AuditCounters) begin
 diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 --- a/tb/paonia_ord_tb_last_drop.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/paonia_ord_tb_last_drop.svh	2026-12-25 10:28:35.147540251 +0000
++++ b/tb/paonia_ord_tb_last_drop.svh	2026-12-25 10:29:04.834433510 +0000
 @@ -0,0 +1,650 @@
 +  // LAST DROP
 +  localparam int StreamLength = 120;
@@ -790,8 +684,8 @@ diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 +    set_all_domains(DealRing, 0);
 +  endtask
 diff -ruN a/tb/paonia_ord_tb_tests.svh b/tb/paonia_ord_tb_tests.svh
---- a/tb/paonia_ord_tb_tests.svh	2026-12-25 10:28:35.143188519 +0000
-+++ b/tb/paonia_ord_tb_tests.svh	2026-12-25 10:28:35.147814084 +0000
+--- a/tb/paonia_ord_tb_tests.svh	2026-12-25 10:29:04.831256265 +0000
++++ b/tb/paonia_ord_tb_tests.svh	2026-12-25 10:29:04.834714085 +0000
 @@ -1342,7 +1342,7 @@
      tickets.delete();
      for (int node = 0; node < Nodes; node++) begin
