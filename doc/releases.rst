@@ -1,9 +1,10 @@
 Paonia-ord releases
 ===================
 
-Each release names the commit whose fresh-clone ``make signoff`` signs it
-off, and the records in ``runs/`` hold its figures. Release 1.3 is the
-current one (README).
+Each release names its commit. The fresh-clone ``make signoff`` of that
+commit is its release run, and the records in ``runs/`` hold its figures.
+No release is signed off, because idle power and two busy tiles miss their
+limits in every one of them. Release 1.3 is the current one (README).
 
 Releases 1.0 to 1.2
 -------------------
