@@ -3,8 +3,10 @@ Paonia-ord releases
 
 Each release names its commit. The fresh-clone ``make signoff`` of that
 commit is its release run, and the records in ``runs/`` hold its figures.
-No release is signed off, because idle power and two busy tiles miss their
-limits in every one of them. Release 1.3 is the current one (README).
+Release 1.0 was signed off with its power measured from reset only.
+Measured after traffic, every release misses the limits of idle power and
+two busy tiles, so releases 1.1 to 1.3 are not signed off. Release 1.3 is
+the current one (README).
 
 Releases 1.0 to 1.2
 -------------------
