@@ -206,3 +206,16 @@ eco_committed_views = $(1).lef $(foreach corner,$(views_corners),$(1)_$(corner).
 eco-views-commit: eco-layout
 	$(foreach level,$(LEVELS),mkdir -p views/$(level)_eco && \
 	    cp -f $(addprefix $(ECO_BUILD)/$(level)/views/,$(call eco_committed_views,$(level))) views/$(level)_eco/ && ) true
+
+# PICTURE
+# The routed ECO tile beside release 1.1's, kept with the run records. The top's picture is release 1.1's,
+# whose layout the ECO keeps.
+.PHONY: eco-picture
+eco-picture: runs/ord_tile_eco.png
+
+runs/ord_tile_eco.png: eco-final-ord_tile
+	scripts/stage picture-eco-ord_tile \
+	    --in flow/kit.tcl flow/picture.tcl $(ECO_BUILD)/ord_tile/final/ord_tile.def \
+	    --out runs/ord_tile_eco.png \
+	    -- $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_BUILD)/ord_tile/final/ord_tile.def \
+	    LAYOUT_PICTURE=runs/ord_tile_eco.png LAYOUT_PICTURE_WIDTH=560 $(OPENROAD) -no_init -exit flow/picture.tcl
