@@ -589,18 +589,23 @@ there and keeps about three quarters of its window slots free.
 Status
 ------
 
-This note is for release 1.1, commit 41d0e3f. Its release run, ``make
-signoff SIGNOFF_ARGS=--record`` in a fresh clone (``runs/16_release_1_1.rst``),
-gave SIGNOFF PASS at ``ord_tile`` (28 checks) and at ``paonia_ord`` (30
-checks, ``levels`` and ``rebuilt`` among them). Every project check passed
-but the power check, and the pin order check passed. The block is not signed
-off for two power targets, which stand in ``signoff/pending``:
+This note is for release 1.3, commit ec7765f. Its release run, ``make
+signoff SIGNOFF_ARGS=--record`` in a fresh clone
+(``runs/21_release_1_3.rst``), gave SIGNOFF PASS at ``ord_tile_eco`` (29
+checks) and at ``paonia_ord_eco`` (31 checks, ``goals``, ``rebuilt`` and
+``levels`` among them). Every project check passed but the power check, and
+the pin order check passed. The block is not signed off for two power
+targets, which stand in ``signoff/pending``:
 
-* idle: 24.5 % of full load after traffic (3.053 mW) and 15.8 % right after
-  reset (1.972 mW), against 15 % (1.873 mW);
-* two tiles busy: 52.3 % of full load (6.527 mW), against 40 % (4.995 mW).
+* idle: 23.2 % of full load after traffic (3.068 mW) and 15.0 % right after
+  reset (1.980 mW), against 15 % of the full load from reset (13.230 mW);
+* two tiles busy: 50.9 % of full load (6.738 mW), against 40 %.
 
-The top's abstract and timing views are checked by the manifest step and by
-the sign-off's ``rebuilt`` check against the committed copies, but nothing
+The full load from heads apart is 15.989 mW, and the IR drop at 1.25 times
+that load is within the limit (README, Targets).
+
+The top's abstract and timing views are checked by the sign-off's
+``rebuilt`` check against the committed copies (release 1.1's by the
+manifest step too), but nothing
 judges their timing beyond the top's own sign-off, and no chip-level run
 has read them yet.

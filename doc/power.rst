@@ -26,10 +26,9 @@ takes 2400 cycles at 8000 completions per kilocycle. Heads that are apart
 cost more (Busy tiles at two tiles), so this is the block's sustained peak
 and the load of the IR drop check. The ratios keep the full load from reset
 as their denominator, because it is the lower and so gives the stricter
-ratios. The heads-apart row below comes from our run of ``make check-power``
-with the ECO design's check settings on release 1.2's routed ECO design,
-the design now signed off, in which the full load from reset drew
-13.230 mW. Its share is taken to that figure.
+ratios. The heads-apart row below comes from the release run of release
+1.3 (``runs/21_release_1_3.rst``), whose ECO design drew 13.230 mW at full
+load from reset. Its share is taken to that figure.
 
 .. list-table::
    :header-rows: 1
@@ -47,10 +46,10 @@ the design now signed off, in which the full load from reset drew
      - 100 %
      -
    * - full load, heads apart (``workload_apart``, ECO design)
-     - 3.946 mW
-     - 1.443 to 1.482 mW
-     - 15.667 mW
-     - 118.4 % of 13.230 mW
+     - 4.317 mW
+     - 1.440 to 1.472 mW
+     - 15.989 mW
+     - 120.9 % of 13.230 mW
      -
    * - idle right after reset (``idle``)
      - 0.538 mW
@@ -744,11 +743,9 @@ from reset.
      - 1.545 %
      - 3 %
 
-On release 1.2's ECO design, our run of ``make check-ir`` with the ECO
-design's check settings took ``workload_apart`` (15.667 mW against
-13.230 mW). The factor was 1.971 (window 1.654, copy 1.192 from copy 3's
-1.482 mW over copy 0's 1.244 mW at the workload), against 1.773 from the
-workload alone.
+In the release run of release 1.3, ``check-ir`` took ``workload_apart``
+(15.989 mW against 13.230 mW). The factor was 1.957 (window 1.654, copy
+1.183 from copy 4's 1.472 mW over copy 0's 1.244 mW at the workload).
 
 .. list-table::
    :header-rows: 1
@@ -759,20 +756,23 @@ workload alone.
      - block, 1.25 times full load
      - limit
    * - ``VDD``
-     - 0.377 %
-     - 0.963 %
-     - 1.674 %
+     - 0.374 %
+     - 0.955 %
+     - 1.662 %
      - 3 %
    * - ``VSS``
-     - 0.276 %
-     - 1.118 %
-     - 1.742 %
+     - 0.274 %
+     - 1.110 %
+     - 1.729 %
      - 3 %
 
 Note that the top's own logic rises more than the tile copies with the
-heads apart (3.946 against 2.918 mW, 1.35 times), while the factor follows
-the copies. Scaled by 1.35, the top's ``VSS`` drop would be 1.27 % and the
-block's 1.93 % at 1.25 times full load, still within both limits.
+heads apart (4.317 against 2.918 mW, 1.48 times), while the factor follows
+the copies. Scaled by 1.48 instead, the top's ``VSS`` drop would be 1.39 %
+and the block's 2.08 % at 1.25 times full load, still within both limits.
+The top's logic rises this much because the bench's balancer then sends
+almost one request a cycle, mostly of single runs (Sustained rate after
+traffic, run record).
 
 Other heads after traffic
 -------------------------

@@ -8,6 +8,31 @@ Measured after traffic, every release misses the limits of idle power and
 two busy tiles, so releases 1.1 to 1.3 are not signed off. Release 1.3 is
 the current one (README).
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ec7765f, the design of release 1.2 with the sustained
+rate after traffic measured in the bench, the full load from heads apart in
+the power and IR drop checks, the last two test gaps of the ECO closed and
+the ECO's views committed. Its release run, ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone (``runs/21_release_1_3.rst``),
+signed off the ECO tile and the top with it:
+
+* ``ord_tile_eco``: SIGNOFF PASS, 29 checks, ``rebuilt`` and ``frozen``
+  among them.
+* ``paonia_ord_eco``: SIGNOFF PASS, 31 checks, ``goals`` (the rate from
+  heads apart among them), ``rebuilt``, ``frozen`` and ``levels`` among
+  them.
+* The project's checks: all pass but the power check, as in release 1.2.
+
+The rate from heads apart is 8000 per kilocycle with a load balancer that
+deals whole runs, each to a cluster with room. With the workload's own
+balancer the same run reaches 7,662 to 7,985 and fails, because that
+balancer starves clusters while the block has room
+(``runs/20_rate_after_traffic.rst``). No design change was made. Like the
+releases before it, release 1.3 is not signed off, because idle power and
+two busy tiles miss their limits.
+
 Releases 1.0 to 1.2
 -------------------
 

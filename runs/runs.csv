@@ -54,3 +54,5 @@ place_tile_reset,paonia_ord,place,0.033,0.000,,0,,,ideal clocks; global route wi
 18_eco_last_drop,ord_tile,eco,0.0243,0.000,0.0133,0,0,3412,last-drop ECO on release 1.1's routed tile (E6): 286 cells added, 58 removed, 684 nets rerouted; SIGNOFF PASS 28 in ord_tile_eco
 19_release_1_2,ord_tile,eco,0.0243,0.000,0.0133,0,0,3412,release run of release 1.2 (339e76d) in a fresh clone: ord_tile_eco SIGNOFF PASS 28; release bars 29
 19_release_1_2,paonia_ord,final,0.0215,0.000,0.0139,0,0,,release run of release 1.2: paonia_ord_eco SIGNOFF PASS 30; release bars 31; power check fails (idle 23.2 % after traffic of 13.230 mW; two tiles 50.9 %)
+21_release_1_3,ord_tile,eco,0.0243,0.000,0.0133,0,0,3412,release run of release 1.3 (ec7765f) in a fresh clone: ord_tile_eco SIGNOFF PASS 29 (rebuilt with the committed ECO views)
+21_release_1_3,paonia_ord,final,0.0215,0.000,0.0139,0,0,,release run of release 1.3: paonia_ord_eco SIGNOFF PASS 31 (goals with the rate from heads apart at 8000); power check fails (idle 23.2 % after traffic of 13.230 mW; two tiles 50.9 %); full load from heads apart 15.989 mW

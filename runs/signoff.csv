@@ -28,8 +28,10 @@ ord_tile,wire_length_um,173761
 ord_tile_eco,bench_after_traffic_end_ns,8511
 ord_tile_eco,bench_after_traffic_start_ns,6671
 ord_tile_eco,bench_completion_offset_max,91
+ord_tile_eco,bench_completions_after_traffic_per_kcycle,8000
 ord_tile_eco,bench_completions_beyond_window,503
 ord_tile_eco,bench_completions_per_kcycle,8000
+ord_tile_eco,bench_domains_granted_after_traffic,32
 ord_tile_eco,bench_heads_apart,32
 ord_tile_eco,bench_kept_head_lag_max,56
 ord_tile_eco,bench_out_of_order_numbers,18888
@@ -80,8 +82,10 @@ paonia_ord,wire_length_um,251168
 paonia_ord_eco,bench_after_traffic_end_ns,8511
 paonia_ord_eco,bench_after_traffic_start_ns,6671
 paonia_ord_eco,bench_completion_offset_max,91
+paonia_ord_eco,bench_completions_after_traffic_per_kcycle,8000
 paonia_ord_eco,bench_completions_beyond_window,503
 paonia_ord_eco,bench_completions_per_kcycle,8000
+paonia_ord_eco,bench_domains_granted_after_traffic,32
 paonia_ord_eco,bench_heads_apart,32
 paonia_ord_eco,bench_kept_head_lag_max,56
 paonia_ord_eco,bench_out_of_order_numbers,18888
