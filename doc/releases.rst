@@ -24,6 +24,8 @@ signed off the ECO tile and the top with it:
   heads apart among them), ``rebuilt``, ``frozen`` and ``levels`` among
   them.
 * The project's checks: all pass but the power check, as in release 1.2.
+* ``make -j 2 release`` on the same build: SIGNOFF PASS for both (30 and 32
+  checks).
 
 The rate from heads apart is 8000 per kilocycle with a load balancer that
 deals whole runs, each to a cluster with room. With the workload's own
