@@ -259,16 +259,19 @@ The following hold for every domain.
   descriptor after a core reset starts at 0, and each later one starts where
   the one before it ended, wrapping from 4095 to 0.
 * No number is released before its completion has transferred.
-* Once every number up to s has been completed and both egress ports accept,
-  s is released within 200 ``clk_core`` cycles.
+* Once every number up to s has been completed, and both ``relP_ready``
+  have been high in every cycle since, s is released within 200
+  ``clk_core`` cycles when every domain's numbers are dealt in runs of 8 in
+  ring order (Throughput). No bound is given for other dealing, in which a
+  run can wait up to a lap for the run before it.
 
 The order between descriptors of different domains is free, on one port and
 between the ports.
 
 Each port issues at most one descriptor a cycle. While one port is held off,
-the other keeps flowing until the merge buffers of the held port are full
-(8 descriptors for each tile). Beyond that the shared tile queues fill and the
-other port slows down too.
+the other keeps flowing as long as no tile has more than 6 descriptors
+waiting for the held port. Beyond that, that tile's queue fills and the other
+port slows down too, and can stop.
 
 Throughput
 ----------
