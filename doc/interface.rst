@@ -8,9 +8,10 @@ its own tile, and the block hands descriptors of completed runs to the egress
 manager on two ports. This note gives what is seen at the ports and in the
 registers, fully enough to verify the block from it.
 
-All figures below hold for ``WINDOW_SLOTS`` = 64 unless a formula names the
-parameter. Sequence numbers are 12 bits wide and every sum and difference of
-them is taken modulo 4096.
+The figures below hold for every ``WINDOW_SLOTS`` from 32 to 64, except the
+rates of the Throughput section, which are given for 64 slots. Sequence
+numbers are 12 bits wide and every sum and difference of them is taken
+modulo 4096.
 
 Clocks and resets
 -----------------
@@ -29,8 +30,11 @@ Clocks and resets
    * - ``rst_ring_n``
      - ring reset, active low, asynchronous at the port
 
-Both clocks must run while either reset is asserted. In scan shift mode both
-clocks run at 100 MHz and ``scan_en`` is high.
+Each clock may run at any frequency up to its nominal one, with no relation
+between the two. ``clk_ring`` may stop while no frame is inside the block and
+neither reset is asserted. Both clocks must run while either reset is
+asserted. In scan shift mode both clocks run at 100 MHz and ``scan_en`` is
+high.
 
 Every port that accepts transfers is tied to one reset, and accepts nothing
 while the logic behind it is in reset. The reset ports are synchronized and
@@ -205,10 +209,11 @@ for exactly one cycle. Answers come in request order and cannot be held off.
 
 A request of domain d for c numbers is granted when 1 <= c <= 16 and
 (tail - head) + c <= ``WINDOW_SLOTS``, where head is the merge's next
-expected sequence of d. The grant answers with the first sequence equal to
-the tail and advances the tail by c. A refusal answers granted = 0 with the
-tail as it stands and changes nothing. A count of 0 or of 17 and more is
-always refused.
+expected sequence of d. The merge counts a descriptor no later than the
+cycle in which it is first presented on ``relP``. The grant answers with the
+first sequence equal to the tail and advances the tail by c. A refusal
+answers granted = 0 with the tail as it stands and the requested count, and
+changes nothing. A count of 0 or of 17 and more is always refused.
 
 The head the allocator uses lags the merge by at most 4 cycles. A lagging
 head can only refuse a request that a current one would grant, never the
@@ -357,6 +362,8 @@ Register ring
 
 Words transfer on edges of ``clk_ring`` where valid and ready are both high. A
 frame is two words, the header (start high) and the data word (start low).
+Once ``ring_out_valid`` is high, valid, start and data hold until the word
+transfers, unless a ring reset cuts the frame.
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +385,9 @@ frame is two words, the header (start high) and the data word (start low).
      - register address
 
 Every frame that enters the block leaves it, in the order it entered. A
-request for node 0 to 8 leaves as that node's response, with bit 10 set. A
-write's data word carries the value to write, and its response carries the
+request for node 0 to 8 leaves as that node's response, with bit 10 set,
+bit 9 the error, bit 8 zero and every other bit as in the request. A write's
+data word carries the value to write, and its response carries the
 register's value after the write. A read's response carries the value read.
 A response with the error bit set carries data 0 and has changed nothing.
 Any other frame (a response, or a request for node 9 to 15) passes through
@@ -508,11 +516,11 @@ Top registers (node 8):
    * - 0x15
      - ``REL0_ISSUED``
      - counter
-     - descriptors issued on port 0
+     - descriptors transferred on port 0
    * - 0x16
      - ``REL1_ISSUED``
      - counter
-     - descriptors issued on port 1
+     - descriptors transferred on port 1
 
 Scan
 ----
