@@ -393,16 +393,38 @@ A response with the error bit set carries data 0 and has changed nothing.
 Any other frame (a response, or a request for node 9 to 15) passes through
 unchanged.
 
+A frame enters the block when its data word transfers on ``ring_in``, and
+leaves it when its data word transfers on ``ring_out``. With
+``ring_out_ready`` high and no other frame inside the block, the response
+leaves within 25 ``clk_ring`` plus 8 ``clk_core`` cycles of the request's
+data word entering, which is 26 ``clk_ring`` cycles at the nominal clocks
+(run record Register ring timing and release cases).
+
 A request gets an error response when its address is not in the map, or when
-it names a core register while the core is in reset. The access then has no
-effect. A write to a read-only register (``TILE_ID``, ``BLOCK_ID``,
+it names a core register during a core reset, as given below. The access then
+has no effect. A write to a read-only register (``TILE_ID``, ``BLOCK_ID``,
 ``LAP_CYCLES``) is ignored and answered without error with the register's
-value. A core reset that begins while a core register access is in flight
-ends that access in one of two ways: it completes before the reset, with its
-normal response, or it gets an error response. A register never changes under
-an access that answers with an error, except that the core reset itself
-clears it. A ring reset drops any access in flight without a response, and
-whether a write cut off in this way was made is not defined.
+value.
+
+An access is in flight from the cycle its node takes its data word. A core
+reset that begins while a core register access is in flight ends that access
+in one of two ways: it completes before the reset, with its normal response,
+or it gets an error response. The nodes see the core reset through a
+synchronizer on ``clk_ring``, and at the ports this gives the following
+windows:
+
+* A core register access that enters and leaves the block between 6
+  ``clk_core`` plus 3 ``clk_ring`` cycles after ``rst_core_n`` falls and the
+  rise of ``rst_core_n`` gets an error response.
+* One that enters 6 ``clk_core`` plus 3 ``clk_ring`` cycles or more after the
+  rise, or leaves before the fall, is made normally, on the registers as they
+  then stand.
+* Any other core register access near a core reset can end either way.
+
+A register never changes under an access that answers with an error, except
+that the core reset itself clears it. A ring reset drops any access in flight
+without a response, and whether a write cut off in this way was made is not
+defined.
 
 Each node restarts its frame at every word with start high. A word with start
 low where a header is expected is dropped, and so is a header followed by
