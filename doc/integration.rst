@@ -399,14 +399,22 @@ as in the top's own sign-off, and keep over 830 ps of slack. The timer lists
 such endpoints as unconstrained because no clock reaches their start, so the
 check counts them apart.
 
-The port budgets below count from the mean arrival of each clock at the
-block's registers, not from its pin. The block's registers see ``clk_core``
-between insertion less skew and insertion after the pin, so the registers on
-the chip's side of each port should be clocked at about the block's insertion
-to keep the budgets as signed off. The timing views already count from the
-clock pins, and carry each tree's latency (``min_clock_tree_path`` and
-``max_clock_tree_path``), so a chip-level timing run on the views sees the
-same margins.
+The port budgets below count from the top's own reference register, not from
+the clock pin. For each clock this is the register of the top's own logic
+nearest the clock's mean arrival over the top's own registers, since the
+tiles are macros in the top's sign-off and their registers are left out. The
+register nearest the mean over every register of the block is a tile
+register, which ``clk_core`` reaches 28 ps after the top's own reference at
+SS in release 1.1's build (run record Port paths of release 1.1, Notes).
+Counted from it, the dispatch input had -7.9 ps of setup in that build,
+against +19.9 ps from the top's own reference, and -11.6 ps in release 1.3's
+release run (run record Release 1.3, Port paths). Release ready, with 18.4
+ps from the top's own reference, has less than that shift to spare. The
+registers on the chip's side of each port should therefore be clocked at the
+top's own mean arrival, not at the block's, to keep the budgets as signed
+off. The timing views already count from the clock pins, and carry each
+tree's latency (``min_clock_tree_path`` and ``max_clock_tree_path``), so a
+chip-level timing run on the views sees the same margins.
 
 Resets
 ------
@@ -441,8 +449,8 @@ Port budgets
 
 The constraints of both modes give every port the same budget. The input
 budget is what the chip may take before the pin, and the output budget what
-it may take after it, both from the mean clock arrival at the block's
-registers. Every minimum delay is 0 ps.
+it may take after it, both from the top's own reference register (section
+Clocks). Every minimum delay is 0 ps.
 
 .. list-table::
    :header-rows: 1

@@ -54,8 +54,9 @@ report_tns -min -digits 2
 # REGISTER TO REGISTER
 # The SDC places the port budgets against the register nearest the mean clock
 # arrival, and that register moves once the tiles' registers join (a tile
-# flop 12 ps later than the top's own reference). Port budgets are therefore
-# judged in each level's own run, and here only paths between registers.
+# flop 28 ps later than the top's own reference at SS). Port budgets are
+# therefore judged in each level's own run, and here only paths between
+# registers.
 foreach min_max {max min} {
   set worst 1e30
   foreach path [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
