@@ -1,5 +1,9 @@
 LEVELS = ord_tile paonia_ord
 
+# Window depth of the top, 32 to 64. Both levels are synthesized and proved with it, so the hardened tile
+# keeps the top's window. The sign-off configurations and the project's checks are for 64 slots.
+WINDOW_SLOTS = 64
+
 # KIT
 # Synthesis maps to the slow corner, with regular and low threshold cells only.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -95,9 +99,10 @@ endif
 # The routed levels must pass the gate and the equivalence of their last netlists, the scan chains shift, and every
 # hand-off view is written. The ECO's patched sources are made first, since both groups read them: its bench
 # runs beside the released ones, and its layout and equivalence follow release 1.1's.
-CI_SIM = bench coverage mutants-paonia_ord equiv eco-bench eco-digests
+CI_SIM = bench coverage mutants-paonia_ord equiv eco-bench eco-digests eco-window-range eco-window-range-fault
 CI_LAYOUT = layout views views-fault gate gate-fault equiv-final early check-floorplan check-floorplan-fault \
-    check-scan check-scan-fault check-pin-order check-pin-order-fault eco eco-top-unchanged eco-top-unchanged-fault
+    check-scan check-scan-fault check-pin-order check-pin-order-fault eco eco-equiv-window-fault eco-top-unchanged \
+    eco-top-unchanged-fault
 
 ci:
 	$(MAKE) eco-sources
@@ -115,7 +120,7 @@ ci-layout:
 # design run beside the two sign-off runs, every one of them even after a failure (make -k), and the IR drop check
 # last, since it reads both sign-off reports. SIGNOFF_ARGS passes options such as --record to every run.
 SIGNOFF_CHECKS = eco-checks-early eco-top-unchanged eco-top-unchanged-fault eco-regions-open-fault check-pin-order checks-faults \
-    check-pin-order-fault
+    check-pin-order-fault eco-window-range eco-window-range-fault eco-equiv-window-fault
 SIGNOFF_ARGS =
 
 signoff:

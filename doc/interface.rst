@@ -153,8 +153,9 @@ in a cleared slot, whatever cycle it arrives in.
 Between two passes of a tile, the other seven tiles can release at most seven
 runs of 8, so a kept head lags the head on the token by at most 56. A granted
 number lies less than ``WINDOW_SLOTS`` ahead of that head, so a completion that
-follows the rules below lies at most 119 ahead of its tile's kept head and is
-never dropped out of range, however the runs are dealt to the clusters.
+follows the rules below lies at most ``WINDOW_SLOTS`` + 55 ahead of its tile's
+kept head and is never dropped out of range, however the runs are dealt to the
+clusters.
 
 A completion that lies inside the range but was never granted, or that
 belongs to another cluster, cannot be told from a good one, and sets its

@@ -1,13 +1,15 @@
 #!/bin/bash
 # Usage: eco/bench.sh SOURCES BUILD RUNS
 # Builds the testbench of SOURCES/rtl, model and tb into BUILD, as tb/run.sh does, and runs every
-# line of RUNS, four at a time.
+# line of RUNS, four at a time. BENCH_DEFINES passes defines to the build, such as
+# +define+ORD_WINDOW_SLOTS=32. Exit 1 is a failed run, 2 a bench that did not build.
 set -u
 sources=$1
 build=$2
 runs=$3
 verilator=${VERILATOR:-verilator}
 jobs=${BENCH_JOBS:-4}
+defines=${BENCH_DEFINES:-}
 program=$build/obj/Vpaonia_ord_tb
 
 # BUILD
@@ -17,9 +19,9 @@ mkdir -p "$build/runs"
 if [ ! -x "$program" ] || [ -n "$(find "$sources/rtl" "$sources/model" "$sources/tb" "$0" -newer "$program" -type f)" ]; then
     $verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
         --top-module paonia_ord_tb -I"$sources/tb" -Mdir "$build/obj" \
-        -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+        -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" $defines \
         "$sources/tb/kit/ICGx1_ASAP7_75t_R.v" "$sources"/rtl/*.v "$sources/model/ord_ref_model.sv" \
-        "$sources/tb/paonia_ord_tb.sv" > "$build/verilator.log" 2>&1 || { tail -20 "$build/verilator.log"; exit 1; }
+        "$sources/tb/paonia_ord_tb.sv" > "$build/verilator.log" 2>&1 || { tail -20 "$build/verilator.log"; exit 2; }
 fi
 
 # RUNS

@@ -10,9 +10,10 @@ eco_rtl = $(addprefix $(ECO_SRC)/,$(RTL))
 
 .PHONY: eco eco-layout eco-synth-ord_tile eco-equiv-ord_tile eco-cones-ord_tile eco-route-ord_tile \
     eco-final-ord_tile eco-gds-ord_tile eco-final-paonia_ord eco-gds-paonia_ord eco-equiv-final-ord_tile \
+    eco-equiv-final-paonia_ord eco-equiv-window-fault \
     $(foreach level,$(LEVELS),$(addprefix eco-views-$(level)-,$(views_corners)) eco-views-$(level))
 
-eco: eco-layout eco-equiv-ord_tile eco-equiv-final-ord_tile
+eco: eco-layout eco-equiv-ord_tile eco-equiv-final-ord_tile eco-equiv-final-paonia_ord
 eco-layout: eco-views-ord_tile eco-views-paonia_ord
 
 # SYNTHESIS OF THE PATCHED RTL
@@ -30,12 +31,29 @@ eco-synth-ord_tile: eco-sources
 eco-equiv-ord_tile: eco-synth-ord_tile
 	scripts/stage eco-equiv-ord_tile --in $(EQUIV_INPUTS) $(ECO_BUILD)/ord_tile/synth/ord_tile.v $(eco_rtl) \
 	    --out $(ECO_BUILD)/equiv/ord_tile/report.json \
-	    -- sh -c 'cd $(ECO_TREE) && $(abspath $(EQUIV_INPUTS)) ord_tile ../ord_tile/synth/ord_tile.v ../equiv/ord_tile'
+	    -- sh -c 'cd $(ECO_TREE) && $(EQUIV_ENV) $(abspath $(EQUIV_INPUTS)) ord_tile ../ord_tile/synth/ord_tile.v \
+	    ../equiv/ord_tile'
 
 eco-equiv-final-ord_tile: eco-final-ord_tile eco-synth-ord_tile
 	scripts/stage eco-equiv-final-ord_tile --in $(EQUIV_INPUTS) $(ECO_BUILD)/ord_tile/final/ord_tile.v $(eco_rtl) \
 	    --out $(ECO_BUILD)/equiv-final/ord_tile/report.json \
-	    -- sh -c 'cd $(ECO_TREE) && $(abspath $(EQUIV_INPUTS)) ord_tile ../ord_tile/final/ord_tile.v ../equiv-final/ord_tile'
+	    -- sh -c 'cd $(ECO_TREE) && $(EQUIV_ENV) $(abspath $(EQUIV_INPUTS)) ord_tile ../ord_tile/final/ord_tile.v \
+	    ../equiv-final/ord_tile'
+
+# The top keeps release 1.1's routed netlist, which is proved equal to the patched top, whose tiles take
+# its WINDOW_SLOTS. The same proof at 32 slots must find a difference in the allocator's window, which
+# shows that the reference takes the parameter.
+eco-equiv-final-paonia_ord: eco-final-paonia_ord eco-synth-ord_tile
+	scripts/stage eco-equiv-final-paonia_ord --in $(EQUIV_INPUTS) $(ECO_BUILD)/paonia_ord/final/paonia_ord.v $(eco_rtl) \
+	    --out $(ECO_BUILD)/equiv-final/paonia_ord/report.json \
+	    -- sh -c 'cd $(ECO_TREE) && $(EQUIV_ENV) $(abspath $(EQUIV_INPUTS)) paonia_ord ../paonia_ord/final/paonia_ord.v \
+	    ../equiv-final/paonia_ord'
+
+eco-equiv-window-fault: eco-final-paonia_ord eco-synth-ord_tile
+	@mkdir -p $(ECO_BUILD)/fault
+	@$(call check_fault,sh -c 'cd $(ECO_TREE) && $(patsubst WINDOW_SLOTS=%,WINDOW_SLOTS=32,$(EQUIV_ENV)) \
+	    $(abspath $(EQUIV_INPUTS)) paonia_ord ../paonia_ord/final/paonia_ord.v ../fault/equiv-window',\
+	    $(ECO_BUILD)/fault/equiv-window.log,the 64-slot top proved against the 32-slot RTL)
 
 # CONES
 # eco/ord_tile_changed.txt names the existing registers whose next state the patch changes.

@@ -1,7 +1,19 @@
 diff -ruN a/model/ord_ref_model.sv b/model/ord_ref_model.sv
---- a/model/ord_ref_model.sv	2026-12-25 03:32:46.816415770 +0000
-+++ b/model/ord_ref_model.sv	2026-12-25 05:03:00.075148966 +0000
-@@ -35,6 +35,8 @@
+--- a/model/ord_ref_model.sv	2026-12-25 19:29:23.263625270 +0000
++++ b/model/ord_ref_model.sv	2026-12-25 19:29:23.270200291 +0000
+@@ -9,7 +9,11 @@
+   localparam int TopNode        = 8;
+   localparam int SeqSpace       = 4096;
+   localparam int SeqMask        = 4095;
++`ifdef ORD_WINDOW_SLOTS
++  localparam int WindowSlots    = `ORD_WINDOW_SLOTS;
++`else
+   localparam int WindowSlots    = 64;
++`endif
+   localparam int LapAdvance     = 64;     // most a head moves in one lap
+   localparam int AcceptRange    = WindowSlots + LapAdvance;
+   localparam int MaxRun         = 8;
+@@ -35,6 +39,8 @@
    localparam byte unsigned RegCplDupDrops   = 8'h12;
    localparam byte unsigned RegParityErrors  = 8'h13;
    localparam byte unsigned RegDescQueued    = 8'h14;
@@ -10,7 +22,7 @@ diff -ruN a/model/ord_ref_model.sv b/model/ord_ref_model.sv
  
    // TOP REGISTERS
    localparam byte unsigned RegBlockId            = 8'h00;
-@@ -121,7 +123,9 @@
+@@ -121,7 +127,9 @@
          RegCplRangeDrops,
          RegCplDupDrops,
          RegParityErrors,
@@ -21,7 +33,7 @@ diff -ruN a/model/ord_ref_model.sv b/model/ord_ref_model.sv
          default:          return KindUnknown;
        endcase
      end
-@@ -168,6 +172,13 @@
+@@ -168,6 +176,13 @@
      int unsigned parity_inject;
      int unsigned scratch [Nodes];
  
@@ -35,7 +47,7 @@ diff -ruN a/model/ord_ref_model.sv b/model/ord_ref_model.sv
      // PARITY LAP TRACKING
      bit parity_watch [Domains];
      int parity_block_state [Domains];     // 0 none, 1 inside the block, 2 after it
-@@ -204,6 +215,7 @@
+@@ -204,6 +219,7 @@
          either_drops[t] = 0;
          parity_errors[t] = 0;
          desc_queued[t] = 0;
@@ -43,7 +55,7 @@ diff -ruN a/model/ord_ref_model.sv b/model/ord_ref_model.sv
        end
        origin_parity_errors = 0;
        grants = 0;
-@@ -319,9 +331,18 @@
+@@ -319,9 +335,18 @@
              number_owner[domain][seq] = tile[7:0];
            end
          end
@@ -65,7 +77,7 @@ diff -ruN a/model/ord_ref_model.sv b/model/ord_ref_model.sv
          default:
            return $sformatf("completion of domain %0d seq %0d from cluster %0d has no predictable outcome",
                             domain, seq, tile);
-@@ -329,6 +350,48 @@
+@@ -329,6 +354,48 @@
        return "";
      endfunction
  
@@ -114,7 +126,7 @@ diff -ruN a/model/ord_ref_model.sv b/model/ord_ref_model.sv
      // RELEASE
      function string check_release(int port, logic [31:0] data);
        int domain;
-@@ -414,6 +477,8 @@
+@@ -414,6 +481,8 @@
            RegCplDupDrops:   return dup_drops[node];
            RegParityErrors:  return parity_errors[node];
            RegDescQueued:    return desc_queued[node];
@@ -123,7 +135,7 @@ diff -ruN a/model/ord_ref_model.sv b/model/ord_ref_model.sv
            default:          return 0;
          endcase
        end
-@@ -443,6 +508,17 @@
+@@ -443,6 +512,17 @@
          return $sformatf("node %0d register %02h reads %0d, expected %0d to %0d", node, address, value,
                           expected, saturate(expected + slack));
        end
@@ -141,7 +153,7 @@ diff -ruN a/model/ord_ref_model.sv b/model/ord_ref_model.sv
        if (value != expected)
          return $sformatf("node %0d register %02h reads %0d, expected %0d", node, address, value, expected);
        return "";
-@@ -468,6 +544,8 @@
+@@ -468,6 +548,8 @@
            RegCplDupDrops:   begin dup_drops[node] = value; either_drops[node] = 0; end
            RegParityErrors:  parity_errors[node] = value;
            RegDescQueued:    desc_queued[node] = value;

@@ -4,7 +4,7 @@
 eco_default_goal := $(.DEFAULT_GOAL)
 ECO_BUILD = build/eco
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_PATCHES = eco/rtl.patch eco/window_slots.patch eco/model.patch eco/tb.patch
 VERILATOR ?= verilator
 
 .PHONY: eco-sources eco-bench eco-digests
@@ -36,6 +36,34 @@ eco-digests: eco-sources
 	echo "port digests, released against patched:"; \
 	eco/digests.sh $(ECO_BUILD)/bench/released/digests $(ECO_BUILD)/bench/patched/digests eco/digest_changes || status=1; \
 	exit $$status
+
+# 32-SLOT WINDOW
+# The patched design built with WINDOW_SLOTS = 32, top and tiles alike, runs window_range: completions
+# from 96 to 143 ahead of the kept head must be dropped out of range. The sign-off bench runs the
+# design at its default 64 slots and may not override a parameter, so this build defines
+# ORD_WINDOW_SLOTS for the bench and the model. The fault case builds the patched sources without
+# eco/window_slots.patch, whose tiles keep 64-slot windows, and must fail on the range registers.
+WINDOW_SEEDS = 16 17 18 19
+WINDOW_DEFINES = +define+ORD_WINDOW_SLOTS=32
+WINDOW_FAULT = $(ECO_BUILD)/fault/window32
+
+.PHONY: eco-window-range eco-window-range-fault
+eco-window-range: eco-sources
+	@mkdir -p $(ECO_BUILD)
+	@for seed in $(WINDOW_SEEDS); do echo "+test=window_range +seed=$$seed"; done > $(ECO_BUILD)/window32.runs
+	VERILATOR=$(VERILATOR) BENCH_DEFINES=$(WINDOW_DEFINES) eco/bench.sh $(ECO_SRC) $(ECO_BUILD)/window32 \
+	    $(ECO_BUILD)/window32.runs
+
+eco-window-range-fault:
+	@rm -rf $(WINDOW_FAULT) && mkdir -p $(WINDOW_FAULT)
+	eco/sources.sh $(WINDOW_FAULT)/src $(filter-out eco/window_slots.patch,$(ECO_PATCHES))
+	@echo "+test=window_range +seed=16" > $(WINDOW_FAULT).runs
+	@VERILATOR=$(VERILATOR) BENCH_DEFINES=$(WINDOW_DEFINES) eco/bench.sh $(WINDOW_FAULT)/src $(WINDOW_FAULT) \
+	    $(WINDOW_FAULT).runs; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "eco-window-range-fault: exit $$status, a failed run (1) expected" >&2; exit 1; fi; \
+	    if ! grep -q '^BENCH FAIL: node [0-7] register 1[156] reads' $(WINDOW_FAULT)/runs/*.log; then \
+	    echo "eco-window-range-fault: the run failed, but not on the range registers" >&2; exit 1; fi
+	@echo "eco-window-range-fault: 64-slot tiles under a 32-slot top failed window_range, as they should"
 
 # The including Makefile keeps its default goal, wherever it includes this.
 .DEFAULT_GOAL := $(eco_default_goal)

@@ -1,7 +1,20 @@
 diff -ruN a/tb/paonia_ord_tb.sv b/tb/paonia_ord_tb.sv
---- a/tb/paonia_ord_tb.sv	2026-12-25 10:29:04.831124999 +0000
-+++ b/tb/paonia_ord_tb.sv	2026-12-25 10:29:04.834581266 +0000
-@@ -103,6 +103,7 @@
+--- a/tb/paonia_ord_tb.sv	2026-12-25 19:29:23.264255906 +0000
++++ b/tb/paonia_ord_tb.sv	2026-12-25 19:29:23.273456741 +0000
+@@ -32,7 +32,12 @@
+   logic [9:0]  scan_in;
+   wire  [9:0]  scan_out;
+ 
++  // A build for another window depth defines ORD_WINDOW_SLOTS, which the model reads too.
++`ifdef ORD_WINDOW_SLOTS
++  paonia_ord #(.WINDOW_SLOTS(`ORD_WINDOW_SLOTS)) dut (
++`else
+   paonia_ord dut (
++`endif
+     .clk_core       (clk_core),
+     .clk_ring       (clk_ring),
+     .rst_core_n     (rst_core_n),
+@@ -103,6 +108,7 @@
      $display("PORT DIGEST %016h", port_digest);
  
    `include "paonia_ord_tb_agents.svh"
@@ -10,8 +23,8 @@ diff -ruN a/tb/paonia_ord_tb.sv b/tb/paonia_ord_tb.sv
  
  endmodule
 diff -ruN a/tb/paonia_ord_tb_agents.svh b/tb/paonia_ord_tb_agents.svh
---- a/tb/paonia_ord_tb_agents.svh	2026-12-25 10:29:04.831173701 +0000
-+++ b/tb/paonia_ord_tb_agents.svh	2026-12-25 10:29:04.834630158 +0000
+--- a/tb/paonia_ord_tb_agents.svh	2026-12-25 19:29:23.264509609 +0000
++++ b/tb/paonia_ord_tb_agents.svh	2026-12-25 19:29:23.274813719 +0000
 @@ -644,6 +644,7 @@
        cpl_first_cycle[cluster] = core_cycle;
      if (outcome == OutProbe) begin
@@ -31,8 +44,8 @@ diff -ruN a/tb/paonia_ord_tb_agents.svh b/tb/paonia_ord_tb_agents.svh
      end else if (level == AuditCounters) begin
 diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 --- a/tb/paonia_ord_tb_last_drop.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/paonia_ord_tb_last_drop.svh	2026-12-25 10:29:04.834433510 +0000
-@@ -0,0 +1,650 @@
++++ b/tb/paonia_ord_tb_last_drop.svh	2026-12-25 19:29:23.274294787 +0000
+@@ -0,0 +1,727 @@
 +  // LAST DROP
 +  localparam int StreamLength = 120;
 +  localparam int TrafficDrops = 24;
@@ -683,9 +696,86 @@ diff -ruN a/tb/paonia_ord_tb_last_drop.svh b/tb/paonia_ord_tb_last_drop.svh
 +    lb_auto = 0;
 +    set_all_domains(DealRing, 0);
 +  endtask
++
++  // RANGE LIMIT
++  // Every tile takes completions from WINDOW_SLOTS + 64 to 143 numbers ahead of its kept head, one at
++  // a time. Each must leave its domain and sequence in both last-drop registers, and together they
++  // must step the range drop count and not the accepted count. At 32 slots the span starts at 96,
++  // inside the range of a 64-slot tile. Traffic then carries each domain's head past the span, where
++  // a slot set by one of them would release a number that was never completed.
++  localparam int RangeSpanEnd = 2 * LapAdvance + 16;
++
++  task automatic check_range_registers();
++    int tickets [$];
++    byte unsigned addresses [4];
++    addresses = '{RegCplAccepted, RegCplRangeDrops, RegLastDrop, RegLastDropSequence};
++    for (int n = 0; n < Tiles; n++)
++      foreach (addresses[a])
++        tickets.push_back(ring_post(n, 0, addresses[a], 0));
++    wait_tickets(tickets);
++    foreach (tickets[i]) begin
++      string message;
++      int node;
++      byte unsigned address;
++      node = i / 4;
++      address = addresses[i % 4];
++      if (ticket_status[tickets[i]] != TicketDone || ticket_error[tickets[i]]) begin
++        fail($sformatf("read of node %0d register %02h answered with error", node, address));
++        continue;
++      end
++      message = model.check_register(node, address, ticket_data[tickets[i]]);
++      if (message != "")
++        fail(message);
++    end
++  endtask
++
++  task automatic test_window_range();
++    int domains [Tiles];
++    int unsigned heads [Tiles];
++    longint start;
++    bit behind;
++    lb_auto = 0;
++    cluster_pause_percent = 0;
++    quiesce(4000, 1);
++    set_all_domains(DealRing, 0);
++
++    // one completion a tile across the span, each judged before the next
++    for (int n = 0; n < Tiles; n++) begin
++      domains[n] = 4 * n + random_below(4);
++      heads[n] = model.next_expected[domains[n]];
++    end
++    for (int ahead = AcceptRange; ahead < RangeSpanEnd; ahead++) begin
++      for (int n = 0; n < Tiles; n++)
++        push_completion(n, domains[n], seq_add(heads[n], ahead), 0);
++      settle_drops();
++      check_last_drops();
++    end
++    check_range_registers();
++    note($sformatf("completions %0d to %0d ahead of the kept head, %0d slots", AcceptRange, RangeSpanEnd - 1,
++                   WindowSlots));
++
++    // the heads past the span
++    set_all_domains(DealRing, 1);
++    lb_auto = 1;
++    start = core_cycle;
++    do begin
++      wait_core(50);
++      behind = 0;
++      for (int n = 0; n < Tiles; n++)
++        if (seq_diff(model.next_expected[domains[n]], heads[n]) < RangeSpanEnd)
++          behind = 1;
++      if (core_cycle - start > 20000) begin
++        fail("traffic did not carry every probed head past the span in 20000 cycles");
++        break;
++      end
++    end while (behind);
++    lb_auto = 0;
++    quiesce(4000, 1);
++    set_all_domains(DealRing, 0);
++  endtask
 diff -ruN a/tb/paonia_ord_tb_tests.svh b/tb/paonia_ord_tb_tests.svh
---- a/tb/paonia_ord_tb_tests.svh	2026-12-25 10:29:04.831256265 +0000
-+++ b/tb/paonia_ord_tb_tests.svh	2026-12-25 10:29:04.834714085 +0000
+--- a/tb/paonia_ord_tb_tests.svh	2026-12-25 19:29:23.264812004 +0000
++++ b/tb/paonia_ord_tb_tests.svh	2026-12-25 19:29:23.274950740 +0000
 @@ -1342,7 +1342,7 @@
      tickets.delete();
      for (int node = 0; node < Nodes; node++) begin
@@ -695,7 +785,7 @@ diff -ruN a/tb/paonia_ord_tb_tests.svh b/tb/paonia_ord_tb_tests.svh
                                     '{8'h02, 8'h17, 8'h20, 8'h81, 8'hFF, 8'h0F};
        tickets.push_back(ring_post(node, node[0], unknown[node % 6], 16'hFFFF));
        tickets.push_back(ring_post(node, !node[0], unknown[(node + 3) % 6], 16'hFFFF));
-@@ -1737,14 +1737,59 @@
+@@ -1737,14 +1737,60 @@
    endtask
  
    // MAIN
@@ -717,6 +807,7 @@ diff -ruN a/tb/paonia_ord_tb_tests.svh b/tb/paonia_ord_tb_tests.svh
 +      "last_drop":         test_last_drop();
 +      "last_drop_reset":   test_last_drop_reset();
 +      "last_drop_traffic": test_last_drop_traffic();
++      "window_range":      test_window_range();
 +      default:             fail($sformatf("unknown test %s", name));
 +    endcase
 +  endtask
@@ -733,7 +824,7 @@ diff -ruN a/tb/paonia_ord_tb_tests.svh b/tb/paonia_ord_tb_tests.svh
 +
 +  function automatic int audit_of(string name);
 +    case (name)
-+      "ring", "last_drop", "last_drop_reset", "last_drop_traffic": return AuditAll;
++      "ring", "last_drop", "last_drop_reset", "last_drop_traffic", "window_range": return AuditAll;
 +      "completions":       return AuditCounters;
 +      default:             return AuditErrors;
 +    endcase
@@ -755,7 +846,7 @@ diff -ruN a/tb/paonia_ord_tb_tests.svh b/tb/paonia_ord_tb_tests.svh
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("period_ns=%f", core_period))
-@@ -1763,13 +1808,11 @@
+@@ -1763,13 +1809,11 @@
      ring_low = 2.0;
      core_start = 0.2;
      ring_start = 0.1 + random_below(3800) / 1000.0;
@@ -772,7 +863,7 @@ diff -ruN a/tb/paonia_ord_tb_tests.svh b/tb/paonia_ord_tb_tests.svh
      if (idle_data != "random" && idle_data != "hold")
        fail($sformatf("unknown idle_data %s", idle_data));
      fork
-@@ -1780,23 +1823,12 @@
+@@ -1780,23 +1824,12 @@
        end
      join_none
      power_on();
