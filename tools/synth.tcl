@@ -2,7 +2,7 @@ set level [lindex $argv 0]
 if {$level ni {ord_tile paonia_ord}} {
     error "usage: gatesyn tools/synth.tcl ord_tile|paonia_ord"
 }
-foreach name {SLOW_LIB_FILES SYNTH_THREADS} {
+foreach name {SLOW_LIB_FILES SYNTH_THREADS WINDOW_SLOTS} {
     if {![info exists env($name)]} {
         error "$name is not set: run synthesis through make"
     }
@@ -20,12 +20,14 @@ read_liberty $env(SLOW_LIB_FILES)
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # SOURCES
-# One module a file, named after the module, so the sources are found by name below rtl/.
+# One module a file, named after the module, so the sources are found by name below rtl/. Both levels take
+# the same WINDOW_SLOTS, so the hardened tile has the window that the top passes to it.
 set blackboxes {}
 if {$level eq "paonia_ord"} {
     set blackboxes {-blackbox ord_tile}
 }
-read_rtl -top $level -library_dir rtl -ignore_assertions {*}$blackboxes rtl/$level.v
+read_rtl -top $level -parameter WINDOW_SLOTS=$env(WINDOW_SLOTS) -library_dir rtl -ignore_assertions {*}$blackboxes \
+    rtl/$level.v
 
 # SETTINGS
 set_thread_count $env(SYNTH_THREADS)

@@ -1,14 +1,17 @@
 # SYNTHESIS
-# $(SYNTH) LEVEL writes build/LEVEL/synth/LEVEL.v from rtl/LEVEL.v and constraints/LEVEL_func.sdc.
+# $(SYNTH) LEVEL writes build/LEVEL/synth/LEVEL.v from rtl/LEVEL.v and constraints/LEVEL_func.sdc, with the
+# top's WINDOW_SLOTS at both levels.
 SYNTH_THREADS = 4
-SYNTH = env TMPDIR=/tmp SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+SYNTH = env TMPDIR=/tmp SYNTH_THREADS=$(SYNTH_THREADS) WINDOW_SLOTS=$(WINDOW_SLOTS) gatesyn tools/synth.tcl
 SYNTH_INPUTS = tools/synth.tcl /opt/signoff/sdc.tcl
 
 # EQUIVALENCE
-# $(EQUIV) LEVEL NETLIST FOLDER proves NETLIST equal to rtl/LEVEL.v, with its scan outputs taken off.
+# $(EQUIV) LEVEL NETLIST FOLDER proves NETLIST equal to rtl/LEVEL.v at WINDOW_SLOTS, with its scan outputs
+# taken off.
 EQUIV_THREADS = 4
 EQUIV_BUDGET_S = 1800
-EQUIV = env TMPDIR=/tmp EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv/check
+EQUIV_ENV = env TMPDIR=/tmp EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) WINDOW_SLOTS=$(WINDOW_SLOTS)
+EQUIV = $(EQUIV_ENV) tools/equiv/check
 EQUIV_INPUTS = tools/equiv/check
 
 # PLACE AND ROUTE
