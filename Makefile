@@ -115,7 +115,7 @@ ci-layout:
 	$(MAKE) -j 1 $(CI_LAYOUT)
 
 # SIGN-OFF
-# Release 1.3 is the ECO design, so make signoff signs off the ECO tile and the top with it. Release 1.1's levels are
+# Release 1.4 is the ECO design, so make signoff signs off the ECO tile and the top with it. Release 1.1's levels are
 # built as the ECO's start and its frozen reference, and are not signed off here. The project's checks of the ECO
 # design run beside the two sign-off runs, every one of them even after a failure (make -k), and the IR drop check
 # last, since it reads both sign-off reports. SIGNOFF_ARGS passes options such as --record to every run.

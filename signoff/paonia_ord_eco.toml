@@ -7,13 +7,14 @@ def = "build/eco/paonia_ord/final/paonia_ord.def"
 gds = "build/eco/paonia_ord/final/paonia_ord.gds"
 
 # THE TOP WITH THE ECO TILE
-# The top's own layout is release 1.1's, and only the tile's views and GDS are new. The start is the
+# The top's own layout is release 1.1's, and only the tile's views and GDS are new. The top's patch passes
+# its WINDOW_SLOTS to the tiles, which leaves its netlist unchanged at 64 slots. The start is the
 # release's netlist, because sign-off refuses a start layout equal to the final one, which an unchanged
 # top is. make eco-top-unchanged holds the DEF, netlist and parasitics to release 1.1's byte for byte.
 [frozen]
 start = "build/paonia_ord/final/paonia_ord.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the ECO changes the tile alone, and the tile keeps its pins and outline, so the top's netlist and clock tree stand"
+reason = "the ECO changes the tile's logic alone and the top's only at other window depths, and the tile keeps its pins and outline, so the top's netlist and clock tree stand"
 
 [[mode]]
 name = "func"
