@@ -554,6 +554,18 @@ found no mismatch (README, Targets). Shift timing is covered by the ``shift``
 mode of sign-off and of ``check-flat``. No test patterns have been generated
 for the block.
 
+Window depth
+------------
+
+The views of this release are for ``WINDOW_SLOTS`` = 64, the top's default.
+The top passes its ``WINDOW_SLOTS`` to every tile, and the Makefile's
+``WINDOW_SLOTS`` is given to synthesis and the equivalence proof of both
+levels, so a hardened tile has the top's window. The design accepts 32 to
+64 slots, but another depth needs a layout run of its own from the patched
+sources, with its own views and sign-off, and none has been made. At 32
+slots the tile synthesizes to 13,978 cells against 19,269 at 64 (run record
+Window depth at the tiles).
+
 The last-drop ECO
 -----------------
 

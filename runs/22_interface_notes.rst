@@ -197,15 +197,15 @@ later at SS (Port paths of release 1.1, Notes), and the dispatch input read
 -7.9 ps there against +19.9 ps at the top alone. Release 1.3's release run
 gave -11.6 ps for the same path in the flat design, with the top unchanged,
 which suggests that the offset grew by about 3.7 ps with the ECO tile. That
-offset was not measured at release 1.3. The flat timing check's comment gave
-12 ps and now gives 28 ps. The checks notes (Project checks, Flat timing)
-still give 12 ps.
+offset was not measured at release 1.3. The flat timing check's comment and
+the checks notes (Project checks, Flat timing) gave 12 ps. The comment now
+gives 28 ps, and the checks notes refer to the integration notes.
 
 What was not checked
 --------------------
 
-* Nothing was run with ``WINDOW_SLOTS`` = 32, because the tiles do not yet
-  take the top's parameter.
+* None of these cases was run with ``WINDOW_SLOTS`` = 32. What was run at
+  32 slots is in the run record Window depth at the tiles.
 * The 200-cycle release bound for ring-order runs was not run again beyond
   the single case above. It rests on the testbench's liveness check.
 * ``clk_ring`` was stopped only with the core idle.
