@@ -99,7 +99,8 @@ endif
 # The routed levels must pass the gate and the equivalence of their last netlists, the scan chains shift, and every
 # hand-off view is written. The ECO's patched sources are made first, since both groups read them: its bench
 # runs beside the released ones, and its layout and equivalence follow release 1.1's.
-CI_SIM = bench coverage mutants-paonia_ord equiv eco-bench eco-digests eco-window-range eco-window-range-fault
+CI_SIM = bench coverage mutants-paonia_ord equiv eco-bench eco-digests eco-window-range eco-window-range-fault \
+    eco-tile-params eco-tile-params-fault
 CI_LAYOUT = layout views views-fault gate gate-fault equiv-final early check-floorplan check-floorplan-fault \
     check-scan check-scan-fault check-pin-order check-pin-order-fault eco eco-equiv-window-fault eco-top-unchanged \
     eco-top-unchanged-fault
@@ -120,7 +121,8 @@ ci-layout:
 # design run beside the two sign-off runs, every one of them even after a failure (make -k), and the IR drop check
 # last, since it reads both sign-off reports. SIGNOFF_ARGS passes options such as --record to every run.
 SIGNOFF_CHECKS = eco-checks-early eco-top-unchanged eco-top-unchanged-fault eco-regions-open-fault check-pin-order checks-faults \
-    check-pin-order-fault eco-window-range eco-window-range-fault eco-equiv-window-fault
+    check-pin-order-fault eco-window-range eco-window-range-fault eco-equiv-window-fault eco-tile-params \
+    eco-tile-params-fault
 SIGNOFF_ARGS =
 
 signoff:

@@ -65,5 +65,30 @@ eco-window-range-fault:
 	    echo "eco-window-range-fault: the run failed, but not on the range registers" >&2; exit 1; fi
 	@echo "eco-window-range-fault: 64-slot tiles under a 32-slot top failed window_range, as they should"
 
+# TILE PARAMETERS
+# The tile's sign-off bench is the top, which now passes its WINDOW_SLOTS to every tile, and the sign-off
+# refuses any parameter that a bench gives the design, whatever its value. In its place, the top elaborated
+# at its defaults must hold every tile as ord_tile at the tile's own defaults. The fault case elaborates the
+# top at 32 slots, whose tiles must be reported.
+PARAMS_BUILD = $(ECO_BUILD)/params
+params_tree = $(VERILATOR) --json-only -Wno-fatal -Wno-lint -Wno-style --top-module $(1) -Mdir $(PARAMS_BUILD)/$(2) \
+    $(3) tb/kit/ICGx1_ASAP7_75t_R.v $(eco_rtl) > $(PARAMS_BUILD)/$(2).log 2>&1 \
+    || { tail -5 $(PARAMS_BUILD)/$(2).log; echo "FAIL: $(1) did not elaborate"; exit 2; }
+
+.PHONY: eco-tile-params eco-tile-params-fault
+eco-tile-params: eco-sources
+	@rm -rf $(PARAMS_BUILD) && mkdir -p $(PARAMS_BUILD)
+	@$(call params_tree,ord_tile,tile,)
+	@$(call params_tree,paonia_ord,top,)
+	@$(call check_run,python3 checks/params/params.py --run "patched RTL at the top's defaults" \
+	    --top $(PARAMS_BUILD)/top/Vpaonia_ord.tree.json --tile $(PARAMS_BUILD)/tile/Vord_tile.tree.json,\
+	    $(PARAMS_BUILD)/check.log)
+
+eco-tile-params-fault: eco-tile-params
+	@$(call params_tree,paonia_ord,top32,-GWINDOW_SLOTS=32)
+	@$(call check_fault,python3 checks/params/params.py --run "fault: patched RTL with the top at 32 slots" \
+	    --top $(PARAMS_BUILD)/top32/Vpaonia_ord.tree.json --tile $(PARAMS_BUILD)/tile/Vord_tile.tree.json,\
+	    $(PARAMS_BUILD)/fault.log,tiles of a 32-slot top)
+
 # The including Makefile keeps its default goal, wherever it includes this.
 .DEFAULT_GOAL := $(eco_default_goal)
