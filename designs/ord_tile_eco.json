@@ -47,7 +47,7 @@
       "build/eco/src/rtl/ord_top_regs.v",
       "build/eco/src/rtl/ord_ring_master.v",
       "build/eco/src/rtl/ord_reset.v",
-      "build/eco/src/rtl/paonia_ord.v",
+      "rtl/paonia_ord.v",
       "build/eco/src/model/ord_ref_model.sv",
       "build/eco/src/tb/paonia_ord_tb.sv"
     ],

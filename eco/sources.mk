@@ -66,10 +66,9 @@ eco-window-range-fault:
 	@echo "eco-window-range-fault: 64-slot tiles under a 32-slot top failed window_range, as they should"
 
 # TILE PARAMETERS
-# The tile's sign-off bench is the top, which now passes its WINDOW_SLOTS to every tile, and the sign-off
-# refuses any parameter that a bench gives the design, whatever its value. In its place, the top elaborated
-# at its defaults must hold every tile as ord_tile at the tile's own defaults. The fault case elaborates the
-# top at 32 slots, whose tiles must be reported.
+# The tile's sign-off bench keeps release 1.1's top, whose tiles take no parameter (signoff/ord_tile_eco.toml).
+# The patched top elaborated at its defaults must hold every tile as ord_tile at the tile's own defaults, as
+# that bench does. The fault case elaborates the top at 32 slots, whose tiles must be reported.
 PARAMS_BUILD = $(ECO_BUILD)/params
 params_tree = $(VERILATOR) --json-only -Wno-fatal -Wno-lint -Wno-style --top-module $(1) -Mdir $(PARAMS_BUILD)/$(2) \
     $(3) tb/kit/ICGx1_ASAP7_75t_R.v $(eco_rtl) > $(PARAMS_BUILD)/$(2).log 2>&1 \

@@ -1,4 +1,9 @@
 include = "signoff/ord_tile.limits.toml"
+
+# The bench runs the tile inside release 1.1's top (rtl/paonia_ord.v), which instantiates every tile without
+# a parameter. The patched top passes its WINDOW_SLOTS to the tiles, and the sign-off builds this bench around
+# the tile's netlists and mutants, which have no parameters. At 64 slots both tops hold every tile at its
+# defaults (make eco-tile-params) and are proved equal to one routed netlist.
 design = "designs/ord_tile_eco.json"
 
 [files]
