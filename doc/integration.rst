@@ -8,10 +8,11 @@ the top's own logic. Both outlines are frozen (README, section RTL freeze). The 
 reaches the block only at its edge pins, and its supply only through bumps on
 the block's M9 straps.
 
-This note is for release 1.3, which is release 1.1 with the last-drop ECO in
-every tile (section The last-drop ECO). Every figure below names the run or
-check that produced it, and those of release 1.1 hold for release 1.3 where
-the ECO section does not name others.
+This note is for release 1.4, which is release 1.1 with the last-drop ECO in
+every tile (section The last-drop ECO) and the top's window depth passed to
+its tiles (section Window depth). Every figure below names the run or check
+that produced it, and those of release 1.1 hold for release 1.4 where the
+ECO section does not name others.
 
 Placement and pins
 ------------------
@@ -609,12 +610,13 @@ there and keeps about three quarters of its window slots free.
 Status
 ------
 
-This note is for release 1.3, commit ec7765f. Its release run, ``make
+This note is for release 1.4, commit 71d6dfd. Its release run, ``make
 signoff SIGNOFF_ARGS=--record`` in a fresh clone
-(``runs/21_release_1_3.rst``), gave SIGNOFF PASS at ``ord_tile_eco`` (29
+(``runs/24_release_1_4.rst``), gave SIGNOFF PASS at ``ord_tile_eco`` (29
 checks) and at ``paonia_ord_eco`` (31 checks, ``goals``, ``rebuilt`` and
-``levels`` among them). Every project check passed but the power check, and
-the pin order check passed. The block is not signed off for two power
+``levels`` among them), with every figure equal to release 1.3's. Every
+project check passed but the power check, and the pin order check passed.
+The block is not signed off for two power
 targets, which stand in ``signoff/pending``:
 
 * idle: 23.2 % of full load after traffic (3.068 mW) and 15.0 % right after

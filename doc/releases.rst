@@ -5,8 +5,35 @@ Each release names its commit. The fresh-clone ``make signoff`` of that
 commit is its release run, and the records in ``runs/`` hold its figures.
 Release 1.0 was signed off with its power measured from reset only.
 Measured after traffic, every release misses the limits of idle power and
-two busy tiles, so releases 1.1 to 1.3 are not signed off. Release 1.3 is
+two busy tiles, so releases 1.1 to 1.4 are not signed off. Release 1.4 is
 the current one (README).
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 71d6dfd, the design of release 1.3 with the top's
+``WINDOW_SLOTS`` passed to every tile (``eco/window_slots.patch``), so that
+a build of 32 to 64 slots gives the tiles the top's window and range limit.
+Synthesis and the equivalence proofs of both levels take the Makefile's
+``WINDOW_SLOTS``. At 64 slots the elaborated design is unchanged, so the
+layouts of release 1.3 stand, and the top's routed netlist is proved equal
+to the patched top (``runs/23_window_slots.rst``). The patched bench has
+the run ``window_range``, which checks the range drops from ``WINDOW_SLOTS``
++ 64 to 143 ahead of the kept head, at 32 slots in ``make eco-window-range``
+and at 64 in ``eco/runs``. The tile's sign-off bench holds release 1.1's top,
+whose tiles take no parameter, because the sign-off builds that bench around
+the tile's netlists. Its release run (``runs/24_release_1_4.rst``):
+
+* ``ord_tile_eco``: SIGNOFF PASS, 29 checks.
+* ``paonia_ord_eco``: SIGNOFF PASS, 31 checks.
+* Every sign-off figure equals release 1.3's.
+* The project's checks: all pass but the power check, and every fault case
+  fails as it should, the three new ones among them.
+* The release bars on the same build: SIGNOFF PASS for both (30 and 32
+  checks).
+
+Like the releases before it, release 1.4 is not signed off, because idle
+power and two busy tiles miss their limits.
 
 Release 1.3
 -----------

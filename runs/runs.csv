@@ -56,3 +56,5 @@ place_tile_reset,paonia_ord,place,0.033,0.000,,0,,,ideal clocks; global route wi
 19_release_1_2,paonia_ord,final,0.0215,0.000,0.0139,0,0,,release run of release 1.2: paonia_ord_eco SIGNOFF PASS 30; release bars 31; power check fails (idle 23.2 % after traffic of 13.230 mW; two tiles 50.9 %)
 21_release_1_3,ord_tile,eco,0.0243,0.000,0.0133,0,0,3412,release run of release 1.3 (ec7765f) in a fresh clone: ord_tile_eco SIGNOFF PASS 29 (rebuilt with the committed ECO views)
 21_release_1_3,paonia_ord,final,0.0215,0.000,0.0139,0,0,,release run of release 1.3: paonia_ord_eco SIGNOFF PASS 31 (goals with the rate from heads apart at 8000); power check fails (idle 23.2 % after traffic of 13.230 mW; two tiles 50.9 %); full load from heads apart 15.989 mW
+24_release_1_4,ord_tile,eco,0.0243,0.000,0.0133,0,0,3412,release run of release 1.4 (71d6dfd) in a fresh clone: ord_tile_eco SIGNOFF PASS 29 with its bench around release 1.1's top; release bar 30
+24_release_1_4,paonia_ord,final,0.0215,0.000,0.0139,0,0,,release run of release 1.4: paonia_ord_eco SIGNOFF PASS 31 with the top's window patch proved on release 1.1's routed netlist; power check fails (idle 23.2 % after traffic of 13.230 mW; two tiles 50.9 %)
