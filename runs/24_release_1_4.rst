@@ -136,7 +136,10 @@ Release bars
 The tile's release bar ran on the same build once its sign-off had passed,
 beside the top's sign-off, and the top's after its sign-off::
 
-BARS
+    signoff 1.6d: ord_tile_eco (block, asap7); logs in /var/cache/paonia-r14/signoff-release/ord_tile_eco
+    SIGNOFF PASS ord_tile_eco: 30 passed; not applicable: macros, antenna, levels, faults
+    signoff 1.6d: paonia_ord_eco (block, asap7); logs in /var/cache/paonia-r14/signoff-release/paonia_ord_eco
+    SIGNOFF PASS paonia_ord_eco: 32 passed; not applicable: antenna, faults
 
 Nothing held either configuration back. The bars judge only the sign-off
 command's checks, and the two power rows of ``signoff/pending`` belong to
