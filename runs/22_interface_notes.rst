@@ -190,7 +190,7 @@ Port budget reference
 ---------------------
 
 Read, not run. The constraints place each port budget with the sign-off
-helper ``at_mean_arrival``, which at the top averages over the top's own
+procedure ``at_mean_arrival``, which at the top averages over the top's own
 registers, since the tiles are macros there. In the flat design of release
 1.1's build the register nearest the mean is ``u_tile0/s1_head[24]``, 28 ps
 later at SS (Port paths of release 1.1, Notes), and the dispatch input read
